@@ -1,0 +1,349 @@
+Interface of mcd
+================
+
+The block ``mcd`` takes polygons on a 128-bit vertex stream and sends trapezoids on a
+256-bit stream. Both streams run on ``clk_core``. A 32-bit AHB-Lite slave on ``clk_fabric``
+holds the control, status and counter registers. This page gives what you see at the
+ports and registers. The function behind them is in the specification (Pinfish-MCD
+specification, sections Function and Batches).
+
+Ports
+-----
+
+Every output is driven by a register. The only gate between a register and a port is the
+core reset on ``vtx_ready`` and ``trap_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - Core clock, 850 MHz.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low. Asserted and released at any time.
+   * - ``vtx_valid``
+     - in
+     - 1
+     - core
+     - A vertex beat is offered.
+   * - ``vtx_ready``
+     - out
+     - 1
+     - core
+     - The block takes the beat in this cycle if ``vtx_valid`` is high.
+   * - ``vtx_data``
+     - in
+     - 128
+     - core
+     - Vertex beat (see Vertex beat).
+   * - ``trap_valid``
+     - out
+     - 1
+     - core
+     - A trapezoid beat is offered.
+   * - ``trap_ready``
+     - in
+     - 1
+     - core
+     - The rasterizer takes the beat in this cycle if ``trap_valid`` is high.
+   * - ``trap_data``
+     - out
+     - 256
+     - core
+     - Trapezoid beat (see Trapezoid beat).
+   * - ``clk_fabric``
+     - in
+     - 1
+     - 
+     - Fabric clock, 425 MHz, asynchronous to ``clk_core``.
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - fabric
+     - AHB-Lite HRESETn, active low, released synchronously to ``clk_fabric``.
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - 
+     - fabric
+     - AHB-Lite slave inputs.
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - 
+     - fabric
+     - AHB-Lite slave outputs.
+   * - ``ahb_irq``
+     - out
+     - 1
+     - fabric
+     - Interrupt, active high, level.
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable. Held low in the functional mode.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Scan test mode. Held low in the functional mode.
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - both
+     - Scan chain inputs. Chains 0 to 6 are on ``clk_core``, chain 7 on ``clk_fabric``.
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - both
+     - Scan chain outputs, low while ``test_mode`` is low.
+
+Both streams follow the usual valid/ready rules. A beat moves in a cycle in which valid and
+ready are both high at the rising edge of ``clk_core``. Once ``trap_valid`` is high, the beat
+and the valid stay until the beat moves, unless the core reset is asserted. The block never
+waits for ``vtx_valid`` before it raises ``vtx_ready``, and the rasterizer may likewise hold
+``trap_ready`` high before any beat is offered.
+
+Vertex beat
+-----------
+
+A polygon of ``n`` vertices comes as ``ceil(n/2)`` beats. Beat ``k`` carries vertices
+``2k`` and ``2k+1``. When ``n`` is odd, the second vertex of the last beat is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 19:0
+     - ``x0``
+     - x of the first vertex, unsigned
+   * - 39:20
+     - ``y0``
+     - y of the first vertex, unsigned
+   * - 59:40
+     - ``x1``
+     - x of the second vertex
+   * - 79:60
+     - ``y1``
+     - y of the second vertex
+   * - 90:80
+     - ``count``
+     - Vertex count ``n`` of the polygon. Read on the first beat of a polygon only.
+   * - 91
+     - ``last``
+     - Last beat of the polygon.
+   * - 92
+     - ``batch_end``
+     - Read on a beat with ``last`` set: the batch closes after this polygon.
+   * - 127:93
+     - 
+     - Reserved, ignored.
+
+The first beat of a polygon is the first beat after reset, or the first beat after a beat
+with ``last`` set.
+
+Coordinates are in units of the mask grid. A legal polygon is simple (its boundary neither
+crosses nor touches itself), repeats no vertex, and has no two consecutive vertical edges.
+Either orientation is allowed. For a polygon that breaks these rules the trapezoids are not
+defined. Such polygons are not tested.
+
+Trapezoid beat
+--------------
+
+Each beat carries one trapezoid, or one abort notice. A trapezoid lies between the vertical
+lines ``x = x_left`` and ``x = x_right`` and between the lines through its lower and upper
+edge segments. Each edge segment is given by its end points, with ``x`` not decreasing from
+the first to the second point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 19:0
+     - ``x_left``
+     - Left bound
+   * - 39:20
+     - ``x_right``
+     - Right bound, always greater than ``x_left``
+   * - 59:40
+     - ``lower_x0``
+     - Lower edge, first point x
+   * - 79:60
+     - ``lower_y0``
+     - Lower edge, first point y
+   * - 99:80
+     - ``lower_x1``
+     - Lower edge, second point x
+   * - 119:100
+     - ``lower_y1``
+     - Lower edge, second point y
+   * - 139:120
+     - ``upper_x0``
+     - Upper edge, first point x
+   * - 159:140
+     - ``upper_y0``
+     - Upper edge, first point y
+   * - 179:160
+     - ``upper_x1``
+     - Upper edge, second point x
+   * - 199:180
+     - ``upper_y1``
+     - Upper edge, second point y
+   * - 207:200
+     - ``tag``
+     - Polygon number within its batch, from 0, in arrival order
+   * - 215:208
+     - ``batch``
+     - Batch number, from 0 after a core reset, modulo 256
+   * - 216
+     - ``abort``
+     - The polygon ``tag`` of batch ``batch`` was abandoned. Bits 199:0 are zero.
+   * - 255:217
+     - 
+     - Zero
+
+An abort beat tells the rasterizer to drop every trapezoid of that polygon, including those
+already sent.
+
+Registers
+---------
+
+The register bank answers every access with no wait state. ``ahb_haddr[1:0]`` is ignored.
+Only word accesses (``ahb_hsize`` = 2) are taken. Any other size gets the two-cycle ERROR
+response and changes nothing. An address that no register uses reads as zero and ignores
+writes, with an OKAY response. Reset values are set by ``ahb_hresetn``. A core reset alone
+leaves every register of this table as it is, except that the counters restart from zero
+once their new values have crossed (see the specification, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 10 56
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D434431
+     - Block identifier.
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x01000200
+     - ``[10:0] VLIMIT`` vertex limit of a batch, ``[31:16] TIMEOUT`` idle timeout in core
+       cycles, 0 turns it off. A write whose ``VLIMIT`` lies outside 3 to 1024 leaves
+       ``VLIMIT`` unchanged and still writes ``TIMEOUT``. Bits 15:11 read as zero.
+   * - 0x008
+     - ``CMD``
+     - WO
+     - 0
+     - ``[0] FLUSH`` closes the open batch after the polygon in progress. ``[1] CLEAR``
+       sets every counter to zero. Reads give zero.
+   * - 0x00C
+     - ``STATUS``
+     - RW1C
+     - 0
+     - ``[0] COUNT_ERR``, ``[1] FRAME_ERR``, ``[2] HEADS_ERR``, ``[3] TABLE_ERR``: sticky,
+       set when the matching counter's shadow changes, cleared by writing 1.
+       ``[8] BUSY`` (RO) the core holds an open batch or work in flight.
+       ``[9] CORE_RESET`` (RO) the core domain is in reset.
+       ``[10] PENDING`` (RO) a control word or command is still crossing to the core.
+   * - 0x010
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - ``[3:0]`` enables for ``STATUS[3:0]``. ``ahb_irq`` is the OR of the enabled sticky
+       bits, one cycle after they change.
+   * - 0x020
+     - ``POLYGONS``
+     - RO
+     - 0
+     - Polygons accepted by ingest (not rejected).
+   * - 0x024
+     - ``VERTICES``
+     - RO
+     - 0
+     - Vertices of the polygons accepted by ingest.
+   * - 0x028
+     - ``TRAPEZOIDS``
+     - RO
+     - 0
+     - Trapezoid beats sent, abort beats excluded.
+   * - 0x02C
+     - ``BATCHES``
+     - RO
+     - 0
+     - Batches closed by ingest.
+   * - 0x030
+     - ``COUNT_ERRORS``
+     - RO
+     - 0
+     - Polygons rejected for a vertex count below 3 or above 1,024.
+   * - 0x034
+     - ``FRAME_ERRORS``
+     - RO
+     - 0
+     - Polygons rejected because ``last`` disagrees with the count.
+   * - 0x038
+     - ``HEADS_ERRORS``
+     - RO
+     - 0
+     - Polygons rejected for bringing more than 512 chains.
+   * - 0x03C
+     - ``TABLE_ERRORS``
+     - RO
+     - 0
+     - Polygons abandoned by the sweep for needing more than 32 active chains.
+
+Counters are 32 bits and wrap. They count in the core domain and are copied to shadow
+registers on the fabric side, which the bus reads. A shadow lags its counter by at most
+16 fabric cycles.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A write of 1 to a ``STATUS`` bit in the cycle in which that bit is set again
+     - The bit stays set.
+   * - ``CLEAR`` while a counter counts
+     - Every counter reads zero after the command has crossed. Events in the cycle in which
+       the core applies it are lost.
+   * - Two ``CTRL`` writes in quick succession
+     - The core ends up with the last value written. An intermediate value may or may not
+       reach the core.
+   * - ``CTRL`` written while a batch is open
+     - The open batch keeps the values that it opened with. The next batch opens with the
+       new values if they have crossed by then.
+   * - ``FLUSH`` while no batch is open
+     - Nothing happens.
+   * - ``FLUSH`` and ``batch_end`` on the same polygon
+     - The batch closes once, after that polygon.
+   * - A write of ``CMD`` while the core is in reset
+     - The command is held on the fabric side and applied after the core leaves reset,
+       unless ``ahb_hresetn`` is asserted first.
+   * - Ingest writes and the sweep reads the chain store in one cycle
+     - They use different halves and never meet on one memory bank.
