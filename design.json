@@ -25,7 +25,25 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
-  "bench": null,
+  "bench": {
+    "top": "mcd_tb",
+    "files": ["tb/models/fakeram_256x64.sv", "tb/mcd_tb_pkg.sv", "tb/mcd_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=directed",
+      "+test=errors",
+      "+test=batches",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=crossing +seed=3",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/mcd_model.py",
   "macros": ["fakeram_256x64"],
