@@ -1,0 +1,309 @@
+// Control, command and counter crossings
+module mcd_cdc (
+  // Fabric side
+  input  logic              clk_fabric,
+  input  logic              ahb_hresetn,
+  input  logic [10:0]       control_vlimit,
+  input  logic [15:0]       control_timeout,
+  input  logic              control_write,
+  input  logic              command_flush,
+  input  logic              command_clear,
+  output logic [7:0][31:0]  shadow_counters,
+  output logic [3:0]        error_events,
+  output logic              status_busy,
+  output logic              status_core_reset,
+  output logic              status_pending,
+
+  // Core side
+  input  logic              clk_core,
+  input  logic              core_reset,
+  input  logic              event_polygon,
+  input  logic [10:0]       event_vertices,
+  input  logic              event_batch,
+  input  logic              event_count_error,
+  input  logic              event_frame_error,
+  input  logic              event_heads_error,
+  input  logic              event_table_error,
+  input  logic              event_trapezoid,
+  input  logic              ingest_busy,
+  input  logic              sweep_busy,
+  output logic [10:0]       ctrl_vlimit,
+  output logic [15:0]       ctrl_timeout,
+  output logic              cmd_flush
+);
+
+  localparam logic [10:0] VLIMIT_RESET = 11'd512;
+  localparam logic [15:0] TIMEOUT_RESET = 16'd256;
+
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_ARM,
+    SEND_REQUEST,
+    SEND_RELEASE
+  } send_state_t;
+
+  // Fabric side state
+  logic [2:0]        settle_count;
+  logic              settle_done;
+  logic              resend;
+  logic              flush_pending;
+  logic              clear_pending;
+  logic              load_control;
+  send_state_t       send_state;
+  logic              control_request;
+  logic [28:0]       control_hold;
+  logic              snapshot_acknowledge;
+  logic              snapshot_capture;
+  logic              snapshot_primed;
+  logic              control_acknowledge_fabric;
+  logic              snapshot_toggle_fabric;
+  logic              core_reset_fabric;
+  logic              busy_fabric;
+
+  // Core side state
+  logic              control_request_core;
+  logic              snapshot_acknowledge_core;
+  logic              control_acknowledge;
+  logic              control_capture;
+  logic              clear_counters;
+  logic [7:0][31:0]  counters;
+  logic [3:0]        error_pulses;
+  logic [3:0]        error_seen;
+  logic              snapshot_load;
+  logic              snapshot_toggle;
+  logic [7:0][31:0]  snapshot_counters;
+  logic [3:0]        snapshot_errors;
+  logic              core_busy;
+
+  // Synchronize core signals into the fabric domain
+  mcd_sync #(
+    .WIDTH (4)
+  ) u_fabric_sync (
+    .clk      (clk_fabric),
+    .async_in ({core_busy, core_reset, snapshot_toggle, control_acknowledge}),
+    .sync_out ({busy_fabric, core_reset_fabric, snapshot_toggle_fabric, control_acknowledge_fabric})
+  );
+
+  // Synchronize fabric signals into the core domain
+  mcd_sync #(
+    .WIDTH (2)
+  ) u_core_sync (
+    .clk      (clk_core),
+    .async_in ({snapshot_acknowledge, control_request}),
+    .sync_out ({snapshot_acknowledge_core, control_request_core})
+  );
+
+  // Wait after the fabric reset
+  // A request cut short by ahb_hresetn can still be taken by the core, and its answer needs
+  // both synchronizers to come back. No handshake starts until that has settled.
+  always_ff @(posedge clk_fabric) begin
+    if (!ahb_hresetn) begin
+      settle_count <= '1;
+    end else if (!settle_done) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  assign settle_done = settle_count == '0;
+
+  // Load a control word once the last request is withdrawn
+  assign load_control = ahb_hresetn
+                     && settle_done
+                     && send_state == SEND_IDLE
+                     && !control_acknowledge_fabric
+                     && !core_reset_fabric
+                     && (resend || flush_pending || clear_pending);
+
+  // Track what must still be sent
+  always_ff @(posedge clk_fabric) begin
+    if (!ahb_hresetn) begin
+      resend <= 1'b1;
+    end else if (control_write || core_reset_fabric) begin
+      resend <= 1'b1;
+    end else if (load_control) begin
+      resend <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (!ahb_hresetn) begin
+      flush_pending <= 1'b0;
+    end else if (command_flush) begin
+      flush_pending <= 1'b1;
+    end else if (load_control) begin
+      flush_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (!ahb_hresetn) begin
+      clear_pending <= 1'b0;
+    end else if (command_clear) begin
+      clear_pending <= 1'b1;
+    end else if (load_control) begin
+      clear_pending <= 1'b0;
+    end
+  end
+
+  // Hold the control word
+  // This word has no reset, so that ahb_hresetn never changes it under a capture in the core.
+  always_ff @(posedge clk_fabric) begin
+    if (load_control) begin
+      control_hold <= {clear_pending, flush_pending, control_timeout, control_vlimit};
+    end
+  end
+
+  // Step the request and acknowledge handshake
+  always_ff @(posedge clk_fabric) begin
+    if (!ahb_hresetn) begin
+      send_state <= SEND_IDLE;
+      control_request <= 1'b0;
+    end else begin
+      case (send_state)
+        SEND_IDLE: begin
+          if (load_control) begin
+            send_state <= SEND_ARM;
+          end
+        end
+        SEND_ARM: begin
+          send_state <= SEND_REQUEST;
+          control_request <= 1'b1;
+        end
+        SEND_REQUEST: begin
+          if (control_acknowledge_fabric) begin
+            send_state <= SEND_RELEASE;
+            control_request <= 1'b0;
+          end
+        end
+        default: begin
+          if (!control_acknowledge_fabric) begin
+            send_state <= SEND_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign status_pending = resend || flush_pending || clear_pending || send_state != SEND_IDLE;
+
+  // Take counter copies from the core
+  assign snapshot_capture = ahb_hresetn
+                         && settle_done
+                         && snapshot_toggle_fabric != snapshot_acknowledge;
+
+  always_ff @(posedge clk_fabric) begin
+    if (!ahb_hresetn) begin
+      snapshot_acknowledge <= 1'b0;
+      snapshot_primed <= 1'b0;
+      shadow_counters <= '0;
+      error_events <= '0;
+    end else begin
+      if (snapshot_capture) begin
+        snapshot_acknowledge <= ~snapshot_acknowledge;
+        snapshot_primed <= 1'b1;
+        shadow_counters <= snapshot_counters;
+      end
+      // Skip the first copy after ahb_hresetn, whose errors came before the reset
+      if (snapshot_capture && snapshot_primed) begin
+        error_events <= snapshot_errors;
+      end else begin
+        error_events <= '0;
+      end
+    end
+  end
+
+  assign status_busy = busy_fabric;
+  assign status_core_reset = core_reset_fabric;
+
+  // Acknowledge control words in the core
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      control_acknowledge <= 1'b0;
+    end else begin
+      control_acknowledge <= control_request_core;
+    end
+  end
+
+  assign control_capture = control_request_core && !control_acknowledge && !core_reset;
+
+  // Apply the control word and its commands
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      ctrl_vlimit <= VLIMIT_RESET;
+      ctrl_timeout <= TIMEOUT_RESET;
+    end else if (control_capture) begin
+      ctrl_vlimit <= control_hold[10:0];
+      ctrl_timeout <= control_hold[26:11];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      cmd_flush <= 1'b0;
+      clear_counters <= 1'b0;
+    end else begin
+      cmd_flush <= control_capture && control_hold[27];
+      clear_counters <= control_capture && control_hold[28];
+    end
+  end
+
+  // Count events
+  assign error_pulses = {event_table_error, event_heads_error, event_frame_error, event_count_error};
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset || clear_counters) begin
+      counters <= '0;
+    end else begin
+      counters[0] <= counters[0] + 32'(event_polygon);
+      if (event_polygon) begin
+        counters[1] <= counters[1] + 32'(event_vertices);
+      end
+      counters[2] <= counters[2] + 32'(event_trapezoid);
+      counters[3] <= counters[3] + 32'(event_batch);
+      counters[4] <= counters[4] + 32'(event_count_error);
+      counters[5] <= counters[5] + 32'(event_frame_error);
+      counters[6] <= counters[6] + 32'(event_heads_error);
+      counters[7] <= counters[7] + 32'(event_table_error);
+    end
+  end
+
+  // Note errors since the last copy
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      error_seen <= '0;
+    end else if (snapshot_load) begin
+      error_seen <= error_pulses;
+    end else begin
+      error_seen <= error_seen | error_pulses;
+    end
+  end
+
+  // Copy the counters for the fabric side
+  assign snapshot_load = !core_reset && snapshot_toggle == snapshot_acknowledge_core;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      snapshot_toggle <= 1'b0;
+    end else if (snapshot_load) begin
+      snapshot_toggle <= ~snapshot_toggle;
+    end
+  end
+
+  // This copy has no reset, so that a core reset never changes it under a capture.
+  always_ff @(posedge clk_core) begin
+    if (snapshot_load) begin
+      snapshot_counters <= counters;
+      snapshot_errors <= error_seen;
+    end
+  end
+
+  // Register the busy state
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_busy <= 1'b0;
+    end else begin
+      core_busy <= ingest_busy || sweep_busy;
+    end
+  end
+
+endmodule
