@@ -1,0 +1,1051 @@
+`timescale 1ns/1ps
+// Top-level testbench of mcd
+
+module mcd_tb;
+  import mcd_tb_pkg::*;
+
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_OUTPUTS = 16384;
+  localparam int MAX_READY = 1024;
+
+  // Minimum reset length, in cycles of the clock of each domain
+  localparam int RESET_CYCLES = 4;
+
+  localparam int SETTLE_CYCLES = 400;
+  localparam int QUIET_CYCLES = 300;
+  localparam int STALL_LIMIT = 20000;
+  localparam int ERROR_LIMIT = 40;
+  localparam int TIMEOUT_MARGIN = 8;
+  localparam int FLUSH_WINDOW = 150;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_CMD = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_EN = 12'h010;
+  localparam logic [11:0] REG_POLYGONS = 12'h020;
+  localparam logic [11:0] REG_VERTICES = 12'h024;
+  localparam logic [11:0] REG_TRAPEZOIDS = 12'h028;
+  localparam logic [11:0] REG_BATCHES = 12'h02C;
+  localparam logic [11:0] REG_COUNT_ERRORS = 12'h030;
+  localparam logic [11:0] REG_FRAME_ERRORS = 12'h034;
+  localparam logic [11:0] REG_HEADS_ERRORS = 12'h038;
+  localparam logic [11:0] REG_TABLE_ERRORS = 12'h03C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D43_4431;
+  localparam logic [31:0] CTRL_DEFAULT = 32'h0100_0200;
+  localparam logic [31:0] STATUS_BUSY = 32'h100;
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h200;
+  localparam logic [31:0] STATUS_PENDING = 32'h400;
+
+  localparam int RULE_SAME = 0;
+  localparam int RULE_NEW = 1;
+
+  // Ports
+  logic clk_core;
+  logic clk_fabric;
+  logic rst_core_n;
+  logic ahb_hresetn;
+  logic vtx_valid;
+  logic vtx_ready;
+  logic [127:0] vtx_data;
+  logic trap_valid;
+  logic trap_ready;
+  logic [255:0] trap_data;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic ahb_irq;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  // The bench is the only slave on its bus, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  mcd dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .vtx_valid(vtx_valid),
+    .vtx_ready(vtx_ready),
+    .vtx_data(vtx_data),
+    .trap_valid(trap_valid),
+    .trap_ready(trap_ready),
+    .trap_data(trap_data),
+    .clk_fabric(clk_fabric),
+    .ahb_hresetn(ahb_hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_irq(ahb_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run options
+  string test_name;
+  int seed;
+  real core_period;
+  real fabric_period;
+  real fabric_phase;
+
+  // Error count
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) $display("MISMATCH at %0t ns: %s", $time / 1000.0, message);
+    if (errors == ERROR_LIMIT) $display("further mismatches are counted, not printed");
+  endfunction
+
+  // Case files
+  string case_name;
+  logic [31:0] case_config [0:3];
+  logic [135:0] case_beats [0:MAX_BEATS - 1];
+  logic [0:0] case_ready [0:MAX_READY - 1];
+  logic [31:0] case_accepts [0:MAX_BEATS - 1];
+  logic [327:0] case_outputs [0:MAX_OUTPUTS - 1];
+  int beat_count;
+  int output_count;
+  int ready_length;
+  bit trace_on;
+
+  function automatic bit load_case(string name, bit with_trace);
+    string base = {"tests/cases/", name};
+    case_name = name;
+    for (int i = 0; i < 4; i++) case_config[i] = '1;
+    $readmemh({base, ".cfg.hex"}, case_config);
+    if (case_config[3] === '1 || case_config[1] > MAX_BEATS || case_config[2] > MAX_OUTPUTS
+        || case_config[3] > MAX_READY || case_config[3] == 0) begin
+      fail($sformatf("case %s: %s.cfg.hex is missing or out of range", name, base));
+      return 0;
+    end
+    beat_count = case_config[1];
+    output_count = case_config[2];
+    ready_length = case_config[3];
+    case_beats[beat_count - 1] = '1;
+    $readmemh({base, ".vtx.hex"}, case_beats);
+    case_ready[ready_length - 1] = 'x;
+    $readmemh({base, ".rdy.hex"}, case_ready);
+    if (case_beats[beat_count - 1] === '1 || $isunknown(case_ready[ready_length - 1])) begin
+      fail($sformatf("case %s: beat or ready file is missing or short", name));
+      return 0;
+    end
+    trace_on = with_trace;
+    if (with_trace) begin
+      case_accepts[beat_count - 1] = '1;
+      $readmemh({base, ".acc.hex"}, case_accepts);
+      if (output_count > 0) begin
+        case_outputs[output_count - 1] = '1;
+        $readmemh({base, ".out.hex"}, case_outputs);
+      end
+      if (case_accepts[beat_count - 1] === '1 || (output_count > 0 && case_outputs[output_count - 1] === '1)) begin
+        fail($sformatf("case %s: trace file is missing or short", name));
+        return 0;
+      end
+    end
+    $display("case %s: %0d beats, %0d output beats in the trace, ready pattern of %0d, CTRL %08h",
+             name, beat_count, output_count, ready_length, case_config[0]);
+    return 1;
+  endfunction
+
+  // Largest closing-event latency that the model gives for a case, over beats that met no queue
+  function automatic int case_latency(string name);
+    string base = {"tests/cases/", name};
+    int worst = 0;
+    logic [31:0] config_words [0:3];
+    for (int i = 0; i < 4; i++) config_words[i] = '1;
+    $readmemh({base, ".cfg.hex"}, config_words);
+    if (config_words[3] === '1 || config_words[2] > MAX_OUTPUTS) begin
+      fail($sformatf("case %s: no trace for the latency figure", name));
+      return -1;
+    end
+    $readmemh({base, ".out.hex"}, case_outputs);
+    for (int k = 0; k < config_words[2]; k++) begin
+      if (!case_outputs[k][320]) begin
+        int latency = int'(case_outputs[k][287:256]) - int'(case_outputs[k][319:288]) + 1;
+        if (latency > worst) worst = latency;
+      end
+    end
+    return worst;
+  endfunction
+
+  // Cycle counters of the core clock
+  longint core_cycles;
+  longint cycle;
+  bit running;
+
+  // Stream driver state
+  bit stream_enable;
+  bit stream_repeat;
+  int beat_next;
+  longint offer_at;
+  longint offer_began;
+  bit offering;
+  bit polygon_open;
+  int accepted_beats;
+  longint first_accept;
+  longint last_progress;
+
+  // Output state
+  int outputs_seen;
+  longint last_output;
+  int trapezoid_beats;
+  int abort_beats;
+  bit stall_pending;
+  logic [255:0] stall_data;
+  bit reset_seen;
+  bit in_core_reset;
+  int core_resets;
+
+  // Input parser state
+  bit parse_open;
+  int parse_count;
+  int parse_index;
+  bit parse_count_bad;
+  bit parse_frame_bad;
+  int parse_x[$];
+  int parse_y[$];
+  longint parse_first_offer;
+  longint previous_polygon_end;
+  int polygons_parsed;
+  int count_errors;
+  int frame_errors;
+  int heads_errors;
+  int accepted_polygons;
+  longint accepted_vertices;
+
+  // What happened since the last accepted polygon
+  int pending_rejected;
+  bit pending_closed;
+  longint pending_idle;
+
+  // Known control of the core
+  int vlimit_now;
+  int timeout_now;
+  longint flush_written;
+
+  // Expected polygons, in arrival order
+  polygon_record expected[$];
+  polygon_record group;
+  bit group_active;
+  bit group_aborted;
+  logic [15:0] group_key;
+  int groups_seen;
+
+  // Batch prediction from the outputs seen so far
+  bit batch_started;
+  int batch_number;
+  int batch_tag;
+  int batch_vertices;
+  int batch_heads;
+  int batch_reserved;
+  int batch_vlimit;
+  bit batch_closing;
+  int highest_batch;
+
+  decomposer geometry;
+
+  // Clear everything that a core reset clears
+  function automatic void start_epoch();
+    parse_open = 0;
+    parse_x.delete();
+    parse_y.delete();
+    expected.delete();
+    group_active = 0;
+    batch_started = 0;
+    batch_closing = 0;
+    pending_rejected = 0;
+    pending_closed = 0;
+    pending_idle = 0;
+    previous_polygon_end = cycle;
+    stall_pending = 0;
+    accepted_polygons = 0;
+    accepted_vertices = 0;
+    count_errors = 0;
+    frame_errors = 0;
+    heads_errors = 0;
+    trapezoid_beats = 0;
+    abort_beats = 0;
+    highest_batch = -1;
+  endfunction
+
+  // Open or join a batch for the polygon whose first output beat carries key
+  function automatic void start_group(logic [15:0] key);
+    int batch = key[15:8];
+    int tag = key[7:0];
+    bit opens;
+    bit must_open;
+    bit must_join;
+    int step;
+    if (expected.size() == 0) begin
+      fail($sformatf("output for batch %0d tag %0d with no polygon waiting", batch, tag));
+      group = null;
+      group_active = 1;
+      group_key = key;
+      return;
+    end
+    group = expected.pop_front();
+    group_active = 1;
+    group_aborted = 0;
+    group_key = key;
+    groups_seen++;
+    step = (batch - batch_number) & 255;
+    if (!batch_started) begin
+      opens = 1;
+      if (tag != 0 || batch > group.batch_skip)
+        fail($sformatf("first polygon after reset has batch %0d tag %0d", batch, tag));
+    end else if (batch == batch_number && tag == batch_tag + 1) begin
+      opens = 0;
+    end else begin
+      opens = 1;
+      if (tag != 0 || step < 1 || step > 1 + group.batch_skip)
+        fail($sformatf("polygon %0d has batch %0d tag %0d after batch %0d tag %0d",
+                       group.index, batch, tag, batch_number, batch_tag));
+    end
+
+    // Judge the batch choice where the rules decide it
+    must_open = !batch_started || batch_closing || group.batch_rule == RULE_NEW
+                || (batch_vlimit > 0 && batch_vertices + group.vertices > batch_vlimit)
+                || batch_heads + group.vertices > MAX_HEADS;
+    must_join = !must_open && group.batch_rule == RULE_SAME && batch_vlimit > 0
+                && batch_reserved + group.vertices <= MAX_HEADS;
+    if (batch_started && must_open && !opens)
+      fail($sformatf("polygon %0d joined batch %0d, but the batch rules close it", group.index, batch));
+    if (must_join && opens)
+      fail($sformatf("polygon %0d opened batch %0d, but fits batch %0d", group.index, batch, batch_number));
+
+    if (opens) begin
+      batch_vertices = 0;
+      batch_heads = 0;
+      batch_reserved = 0;
+      batch_vlimit = group.vlimit;
+    end
+    batch_started = 1;
+    batch_number = batch;
+    batch_tag = tag;
+    if (batch > highest_batch) highest_batch = batch;
+    batch_vertices += group.vertices;
+    batch_heads += group.heads;
+    batch_reserved += group.vertices;
+    batch_closing = group.batch_end || (opens && group.vertices > MAX_HEADS)
+                    || (opens && batch_vlimit > 0 && group.vertices > batch_vlimit);
+  endfunction
+
+  function automatic void finish_group(bit excused);
+    if (group_active && group != null && !excused && !group_aborted) begin
+      if (group.must_abort())
+        fail($sformatf("polygon %0d needs %0d chains but was not abandoned", group.index, group.widest_slab));
+      if (group.trapezoids.size() != 0)
+        fail($sformatf("polygon %0d (batch %0d tag %0d) is missing %0d trapezoids, first %s",
+                       group.index, group_key[15:8], group_key[7:0], group.trapezoids.size(),
+                       describe(group.trapezoids[0])));
+    end
+    group_active = 0;
+  endfunction
+
+  function automatic bit group_complete();
+    return group_active && (group == null || group_aborted || group.trapezoids.size() == 0);
+  endfunction
+
+  // Check one output beat against the decomposition
+  function automatic void take_output(logic [255:0] beat);
+    logic [15:0] key = beat[215:200];
+    int found = -1;
+    if (beat[255:217] != 0) fail($sformatf("trapezoid beat has reserved bits set: %h", beat[255:217]));
+    if (!group_active || key != group_key) begin
+      if (group_active) finish_group(0);
+      start_group(key);
+    end
+    if (group == null) return;
+    if (beat[216]) begin
+      abort_beats++;
+      if (beat[199:0] != 0) fail("abort beat has nonzero trapezoid fields");
+      if (!group.may_abort())
+        fail($sformatf("polygon %0d abandoned, but it needs only %0d chains", group.index, group.widest_bound));
+      if (group_aborted) fail($sformatf("second abort beat for polygon %0d", group.index));
+      group_aborted = 1;
+      return;
+    end
+    trapezoid_beats++;
+    if (group_aborted) fail($sformatf("trapezoid after the abort beat of polygon %0d", group.index));
+    if (beat[39:20] <= beat[19:0]) fail($sformatf("trapezoid of zero or negative width: %s", describe(beat[199:0])));
+    foreach (group.trapezoids[k]) begin
+      if (group.trapezoids[k] == beat[199:0]) begin
+        found = k;
+        break;
+      end
+    end
+    if (found < 0)
+      fail($sformatf("polygon %0d (batch %0d tag %0d): trapezoid not in its decomposition: %s",
+                     group.index, key[15:8], key[7:0], describe(beat[199:0])));
+    else
+      group.trapezoids.delete(found);
+  endfunction
+
+  // Frame polygons from the accepted beats, as ingest must
+  function automatic void take_input(logic [127:0] beat, longint offered);
+    int beats_needed;
+    bit ends = beat[91];
+    if (!parse_open) begin
+      longint idle = offered - previous_polygon_end - 1;
+      parse_open = 1;
+      parse_count = beat[90:80];
+      parse_index = 0;
+      parse_count_bad = parse_count < 3 || parse_count > 1024;
+      parse_frame_bad = 0;
+      parse_x.delete();
+      parse_y.delete();
+      parse_first_offer = offered;
+      if (idle > pending_idle) pending_idle = idle;
+    end
+    beats_needed = (parse_count + 1) / 2;
+    if (!parse_count_bad && !parse_frame_bad) begin
+      parse_x.push_back(beat[19:0]);
+      parse_y.push_back(beat[39:20]);
+      if (2 * parse_index + 1 < parse_count) begin
+        parse_x.push_back(beat[59:40]);
+        parse_y.push_back(beat[79:60]);
+      end
+      if (ends != (parse_index == beats_needed - 1)) parse_frame_bad = 1;
+    end
+    parse_index++;
+    if (!ends) return;
+
+    // The beat with last ends the polygon, drained or not
+    parse_open = 0;
+    previous_polygon_end = cycle;
+    polygons_parsed++;
+    if (parse_count_bad) begin
+      count_errors++;
+      pending_closed |= beat[92];
+    end else if (parse_frame_bad) begin
+      frame_errors++;
+      pending_rejected++;
+      pending_closed |= beat[92];
+    end else begin
+      polygon_record record = geometry.run(parse_x, parse_y);
+      if (record.fault != "") fail($sformatf("stimulus polygon %0d is not legal: %s", polygons_parsed, record.fault));
+      if (record.heads > MAX_HEADS) begin
+        heads_errors++;
+        pending_rejected++;
+        pending_closed |= beat[92];
+        return;
+      end
+      record.index = accepted_polygons;
+      record.batch_end = beat[92];
+      record.vlimit = vlimit_now;
+      record.batch_skip = pending_rejected > 0 ? 1 : 0;
+      record.batch_rule = RULE_SAME;
+      if (pending_closed) record.batch_rule = RULE_NEW;
+      else if (timeout_now < 0 || vlimit_now < 0 || pending_rejected > 0) record.batch_rule = -1;
+      else if (timeout_now > 0 && pending_idle >= timeout_now + TIMEOUT_MARGIN) record.batch_rule = RULE_NEW;
+      else if (timeout_now > 0 && pending_idle >= timeout_now - TIMEOUT_MARGIN) record.batch_rule = -1;
+
+      // A command may close the batch before any polygon that starts soon after it
+      if (flush_written >= 0 && parse_first_offer >= flush_written) begin
+        if (record.batch_rule == RULE_SAME) record.batch_rule = -1;
+        if (parse_first_offer > flush_written + FLUSH_WINDOW) flush_written = -1;
+      end
+      expected.push_back(record);
+      accepted_polygons++;
+      accepted_vertices += parse_count;
+      pending_rejected = 0;
+      pending_closed = 0;
+      pending_idle = 0;
+    end
+  endfunction
+
+  // Core-side monitor and stream driver
+  always @(posedge clk_core) begin
+    core_cycles++;
+    if (running) begin
+      bit resetting;
+      resetting = !rst_core_n;
+
+      // No port of the core moves a transfer in reset
+      if (resetting && (vtx_ready || trap_valid))
+        fail($sformatf("vtx_ready %b trap_valid %b while rst_core_n is low", vtx_ready, trap_valid));
+      if (resetting && !in_core_reset) begin
+        core_resets++;
+        finish_group(1);
+        start_epoch();
+        if (polygon_open) begin
+          while (beat_next < beat_count && !case_beats[beat_next][91]) beat_next++;
+          beat_next++;
+          polygon_open = 0;
+        end
+        offer_at = cycle + 1;
+        offering = 0;
+      end
+      in_core_reset = resetting;
+      if (!resetting && $isunknown({vtx_ready, trap_valid}))
+        fail("vtx_ready or trap_valid is unknown out of reset");
+
+      // Beat held while stalled
+      if (stall_pending && !reset_seen && !resetting) begin
+        if (!trap_valid) fail("trap_valid fell before its beat moved");
+        else if (trap_data !== stall_data) fail("trap_data changed while stalled");
+      end
+      stall_pending = trap_valid && !trap_ready && !resetting;
+      stall_data = trap_data;
+      reset_seen = 0;
+
+      // Input beat accepted
+      if (vtx_valid && vtx_ready && !resetting) begin
+        if (trace_on) begin
+          if (accepted_beats >= beat_count) fail("more beats accepted than offered");
+          else if (case_accepts[accepted_beats] != cycle[31:0])
+            fail($sformatf("beat %0d accepted in cycle %0d, model says %0d", beat_next, cycle,
+                           case_accepts[accepted_beats]));
+        end
+        if (accepted_beats == 0) first_accept = cycle;
+        accepted_beats++;
+        last_progress = cycle;
+        take_input(vtx_data, offer_began);
+        polygon_open = !vtx_data[91];
+        beat_next++;
+        offering = 0;
+        if (beat_next >= beat_count && stream_repeat) beat_next = 0;
+        if (beat_next < beat_count) offer_at = cycle + 1 + case_beats[beat_next][135:128];
+      end
+
+      // Output beat moved
+      if (trap_valid && trap_ready && !resetting) begin
+        if ($isunknown(trap_data)) fail("trap_data is unknown in a transfer");
+        if (trace_on) begin
+          if (outputs_seen >= output_count) fail($sformatf("extra output beat in cycle %0d: %h", cycle, trap_data));
+          else begin
+            if (trap_data != case_outputs[outputs_seen][255:0])
+              fail($sformatf("output %0d in cycle %0d is %h, model says %h", outputs_seen, cycle, trap_data,
+                             case_outputs[outputs_seen][255:0]));
+            if (cycle[31:0] != case_outputs[outputs_seen][287:256])
+              fail($sformatf("output %0d moved in cycle %0d, model says %0d", outputs_seen, cycle,
+                             case_outputs[outputs_seen][287:256]));
+          end
+        end
+        outputs_seen++;
+        last_output = cycle;
+        last_progress = cycle;
+        take_output(trap_data);
+      end
+      cycle++;
+
+      // Drive the next cycle
+      if (stream_enable && beat_next < beat_count && cycle >= offer_at) begin
+        if (!offering) offer_began = cycle;
+        offering = 1;
+        vtx_valid <= 1;
+        vtx_data <= case_beats[beat_next][127:0];
+      end else begin
+        vtx_valid <= 0;
+      end
+      trap_ready <= case_ready[cycle % ready_length];
+    end
+  end
+
+  always @(negedge rst_core_n) reset_seen = 1;
+
+  // AHB-Lite master
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                            input bit aligned = 0);
+    int waits = 0;
+    if (!aligned) @(posedge clk_fabric);
+    ahb_hsel <= 1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    @(posedge clk_fabric);
+    if (!ahb_hreadyout) fail("address phase taken while hreadyout is low");
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 0;
+    ahb_hwdata <= write ? data : 32'h0;
+    @(posedge clk_fabric);
+    error = ahb_hresp;
+    if (!ahb_hreadyout) begin
+      if (!ahb_hresp) fail($sformatf("wait state on access to %03h", address));
+      @(posedge clk_fabric);
+      if (!ahb_hreadyout || !ahb_hresp) fail($sformatf("ERROR response to %03h is not two cycles", address));
+    end else if (ahb_hresp) begin
+      fail($sformatf("ERROR response to %03h without its first cycle", address));
+    end
+    read_data = ahb_hrdata;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    ahb_access(1, address, data, 3'd2, ignored, error);
+    if (error) fail($sformatf("write to %03h got ERROR", address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_access(0, address, 32'h0, 3'd2, data, error);
+    if (error) fail($sformatf("read of %03h got ERROR", address));
+    if ($isunknown(data)) fail($sformatf("read of %03h is unknown", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                                 input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask)) fail($sformatf("%s: %03h reads %08h, expected %08h under mask %08h",
+                                                     what, address, data, value, mask));
+  endtask
+
+  // Wait until control has crossed and the core is out of reset
+  task automatic wait_control_settled(input string what);
+    logic [31:0] status;
+    int tries = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      tries++;
+    end while ((status & (STATUS_PENDING | STATUS_CORE_RESET)) != 0 && tries < 200);
+    if (tries >= 200) fail($sformatf("%s: STATUS stays %08h", what, status));
+  endtask
+
+  task automatic core_wait(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Put both domains in reset, then release them
+  task automatic reset_both(input logic [31:0] control);
+    @(negedge clk_core);
+    running = 0;
+    stream_enable = 0;
+    rst_core_n = 0;
+    ahb_hresetn = 0;
+    vtx_valid = 0;
+    trap_ready = 0;
+    repeat (RESET_CYCLES + 2) @(posedge clk_fabric);
+    @(posedge clk_fabric);
+    ahb_hresetn <= 1;
+    #(core_period * 0.3);
+    rst_core_n = 1;
+    write_register(REG_CTRL, control);
+    vlimit_now = control[10:0] >= 3 && control[10:0] <= 1024 ? int'(control[10:0]) : 512;
+    timeout_now = control[31:16];
+    core_wait(SETTLE_CYCLES);
+  endtask
+
+  // Start counting cycles and offering beats from the loaded case
+  task automatic start_traffic(input bit enable = 1);
+    @(negedge clk_core);
+    cycle = 0;
+    beat_next = 0;
+    accepted_beats = 0;
+    outputs_seen = 0;
+    offer_at = case_beats[0][135:128];
+    offering = offer_at == 0;
+    offer_began = 0;
+    polygon_open = 0;
+    in_core_reset = 0;
+    last_progress = 0;
+    first_accept = -1;
+    last_output = -1;
+    start_epoch();
+    previous_polygon_end = -1;
+    vtx_valid = enable && offer_at == 0;
+    vtx_data = case_beats[0][127:0];
+    trap_ready = case_ready[0];
+    stream_enable = enable;
+    running = 1;
+  endtask
+
+  // Wait for every beat and every trapezoid, then for a quiet spell
+  task automatic drain(input string what);
+    longint quiet_from;
+    forever begin
+      @(posedge clk_core);
+      if (cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("%s: no progress for %0d cycles (%0d of %0d beats accepted, %0d outputs, %0d polygons waiting)",
+                       what, STALL_LIMIT, accepted_beats, beat_count, outputs_seen, expected.size()));
+        break;
+      end
+      if (trace_on) begin
+        if (beat_next >= beat_count && outputs_seen >= output_count) break;
+      end else begin
+        if (beat_next >= beat_count && !parse_open && expected.size() == 0 && (!group_active || group_complete()))
+          break;
+      end
+    end
+    quiet_from = cycle;
+    core_wait(QUIET_CYCLES);
+    if (last_output >= quiet_from) fail($sformatf("%s: output after the last expected beat", what));
+    if (group_active) finish_group(0);
+  endtask
+
+  task automatic run_trace_case(string name);
+    if (!load_case(name, 1)) return;
+    reset_both(case_config[0]);
+    start_traffic();
+    drain(name);
+    stream_enable = 0;
+    $display("case %s: %0d beats accepted, %0d output beats (%0d trapezoids, %0d aborts) by cycle %0d",
+             name, accepted_beats, outputs_seen, trapezoid_beats, abort_beats, cycle);
+  endtask
+
+  // Reference workload and its figures
+  task automatic run_workload();
+    string trace_cases[$] = '{"workload", "random_1", "random_2", "directed", "errors",
+                              "batch_end", "batch_timeout", "batch_limit"};
+    int worst = 0;
+    run_trace_case("workload");
+    if (first_accept < 0 || last_output < 0 || accepted_vertices == 0) begin
+      fail("workload moved no traffic");
+      return;
+    end
+    $display("FIGURE cycles_per_event %0.3f", real'(last_output - first_accept + 1) / real'(accepted_vertices));
+    foreach (trace_cases[k]) begin
+      int latency = case_latency(trace_cases[k]);
+      if (latency > worst) worst = latency;
+    end
+    $display("FIGURE event_to_trap_cycles %0d", worst);
+  endtask
+
+  // Core and fabric resets at random points of the traffic
+  task automatic run_resets();
+    logic [31:0] data;
+    bit error;
+    if (!load_case("traffic", 0)) return;
+    reset_both(CTRL_DEFAULT);
+    stream_repeat = 1;
+    start_traffic();
+    for (int round = 0; round < 9; round++) begin
+      int kind = round % 3;
+      core_wait($urandom_range(150, 900));
+      #($urandom_range(0, 999) * core_period / 1000.0);
+      $display("reset round %0d: %s reset at cycle %0d, %0d polygons accepted so far", round,
+               kind == 0 ? "core" : (kind == 1 ? "fabric" : "core and fabric"), cycle, accepted_polygons);
+      if (kind != 1) rst_core_n = 0;
+      if (kind != 0) ahb_hresetn = 0;
+      if (kind == 1) begin
+        repeat (RESET_CYCLES) @(posedge clk_fabric);
+        ahb_hresetn <= 1;
+        ahb_access(0, REG_ID, 0, 3'd2, data, error, 1);
+        if (data !== ID_VALUE || error) fail($sformatf("ID reads %08h in the first cycle after the fabric reset", data));
+      end else begin
+        fork
+          begin
+            #(RESET_CYCLES * core_period);
+            rst_core_n = 1;
+          end
+          if (kind == 2) begin
+            repeat (RESET_CYCLES) @(posedge clk_fabric);
+            ahb_hresetn <= 1;
+            ahb_access(1, REG_IRQ_EN, 32'h5, 3'd2, data, error, 1);
+          end
+        join
+        if (kind == 2) expect_register(REG_IRQ_EN, 32'h5, 32'hF, "IRQ_EN written in the first cycle after reset");
+      end
+      expect_register(REG_CTRL, CTRL_DEFAULT, '1, "CTRL after reset");
+      if (kind == 2) write_register(REG_IRQ_EN, 0);
+    end
+    stream_repeat = 0;
+    drain("resets");
+    core_wait(64);
+    expect_register(REG_POLYGONS, accepted_polygons, '1, "POLYGONS since the last core reset");
+    expect_register(REG_VERTICES, accepted_vertices, '1, "VERTICES since the last core reset");
+    $display("resets: %0d core resets, %0d polygons and %0d output beats checked since the last one",
+             core_resets, accepted_polygons, outputs_seen);
+  endtask
+
+  // Play a probe case once from its first beat and check its batches
+  task automatic play_probe(string what);
+    @(negedge clk_core);
+    beat_next = 0;
+    offer_at = cycle + 1;
+    offering = 0;
+    stream_enable = 1;
+    drain(what);
+    stream_enable = 0;
+  endtask
+
+  // Resets in every cycle of a control transfer between the clocks
+  task automatic run_crossing();
+    logic [31:0] data;
+    bit error;
+    if (!load_case("limit_probe", 0)) return;
+    reset_both(32'h0000_0200);
+    start_traffic(0);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 24; offset++) begin
+        logic [31:0] control = (offset % 2) ? 32'h0000_0040 : 32'h0000_0064;
+        logic [31:0] survivor = kind == 0 ? control : CTRL_DEFAULT;
+        write_register(REG_CTRL, control);
+        core_wait(offset);
+        #($urandom_range(0, 999) * core_period / 1000.0);
+        if (kind == 0) begin
+          rst_core_n = 0;
+          #(RESET_CYCLES * core_period);
+          rst_core_n = 1;
+        end else begin
+          ahb_hresetn = 0;
+          repeat (RESET_CYCLES) @(posedge clk_fabric);
+          ahb_hresetn <= 1;
+          ahb_access(0, REG_CTRL, 0, 3'd2, data, error, 1);
+          if (data !== survivor || error) fail($sformatf("CTRL reads %08h in the first cycle after the fabric reset", data));
+        end
+        expect_register(REG_CTRL, survivor, '1, kind == 0 ? "CTRL kept over a core reset" : "CTRL after a fabric reset");
+        core_wait(64);
+        wait_control_settled("control transfer after reset");
+        vlimit_now = survivor[10:0];
+        timeout_now = survivor[31:16];
+        play_probe($sformatf("%s reset %0d cycles into a control transfer", kind == 0 ? "core" : "fabric", offset));
+      end
+    end
+    $display("crossing: %0d core resets, %0d probe polygons checked", core_resets, groups_seen);
+
+    // A command written during a core reset is applied once afterwards
+    if (!load_case("flush_probe", 0)) return;
+    write_register(REG_CTRL, 32'h0000_0200);
+    wait_control_settled("CTRL before the command test");
+    vlimit_now = 512;
+    timeout_now = 0;
+    @(negedge clk_core);
+    rst_core_n = 0;
+    write_register(REG_CMD, 32'h1);
+    repeat (20) @(posedge clk_fabric);
+    read_register(REG_STATUS, data);
+    if (!data[10]) fail($sformatf("STATUS %08h: no command pending during the core reset", data));
+    if (!data[9]) fail($sformatf("STATUS %08h: CORE_RESET clear during the core reset", data));
+    rst_core_n = 1;
+    flush_written = cycle;
+    play_probe("command written during a core reset");
+    wait_control_settled("command after the core reset");
+  endtask
+
+  // Registers, responses, counters and interrupt
+  task automatic run_registers();
+    logic [31:0] data;
+    bit error;
+    logic [11:0] unused[$] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+    logic [11:0] counters[$] = '{REG_POLYGONS, REG_VERTICES, REG_TRAPEZOIDS, REG_BATCHES, REG_COUNT_ERRORS,
+                                 REG_FRAME_ERRORS, REG_HEADS_ERRORS, REG_TABLE_ERRORS};
+    if (!load_case("errors", 0)) return;
+
+    // Reset values, with an access in the first cycle after the fabric reset
+    rst_core_n = 0;
+    ahb_hresetn = 0;
+    repeat (RESET_CYCLES + 1) @(posedge clk_fabric);
+    ahb_hresetn <= 1;
+    ahb_access(0, REG_ID, 0, 3'd2, data, error, 1);
+    if (data !== ID_VALUE || error) fail($sformatf("ID reads %08h in the first cycle after reset", data));
+    repeat (20) @(posedge clk_fabric);
+    expect_register(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET | 32'h0F, "STATUS while the core is in reset");
+    rst_core_n = 1;
+    core_wait(SETTLE_CYCLES);
+    expect_register(REG_ID, ID_VALUE, '1, "ID");
+    expect_register(REG_CTRL, CTRL_DEFAULT, '1, "CTRL reset value");
+    expect_register(REG_CMD, 0, '1, "CMD reads zero");
+    expect_register(REG_STATUS, 0, '1, "STATUS reset value");
+    expect_register(REG_IRQ_EN, 0, '1, "IRQ_EN reset value");
+    foreach (counters[k]) expect_register(counters[k], 0, '1, "counter reset value");
+    if (ahb_irq !== 0) fail("ahb_irq set after reset");
+    expect_register(12'h001, ID_VALUE, '1, "ID at byte offset 1");
+    expect_register(12'h003, ID_VALUE, '1, "ID at byte offset 3");
+
+    // Unused addresses read as zero and ignore writes
+    foreach (unused[k]) begin
+      write_register(unused[k], 32'hFFFF_FFFF);
+      expect_register(unused[k], 0, '1, "unused address");
+    end
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, '1, "ID after a write");
+    write_register(REG_POLYGONS, 32'h1234);
+    expect_register(REG_POLYGONS, 0, '1, "POLYGONS after a write");
+
+    // Only word accesses are taken
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_access(1, REG_CTRL, 32'h0000_0040, size[2:0], data, error);
+      if (!error) fail($sformatf("write of size %0d was not refused", size));
+      ahb_access(0, REG_ID, 0, size[2:0], data, error);
+      if (!error) fail($sformatf("read of size %0d was not refused", size));
+    end
+    ahb_access(1, REG_IRQ_EN, 32'hF, 3'd0, data, error);
+    expect_register(REG_CTRL, CTRL_DEFAULT, '1, "CTRL after refused writes");
+    expect_register(REG_IRQ_EN, 0, '1, "IRQ_EN after a refused write");
+
+    // Vertex limit range and the zero field
+    write_register(REG_CTRL, 32'hFFFF_FC00);
+    expect_register(REG_CTRL, 32'hFFFF_0400, '1, "CTRL with VLIMIT 1024");
+    write_register(REG_CTRL, 32'h0012_0002);
+    expect_register(REG_CTRL, 32'h0012_0400, '1, "CTRL with VLIMIT 2 refused");
+    write_register(REG_CTRL, 32'h0034_0401);
+    expect_register(REG_CTRL, 32'h0034_0400, '1, "CTRL with VLIMIT 1025 refused");
+    write_register(REG_CTRL, 32'h0000_0003);
+    expect_register(REG_CTRL, 32'h0000_0003, '1, "CTRL with VLIMIT 3");
+    write_register(REG_CTRL, 32'h0000_07FF);
+    expect_register(REG_CTRL, 32'h0000_0003, '1, "CTRL with VLIMIT 2047 refused");
+    write_register(REG_CTRL, 32'h0001_F864);
+    expect_register(REG_CTRL, 32'h0001_0064, '1, "CTRL bits 15:11");
+    write_register(REG_CTRL, CTRL_DEFAULT);
+    read_register(REG_STATUS, data);
+    write_register(REG_IRQ_EN, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_EN, 32'hF, 32'hF, "IRQ_EN enables");
+    write_register(REG_IRQ_EN, 0);
+    wait_control_settled("CTRL restored");
+
+    // Traffic with every error, then the counters
+    vlimit_now = 512;
+    timeout_now = 256;
+    reset_seen = 0;
+    start_traffic();
+    core_wait(20);
+    read_register(REG_STATUS, data);
+    if (!data[8]) fail($sformatf("STATUS %08h: BUSY clear during traffic", data));
+    drain("errors traffic");
+    stream_enable = 0;
+    core_wait(64);
+    expect_register(REG_POLYGONS, accepted_polygons, '1, "POLYGONS");
+    expect_register(REG_VERTICES, accepted_vertices, '1, "VERTICES");
+    expect_register(REG_TRAPEZOIDS, trapezoid_beats, '1, "TRAPEZOIDS");
+    expect_register(REG_BATCHES, highest_batch + 1, '1, "BATCHES");
+    expect_register(REG_COUNT_ERRORS, count_errors, '1, "COUNT_ERRORS");
+    expect_register(REG_FRAME_ERRORS, frame_errors, '1, "FRAME_ERRORS");
+    expect_register(REG_HEADS_ERRORS, heads_errors, '1, "HEADS_ERRORS");
+    expect_register(REG_TABLE_ERRORS, abort_beats, '1, "TABLE_ERRORS");
+    expect_register(REG_STATUS, 32'hF, 32'h1FF, "STATUS after every error");
+    if (ahb_irq !== 0) fail("ahb_irq set with no enable");
+
+    // Interrupt follows the enabled sticky bits
+    write_register(REG_IRQ_EN, 32'h4);
+    repeat (2) @(posedge clk_fabric);
+    if (ahb_irq !== 1) fail("ahb_irq clear with HEADS_ERR enabled");
+    write_register(REG_STATUS, 32'hB);
+    expect_register(REG_STATUS, 32'h4, 32'hF, "STATUS after clearing three bits");
+    repeat (2) @(posedge clk_fabric);
+    if (ahb_irq !== 1) fail("ahb_irq fell while HEADS_ERR is still set");
+    write_register(REG_STATUS, 32'h4);
+    repeat (2) @(posedge clk_fabric);
+    if (ahb_irq !== 0) fail("ahb_irq stays set after HEADS_ERR was cleared");
+    expect_register(REG_STATUS, 0, 32'hF, "STATUS after clearing");
+    write_register(REG_IRQ_EN, 0);
+
+    // CLEAR sets every counter to zero
+    write_register(REG_CMD, 32'h2);
+    core_wait(64);
+    wait_control_settled("CLEAR");
+    core_wait(64);
+    foreach (counters[k]) expect_register(counters[k], 0, '1, "counter after CLEAR");
+
+    // A core reset alone restarts the counters and keeps the registers
+    start_traffic();
+    core_wait(400);
+    write_register(REG_IRQ_EN, 32'h3);
+    rst_core_n = 0;
+    repeat (20) @(posedge clk_fabric);
+    expect_register(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET, "CORE_RESET during a core reset");
+    rst_core_n = 1;
+    stream_enable = 0;
+    core_wait(64);
+    wait_control_settled("core reset");
+    core_wait(64);
+    expect_register(REG_IRQ_EN, 32'h3, '1, "IRQ_EN kept over a core reset");
+    expect_register(REG_CTRL, CTRL_DEFAULT, '1, "CTRL kept over a core reset");
+    foreach (counters[k]) expect_register(counters[k], 0, '1, "counter after a core reset");
+    expect_register(REG_STATUS, 0, STATUS_BUSY | STATUS_CORE_RESET, "STATUS after a core reset");
+  endtask
+
+  // Watchdog on simulated time
+  initial begin
+    #(500_000.0);
+    $display("BENCH FAIL: watchdog, the run took over 500 us of simulated time");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.1765;
+    fabric_period = 2.3529;
+    void'($urandom(seed));
+    fabric_phase = $urandom_range(0, 999) * fabric_period / 1000.0;
+    $display("test %s, seed %0d, clk_core %0.4f ns, clk_fabric %0.4f ns with phase %0.3f ns",
+             test_name, seed, core_period, fabric_period, fabric_phase);
+
+    // Idle inputs
+    clk_core = 0;
+    clk_fabric = 0;
+    rst_core_n = 0;
+    ahb_hresetn = 0;
+    vtx_valid = 0;
+    vtx_data = '0;
+    trap_ready = 0;
+    ahb_hsel = 0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    errors = 0;
+    running = 0;
+    stream_enable = 0;
+    stream_repeat = 0;
+    core_cycles = 0;
+    cycle = 0;
+    flush_written = -1;
+    vlimit_now = 512;
+    timeout_now = 256;
+    highest_batch = -1;
+    trapezoid_beats = 0;
+    abort_beats = 0;
+    groups_seen = 0;
+    core_resets = 0;
+    geometry = new;
+
+    fork
+      forever #(core_period / 2) clk_core = ~clk_core;
+      begin
+        #(fabric_phase);
+        forever #(fabric_period / 2) clk_fabric = ~clk_fabric;
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_trace_case($sformatf("random_%0d", seed));
+      "directed": run_trace_case("directed");
+      "errors": run_trace_case("errors");
+      "batches": begin
+        run_trace_case("batch_end");
+        run_trace_case("batch_timeout");
+        run_trace_case("batch_limit");
+      end
+      "resets": run_resets();
+      "crossing": run_crossing();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d mismatches", errors);
+    $finish;
+  end
+
+endmodule
