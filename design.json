@@ -38,9 +38,9 @@
       "+test=directed",
       "+test=errors",
       "+test=batches",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=crossing +seed=3",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=crossing +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=registers"
     ]
   },

@@ -563,6 +563,19 @@ module mcd_tb;
 
   always @(negedge rst_core_n) reset_seen = 1;
 
+  // Fabric-side monitor: the bus stays ready through a fabric reset
+  int fabric_reset_edges;
+  always @(posedge clk_fabric) begin
+    if (!ahb_hresetn) begin
+      fabric_reset_edges++;
+      if (fabric_reset_edges > 1 && (ahb_hreadyout !== 1 || ahb_hresp !== 0))
+        fail($sformatf("hreadyout %b hresp %b during the fabric reset", ahb_hreadyout, ahb_hresp));
+    end else begin
+      fabric_reset_edges = 0;
+      if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_irq})) fail("AHB outputs unknown out of reset");
+    end
+  end
+
   // AHB-Lite master
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input logic [2:0] size, output logic [31:0] read_data, output bit error,
@@ -767,8 +780,8 @@ module mcd_tb;
     core_wait(64);
     expect_register(REG_POLYGONS, accepted_polygons, '1, "POLYGONS since the last core reset");
     expect_register(REG_VERTICES, accepted_vertices, '1, "VERTICES since the last core reset");
-    $display("resets: %0d core resets, %0d polygons and %0d output beats checked since the last one",
-             core_resets, accepted_polygons, outputs_seen);
+    $display("resets: %0d core resets, %0d output beats, %0d polygons since the last reset",
+             core_resets, outputs_seen, accepted_polygons);
   endtask
 
   // Play a probe case once from its first beat and check its batches
@@ -1004,6 +1017,7 @@ module mcd_tb;
     test_mode = 0;
     scan_in = '0;
     errors = 0;
+    fabric_reset_edges = 0;
     running = 0;
     stream_enable = 0;
     stream_repeat = 0;

@@ -354,31 +354,36 @@ def workload_case():
     rng = random.Random(20260850)
     case = Case("workload")
     target = 4800
-    mix = [("manhattan", 0.60), ("diagonal", 0.15), ("curved", 0.25)]
-    shares = {kind: 0 for kind, _ in mix}
+    shares = {"manhattan": 0.60, "diagonal": 0.15, "curved": 0.25}
+    made = {kind: 0 for kind in shares}
     polygons = []
-    while sum(shares.values()) < target:
-        kind = min(mix, key=lambda item: shares[item[0]] / item[1])[0]
-        if kind == "manhattan":
-            roll = rng.random()
-            if roll < 0.45:
-                points = legal(lambda: rectangle(rng.randint(8, 2000), rng.randint(8, 2000)), rng)
-            elif roll < 0.9:
-                points = legal(lambda: opc_polygon(rng.randint(60, 3000), rng.randint(60, 3000), rng, jogs=4), rng)
+
+    # fill each share of the vertex count, then mix the polygons
+    for kind, share in shares.items():
+        goal = round(target * share)
+        while made[kind] < goal:
+            left = goal - made[kind]
+            if kind == "curved":
+                count = min(256, left) if left >= 64 else 64
+                points = legal(lambda: curved_polygon(count, rng.randint(60 * count, 200 * count), rng), rng)
+            elif kind == "diagonal":
+                points = legal(lambda: diagonal_polygon(rng, rng.randint(40, 4000)), rng)
             else:
-                points = legal(lambda: manhattan_letter(rng, rng.randint(40, 3000)), rng)
-        elif kind == "diagonal":
-            points = legal(lambda: diagonal_polygon(rng, rng.randint(40, 4000)), rng)
-        else:
-            count = rng.randint(64, 256)
-            points = legal(lambda: curved_polygon(count, rng.randint(60 * count, 200 * count), rng), rng)
-        shares[kind] += len(points)
-        polygons.append(points)
+                roll = rng.random()
+                if roll < 0.45:
+                    points = legal(lambda: rectangle(rng.randint(8, 2000), rng.randint(8, 2000)), rng)
+                elif roll < 0.9:
+                    points = legal(lambda: opc_polygon(rng.randint(60, 3000), rng.randint(60, 3000), rng, jogs=4), rng)
+                else:
+                    points = legal(lambda: manhattan_letter(rng, rng.randint(40, 3000)), rng)
+            made[kind] += len(points)
+            polygons.append(points)
+    rng.shuffle(polygons)
     for index, points in enumerate(polygons):
         case.add(points, batch_end=index == len(polygons) - 1)
     heads = sum(chain_count(p) for p in polygons)
     print("workload mix: %s, %.3f heads a vertex" % (
-        ", ".join("%s %.2f" % (k, v / case.vertices) for k, v in shares.items()), heads / case.vertices))
+        ", ".join("%s %.2f" % (k, v / case.vertices) for k, v in made.items()), heads / case.vertices))
     return case
 
 
