@@ -119,7 +119,7 @@ module mcd_tb;
   string case_name;
   logic [31:0] case_config [0:3];
   logic [135:0] case_beats [0:MAX_BEATS - 1];
-  logic [0:0] case_ready [0:MAX_READY - 1];
+  logic [3:0] case_ready [0:MAX_READY - 1];
   logic [31:0] case_accepts [0:MAX_BEATS - 1];
   logic [327:0] case_outputs [0:MAX_OUTPUTS - 1];
   int beat_count;
@@ -142,9 +142,9 @@ module mcd_tb;
     ready_length = case_config[3];
     case_beats[beat_count - 1] = '1;
     $readmemh({base, ".vtx.hex"}, case_beats);
-    case_ready[ready_length - 1] = 'x;
+    case_ready[ready_length - 1] = '1;
     $readmemh({base, ".rdy.hex"}, case_ready);
-    if (case_beats[beat_count - 1] === '1 || $isunknown(case_ready[ready_length - 1])) begin
+    if (case_beats[beat_count - 1] === '1 || case_ready[ready_length - 1] > 1) begin
       fail($sformatf("case %s: beat or ready file is missing or short", name));
       return 0;
     end
@@ -557,7 +557,7 @@ module mcd_tb;
       end else begin
         vtx_valid <= 0;
       end
-      trap_ready <= case_ready[cycle % ready_length];
+      trap_ready <= case_ready[cycle % ready_length][0];
     end
   end
 
@@ -681,7 +681,7 @@ module mcd_tb;
     previous_polygon_end = -1;
     vtx_valid = enable && offer_at == 0;
     vtx_data = case_beats[0][127:0];
-    trap_ready = case_ready[0];
+    trap_ready = case_ready[0][0];
     stream_enable = enable;
     running = 1;
   endtask
@@ -1030,6 +1030,7 @@ module mcd_tb;
     trapezoid_beats = 0;
     abort_beats = 0;
     groups_seen = 0;
+    polygons_parsed = 0;
     core_resets = 0;
     geometry = new;
 
