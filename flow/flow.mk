@@ -1,0 +1,116 @@
+# Physical flow of mcd
+
+FLOW_DIR ?= build/flow
+FLOW_PLATFORM ?= $(FLOW_DIR)/platform
+FLOW_OUT ?= $(FLOW_DIR)/run
+FLOW_SYNTH ?= $(FLOW_DIR)/synth
+FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_SDC ?= constraints/func.sdc
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_CORE_SIZE ?=
+PLATFORM_SOURCE ?= $(FLOW_HOME)/platforms/asap7
+
+# Flops of the synchronizers, which stay off the scan chains
+FLOW_SYNCHRONIZERS ?= *u_reset_sync.* *u_sync*.*
+
+export FLOW_PLATFORM FLOW_OUT FLOW_SETTINGS FLOW_SDC FLOW_CORE_SIZE FLOW_SYNCHRONIZERS
+
+FLOW_SCRIPTS = flow/platform.tcl flow/timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+
+# Rewrite a stamp only when the checksums of its inputs change, so that a stage runs again
+# after a change of content and not after a mere touch
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: macro-set macro-set-test synth floorplan global-place place flow-ci flow-check flow-check-test FORCE
+FORCE:
+
+# Macro set
+$(FLOW_DIR)/stamps/platform: flow/macro_set.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_PLATFORM)/macros.txt: $(FLOW_DIR)/stamps/platform
+	tclsh flow/macro_set.tcl $(PLATFORM_SOURCE) $(FLOW_PLATFORM)
+
+macro-set: $(FLOW_PLATFORM)/macros.txt
+
+# Synthesis
+$(FLOW_DIR)/stamps/synth: $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) $(FLOW_PLATFORM)/macros.txt FORCE
+	$(content_stamp)
+
+$(FLOW_SYNTH)/mcd.v: $(FLOW_DIR)/stamps/synth
+	rm -rf $(FLOW_SYNTH) && mkdir -p $(FLOW_SYNTH)
+	$(SYNTHESIZE) mcd $(FLOW_PLATFORM) $(FLOW_SDC) $(FLOW_SYNTH) $(FLOW_THREADS) $(FLOW_RTL) 2>&1 | tee $(FLOW_SYNTH)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+synth: $(FLOW_SYNTH)/mcd.v
+
+# Floorplan, power grid and scan swap
+$(FLOW_DIR)/stamps/floorplan: $(FLOW_SYNTH)/mcd.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan
+	mkdir -p $(FLOW_OUT)
+	FLOW_NETLIST=$(FLOW_SYNTH)/mcd.v $(LAYOUT) -log $(FLOW_OUT)/2_floorplan.log flow/floorplan.tcl
+
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+
+# Global placement and scan stitch
+$(FLOW_DIR)/stamps/global_place: $(FLOW_OUT)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/3_global_place.odb: $(FLOW_DIR)/stamps/global_place
+	$(LAYOUT) -log $(FLOW_OUT)/3_global_place.log flow/global_place.tcl
+
+global-place: $(FLOW_OUT)/3_global_place.odb
+
+# Repair and detailed placement
+$(FLOW_DIR)/stamps/place: $(FLOW_OUT)/3_global_place.odb flow/place.tcl $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_DIR)/stamps/place
+	$(LAYOUT) -log $(FLOW_OUT)/4_place.log flow/place.tcl
+
+place: $(FLOW_OUT)/4_place.odb
+
+# Own check of the placed design against the floorplan and scan targets
+FLOW_CHECK_DB ?= $(FLOW_OUT)/4_place.odb
+
+flow-check: $(FLOW_CHECK_DB)
+	FLOW_CHECK_DB=$(FLOW_CHECK_DB) $(LAYOUT) -log $(FLOW_OUT)/check.log flow/check_floorplan.tcl
+
+# Feed the check a channel narrower than the specification allows and a signal layer above M7,
+# and expect it to fail
+flow-check-test: $(FLOW_CHECK_DB)
+	mkdir -p $(FLOW_DIR)/check_test
+	sed -e 's/^set sram_channel .*/set sram_channel 12.0/' -e 's/^set signal_layers .*/set signal_layers M2-M8/' \
+	    $(FLOW_SETTINGS) > $(FLOW_DIR)/check_test/settings.tcl
+	if FLOW_SETTINGS=$(FLOW_DIR)/check_test/settings.tcl FLOW_CHECK_DB=$(FLOW_CHECK_DB) \
+	    $(LAYOUT) -log $(FLOW_DIR)/check_test/check.log flow/check_floorplan.tcl; then \
+	    echo "flow-check-test: the check passed a wrong setting"; exit 1; \
+	fi
+	grep -q "check: FAIL  SRAM channel 12.0" $(FLOW_DIR)/check_test/check.log
+	grep -q "check: FAIL  signal layers M2-M8" $(FLOW_DIR)/check_test/check.log
+	@echo "flow-check-test: the check failed on the wrong settings, as it must"
+
+# Show that a reference to the withdrawn SRAM fails synthesis and linking
+MACRO_TEST = $(FLOW_DIR)/macro_test
+
+macro-set-test: $(FLOW_PLATFORM)/macros.txt
+	rm -rf $(MACRO_TEST) && mkdir -p $(MACRO_TEST)/synth
+	printf '%s\n' 'module withdrawn (input logic clk, input logic [6:0] addr, input logic [127:0] wdata, output logic [127:0] rdata);' \
+	    '  fakeram_256x128 u_macro (.clk(clk), .ce_in(1'"'"'b1), .we_in(1'"'"'b0), .addr_in({1'"'"'b0, addr}), .wd_in(wdata), .rd_out(rdata));' \
+	    'endmodule' > $(MACRO_TEST)/withdrawn.sv
+	printf '%s\n' 'create_clock -name clk -period 1176.5 [get_ports clk]' > $(MACRO_TEST)/withdrawn.sdc
+	if $(SYNTHESIZE) withdrawn $(FLOW_PLATFORM) $(MACRO_TEST)/withdrawn.sdc $(MACRO_TEST)/synth 1 $(MACRO_TEST)/withdrawn.sv \
+	    > $(MACRO_TEST)/synth.log 2>&1; then \
+	    echo "macro-set-test: synthesis took the withdrawn SRAM"; exit 1; fi
+	grep fakeram_256x128 $(MACRO_TEST)/synth.log
+	printf '%s\n' 'module withdrawn (clk);' '  input clk;' '  fakeram_256x128 u_macro (.clk(clk));' 'endmodule' > $(MACRO_TEST)/withdrawn.v
+	printf '%s\n' 'source flow/platform.tcl' 'read_verilog $$::env(MACRO_TEST_NETLIST)' 'link_design withdrawn' > $(MACRO_TEST)/link.tcl
+	if MACRO_TEST_NETLIST=$(MACRO_TEST)/withdrawn.v $(LAYOUT) -log $(MACRO_TEST)/link.log $(MACRO_TEST)/link.tcl > /dev/null 2>&1; then \
+	    echo "macro-set-test: linking took the withdrawn SRAM"; exit 1; fi
+	grep fakeram_256x128 $(MACRO_TEST)/link.log
+	@echo "macro-set-test: synthesis and linking refuse fakeram_256x128, as they must"

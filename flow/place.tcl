@@ -1,0 +1,27 @@
+# mcd repair and detailed placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out $::env(FLOW_OUT)
+source $::env(FLOW_SETTINGS)
+source $flow_dir/platform.tcl
+read_db $out/3_global_place.odb
+source $flow_dir/timing.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Buffer the ports, then repair slew, load and fanout, the scan enable tree among them
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at the slow corner with ideal clocks
+repair_timing -setup -setup_margin 0
+detailed_placement
+improve_placement
+check_placement
+estimate_parasitics -placement
+
+report_stage 4_place
+write_db $out/4_place.odb
+write_def $out/4_place.def

@@ -1,0 +1,17 @@
+# Constraints and wire values of a stage
+
+# Leave scan enable free, so that repair covers its tree too
+set ::scan_enable_free 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_PLATFORM)/setRC.tcl
+
+# Report slack and the worst paths of a stage
+proc report_stage {stage} {
+    set out $::env(FLOW_OUT)
+    puts "$stage: setup WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
+    report_tns > $out/reports/$stage.tns.txt
+    report_worst_slack -max >> $out/reports/$stage.tns.txt
+    report_checks -path_delay max -group_path_count 20 -format end > $out/reports/$stage.ends.txt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/reports/$stage.paths.txt
+    report_design_area > $out/reports/$stage.area.txt
+}
