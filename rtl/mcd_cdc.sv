@@ -216,9 +216,12 @@ module mcd_cdc (
   assign status_core_reset = core_reset_fabric;
 
   // Acknowledge control words in the core
+  // In a core reset the acknowledge may fall but not rise. A word taken just before the reset
+  // then stays acknowledged and is never applied twice, and a word requested during the reset
+  // waits for the core to leave it.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      control_acknowledge <= 1'b0;
+      control_acknowledge <= control_acknowledge && control_request_core;
     end else begin
       control_acknowledge <= control_request_core;
     end
