@@ -263,10 +263,14 @@ once their new values have crossed (see the specification, section Resets).
      - RW1C
      - 0
      - ``[0] COUNT_ERR``, ``[1] FRAME_ERR``, ``[2] HEADS_ERR``, ``[3] TABLE_ERR``: sticky,
-       set when the matching counter's shadow changes, cleared by writing 1.
+       set when a copy of the counters brings a new error of that kind, cleared by writing 1.
+       The first copy after ``ahb_hresetn`` sets none of them.
        ``[8] BUSY`` (RO) the core holds an open batch or work in flight.
        ``[9] CORE_RESET`` (RO) the core domain is in reset.
-       ``[10] PENDING`` (RO) a control word or command is still crossing to the core.
+       ``[10] PENDING`` (RO) a control word or command is still crossing to the core. It is
+       set from the cycle after a write of ``CTRL`` or ``CMD``, after ``ahb_hresetn`` and
+       during a core reset. Once it reads 0, the core holds the value of ``CTRL`` and has
+       applied every command written before.
    * - 0x010
      - ``IRQ_EN``
      - RW
@@ -345,5 +349,16 @@ Requests that meet
    * - A write of ``CMD`` while the core is in reset
      - The command is held on the fabric side and applied after the core leaves reset,
        unless ``ahb_hresetn`` is asserted first.
+   * - A command that the core takes in the cycle in which its reset starts
+     - It is applied once, before the reset, which then clears what it did. It is never
+       applied again after the reset.
+   * - A second write of ``FLUSH`` or ``CLEAR`` while the first is still pending
+     - The two are applied as one if the first has not been sent yet, otherwise one after
+       the other.
+   * - ``ahb_hresetn`` while a control word crosses
+     - The core keeps its previous word or takes the one under way whole, then receives the
+       reset value of ``CTRL``. It never holds a mix of two words.
+   * - ``CTRL`` written while the core is in reset
+     - The register takes the value at once. The core receives it after it leaves reset.
    * - Ingest writes and the sweep reads the chain store in one cycle
      - They use different halves and never meet on one memory bank.
