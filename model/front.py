@@ -419,6 +419,8 @@ class Ingest:
         quiet = (was_open and not request and not self.fifo and self.s1 is None
                  and self.s2 is None and not self.input_mid and not self.vtx_valid_seen)
         write_busy = self.store_write_enable or self.head_write_enable
+        busy = int(bool(self.batch_open or self.fifo or self.s1 or self.s2 or self.input_mid
+                        or self.done_queue or request or write_busy))
 
         # Stage 2
         writes = []
@@ -481,9 +483,7 @@ class Ingest:
             self.input_mid = 1 - field(vtx_data, 91, 1)
         self.vtx_valid_seen = int(bool(vtx_valid))
         self.vtx_ready = int(len(self.fifo) < 2)
-        self.ingest_busy = int(bool(self.batch_open or self.fifo or self.s1 or self.s2
-                                    or self.input_mid or self.done_queue or self.close_request
-                                    or self.store_write_enable or self.head_write_enable))
+        self.ingest_busy = busy
         return accept
 
 
