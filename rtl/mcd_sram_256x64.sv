@@ -1,0 +1,26 @@
+// SRAM wrapper, 256 words of 64 bits
+module mcd_sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic chip_enable;
+
+  // Hold the macro idle during scan shift
+  assign chip_enable = enable & ~scan_en;
+
+  fakeram_256x64 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule
