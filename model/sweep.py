@@ -120,6 +120,7 @@ class SweepModel:
         # statistics
         self.steps = {"advance": 0, "remove": 0, "insert": 0, "abort": 0, "token": 0}
         self.stall_cycles = 0
+        self.step_cycles = 0
         self.discarded = 0
 
     # ports
@@ -375,6 +376,8 @@ class SweepModel:
             self.fifo.append(write_beat)
         assert len(self.fifo) <= EMITTER_FIFO_SIZE
 
+        if self.phase != IDLE or phase_next not in (IDLE, "token"):
+            self.step_cycles += 1
         self.phase = phase_next
         self.drop_active = drop_active
         self.batch_done = batch_done
@@ -663,7 +666,7 @@ SELF_TEST_POLYGONS = {
     "split_diagonal": [(0, 0), (100, 100), (40, 90), (100, 120), (0, 130)],
     "octagon_clockwise": [(10, 0), (0, 10), (0, 20), (10, 30), (20, 30), (30, 20), (30, 10), (20, 0)],
     "shared_minima": [(0, 50), (30, 0), (60, 40), (90, 0), (120, 50), (90, 100), (60, 60), (30, 100)],
-    "notch": [(0, 0), (50, 0), (50, 40), (20, 30), (50, 20), (50, 60), (0, 60)],
+    "notch": [(0, 0), (50, 0), (50, 20), (20, 30), (50, 40), (50, 60), (0, 60)],
     "stale_compare": [(0, 0), (10, 10), (20, 0), (40, 0), (40, 8), (12, 9), (40, 12), (40, 20), (0, 20)],
 }
 

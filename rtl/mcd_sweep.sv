@@ -428,7 +428,7 @@ module mcd_sweep (
   assign advance_enable = phase == Advance3;
   assign remove_enable = phase == Remove3;
   assign table_clear = start_abort;
-  assign span_x = phase == Idle ? front_x : (insert_enable ? first_start[39:20] : step_x);
+  assign span_x = insert_enable ? first_start[39:20] : step_x;
 
   assign queue_clear = start_abort;
   assign queue_pops = phase == Advance3 ? 2'd1 : (phase == Remove3 ? 2'd2 : 2'd0);
