@@ -48,7 +48,7 @@
   "model": "model/mcd_model.py",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_cycles_per_event", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
