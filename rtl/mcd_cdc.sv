@@ -66,6 +66,11 @@ module mcd_cdc (
   logic              control_acknowledge;
   logic              control_capture;
   logic              clear_counters;
+  logic              polygon_event;
+  logic [10:0]       vertices_event;
+  logic [5:0]        count_events;
+  logic [7:0][10:0]  increments;
+  logic [7:0]        carry_pending;
   logic [7:0][31:0]  counters;
   logic [3:0]        error_pulses;
   logic [3:0]        error_seen;
@@ -250,23 +255,43 @@ module mcd_cdc (
     end
   end
 
+  // Register the event pulses
+  // The pulses come from ingest and the sweep across the die, so they are registered here
+  // before the 32-bit adders.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      polygon_event <= 1'b0;
+      vertices_event <= '0;
+      count_events <= '0;
+    end else begin
+      polygon_event <= event_polygon;
+      vertices_event <= event_polygon ? event_vertices : 11'd0;
+      count_events <= {event_table_error, event_heads_error, event_frame_error, event_count_error, event_batch, event_trapezoid};
+    end
+  end
+
   // Count events
-  assign error_pulses = {event_table_error, event_heads_error, event_frame_error, event_count_error};
+  // Each counter adds in two halves of 16 bits, with the carry between them registered, to
+  // keep the adders short. No copy is made while a carry is pending.
+  assign error_pulses = count_events[5:2];
+  assign increments[0] = 11'(polygon_event);
+  assign increments[1] = vertices_event;
+  assign increments[2] = 11'(count_events[0]);
+  assign increments[3] = 11'(count_events[1]);
+  assign increments[4] = 11'(count_events[2]);
+  assign increments[5] = 11'(count_events[3]);
+  assign increments[6] = 11'(count_events[4]);
+  assign increments[7] = 11'(count_events[5]);
 
   always_ff @(posedge clk_core) begin
     if (core_reset || clear_counters) begin
       counters <= '0;
+      carry_pending <= '0;
     end else begin
-      counters[0] <= counters[0] + 32'(event_polygon);
-      if (event_polygon) begin
-        counters[1] <= counters[1] + 32'(event_vertices);
+      for (int i = 0; i < 8; i++) begin
+        {carry_pending[i], counters[i][15:0]} <= {1'b0, counters[i][15:0]} + 17'(increments[i]);
+        counters[i][31:16] <= counters[i][31:16] + 16'(carry_pending[i]);
       end
-      counters[2] <= counters[2] + 32'(event_trapezoid);
-      counters[3] <= counters[3] + 32'(event_batch);
-      counters[4] <= counters[4] + 32'(event_count_error);
-      counters[5] <= counters[5] + 32'(event_frame_error);
-      counters[6] <= counters[6] + 32'(event_heads_error);
-      counters[7] <= counters[7] + 32'(event_table_error);
     end
   end
 
@@ -282,7 +307,9 @@ module mcd_cdc (
   end
 
   // Copy the counters for the fabric side
-  assign snapshot_load = !core_reset && snapshot_toggle == snapshot_acknowledge_core;
+  assign snapshot_load = !core_reset
+                      && snapshot_toggle == snapshot_acknowledge_core
+                      && carry_pending == '0;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
