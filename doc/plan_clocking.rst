@@ -160,13 +160,15 @@ first is still pending joins it.
 Counter copies
 ^^^^^^^^^^^^^^
 
-The eight 32-bit counters count in the core and wrap. The core copies all of them, with four
-flags that record errors of each kind since the last copy, into a held copy register and
-toggles a request. The fabric side takes the copy into its shadows when it sees the toggle
-change, and toggles its acknowledge. The core makes the next copy when the acknowledge
-matches its toggle. The handshake runs freely, so a shadow lags its counter by at most
-``6 Tf + 3 Tc``, or 8 fabric cycles, within the 16 that the interface allows. Reads never
-wait on the core.
+The eight 32-bit counters count in the core and wrap. The event pulses are registered first,
+and each counter adds in two 16-bit halves with the carry registered between them, so a
+counter shows an event two core cycles after its pulse. The core copies all counters, with
+four flags that record errors of each kind since the last copy, into a held copy register
+and toggles a request. It makes no copy while a carry between the halves is pending. The
+fabric side takes the copy into its shadows when it sees the toggle change, and toggles its
+acknowledge. The core makes the next copy when the acknowledge matches its toggle. The
+handshake runs freely, so a shadow lags its counter by at most ``6 Tf + 4 Tc``, or 8 fabric
+cycles, within the 16 that the interface allows. Reads never wait on the core.
 
 The copy register has no reset, and the core loads it only when the fabric side has taken the
 previous copy. A core reset clears the toggle and stops the copies until the core leaves
