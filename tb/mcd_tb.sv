@@ -8,8 +8,15 @@ module mcd_tb;
   localparam int MAX_OUTPUTS = 16384;
   localparam int MAX_READY = 1024;
 
-  // Minimum reset length, in cycles of the clock of each domain
-  localparam int RESET_CYCLES = 4;
+  // Minimum reset lengths, from the specification's section Resets
+  localparam int RESET_CORE_CYCLES = 16;
+  localparam int RESET_FABRIC_CYCLES = 6;
+
+  // The synchronized core reset rises on the second or third clock edge after rst_core_n
+  // falls and falls on the second or third edge after it rises. Transfers are forbidden
+  // from the fourth edge after the fall up to the second edge after the rise.
+  localparam int RESET_ENTRY_EDGES = 4;
+  localparam int RESET_EXIT_EDGES = 2;
 
   localparam int SETTLE_CYCLES = 400;
   localparam int QUIET_CYCLES = 300;
@@ -17,6 +24,8 @@ module mcd_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int TIMEOUT_MARGIN = 8;
   localparam int FLUSH_WINDOW = 150;
+  localparam int PENDING_LIMIT = 36;
+  localparam int TRANSFER_CYCLES = 30;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -213,6 +222,11 @@ module mcd_tb;
   logic [255:0] stall_data;
   bit reset_seen;
   bit in_core_reset;
+  longint epoch_first_accept;
+  longint fabric_cycles;
+  longint reset_end_fabric;
+  int edges_low;
+  int edges_high;
   int core_resets;
 
   // Input parser state
@@ -285,6 +299,7 @@ module mcd_tb;
     trapezoid_beats = 0;
     abort_beats = 0;
     highest_batch = -1;
+    epoch_first_accept = -1;
   endfunction
 
   // Open or join a batch for the polygon whose first output beat carries key
@@ -478,11 +493,18 @@ module mcd_tb;
     core_cycles++;
     if (running) begin
       bit resetting;
-      resetting = !rst_core_n;
+      if (!rst_core_n) begin
+        edges_low++;
+        edges_high = 0;
+      end else begin
+        edges_high++;
+        edges_low = 0;
+      end
+      resetting = (!rst_core_n && edges_low >= RESET_ENTRY_EDGES) || (rst_core_n && in_core_reset && edges_high <= RESET_EXIT_EDGES);
 
       // No port of the core moves a transfer in reset
       if (resetting && (vtx_ready || trap_valid))
-        fail($sformatf("vtx_ready %b trap_valid %b while rst_core_n is low", vtx_ready, trap_valid));
+        fail($sformatf("vtx_ready %b trap_valid %b while the core is in reset", vtx_ready, trap_valid));
       if (resetting && !in_core_reset) begin
         core_resets++;
         finish_group(1);
@@ -500,7 +522,7 @@ module mcd_tb;
         fail("vtx_ready or trap_valid is unknown out of reset");
 
       // Beat held while stalled
-      if (stall_pending && !reset_seen && !resetting) begin
+      if (stall_pending && !reset_seen && rst_core_n) begin
         if (!trap_valid) fail("trap_valid fell before its beat moved");
         else if (trap_data !== stall_data) fail("trap_data changed while stalled");
       end
@@ -517,6 +539,7 @@ module mcd_tb;
                            case_accepts[accepted_beats]));
         end
         if (accepted_beats == 0) first_accept = cycle;
+        if (epoch_first_accept < 0) epoch_first_accept = cycle;
         accepted_beats++;
         last_progress = cycle;
         take_input(vtx_data, offer_began);
@@ -566,6 +589,7 @@ module mcd_tb;
   // Fabric-side monitor: the bus stays ready through a fabric reset
   int fabric_reset_edges;
   always @(posedge clk_fabric) begin
+    fabric_cycles++;
     if (!ahb_hresetn) begin
       fabric_reset_edges++;
       if (fabric_reset_edges > 1 && (ahb_hreadyout !== 1 || ahb_hresp !== 0))
@@ -642,6 +666,36 @@ module mcd_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
+  // Pulse rst_core_n for its minimum length, out of step with both clocks
+  task automatic pulse_core_reset();
+    rst_core_n = 0;
+    #(RESET_CORE_CYCLES * core_period);
+    rst_core_n = 1;
+  endtask
+
+  // Pulse ahb_hresetn for at least its minimum length and release it on a clock edge, with an
+  // access whose address phase is the first cycle after the release
+  task automatic pulse_fabric_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                    output logic [31:0] read_data);
+    bit error;
+    ahb_hresetn = 0;
+    #(RESET_FABRIC_CYCLES * fabric_period);
+    @(posedge clk_fabric);
+    ahb_hresetn <= 1;
+    ahb_access(write, address, data, 3'd2, read_data, error, 1);
+    if (error) fail($sformatf("ERROR response to %03h in the first cycle after the fabric reset", address));
+    reset_end_fabric = fabric_cycles;
+  endtask
+
+  // PENDING clears within 32 fabric cycles after the later reset ends
+  task automatic check_pending_clears(input string what);
+    logic [31:0] status;
+    do read_register(REG_STATUS, status);
+    while (status[10] && fabric_cycles - reset_end_fabric < 200);
+    if (fabric_cycles - reset_end_fabric > PENDING_LIMIT)
+      fail($sformatf("%s: PENDING took %0d fabric cycles to clear", what, fabric_cycles - reset_end_fabric));
+  endtask
+
   // Put both domains in reset, then release them
   task automatic reset_both(input logic [31:0] control);
     @(negedge clk_core);
@@ -651,7 +705,7 @@ module mcd_tb;
     ahb_hresetn = 0;
     vtx_valid = 0;
     trap_ready = 0;
-    repeat (RESET_CYCLES + 2) @(posedge clk_fabric);
+    #(RESET_CORE_CYCLES * core_period);
     @(posedge clk_fabric);
     ahb_hresetn <= 1;
     #(core_period * 0.3);
@@ -674,6 +728,8 @@ module mcd_tb;
     offer_began = 0;
     polygon_open = 0;
     in_core_reset = 0;
+    edges_low = 0;
+    edges_high = RESET_EXIT_EDGES + 1;
     last_progress = 0;
     first_accept = -1;
     last_output = -1;
@@ -740,7 +796,6 @@ module mcd_tb;
   // Core and fabric resets at random points of the traffic
   task automatic run_resets();
     logic [31:0] data;
-    bit error;
     if (!load_case("traffic", 0)) return;
     reset_both(CTRL_DEFAULT);
     stream_repeat = 1;
@@ -751,35 +806,35 @@ module mcd_tb;
       #($urandom_range(0, 999) * core_period / 1000.0);
       $display("reset round %0d: %s reset at cycle %0d, %0d polygons accepted so far", round,
                kind == 0 ? "core" : (kind == 1 ? "fabric" : "core and fabric"), cycle, accepted_polygons);
-      if (kind != 1) rst_core_n = 0;
-      if (kind != 0) ahb_hresetn = 0;
-      if (kind == 1) begin
-        repeat (RESET_CYCLES) @(posedge clk_fabric);
-        ahb_hresetn <= 1;
-        ahb_access(0, REG_ID, 0, 3'd2, data, error, 1);
-        if (data !== ID_VALUE || error) fail($sformatf("ID reads %08h in the first cycle after the fabric reset", data));
-      end else begin
-        fork
-          begin
-            #(RESET_CYCLES * core_period);
-            rst_core_n = 1;
-          end
-          if (kind == 2) begin
-            repeat (RESET_CYCLES) @(posedge clk_fabric);
-            ahb_hresetn <= 1;
-            ahb_access(1, REG_IRQ_EN, 32'h5, 3'd2, data, error, 1);
-          end
-        join
-        if (kind == 2) expect_register(REG_IRQ_EN, 32'h5, 32'hF, "IRQ_EN written in the first cycle after reset");
-      end
+      case (kind)
+        0: begin
+          pulse_core_reset();
+          reset_end_fabric = fabric_cycles;
+          expect_register(REG_CTRL, CTRL_DEFAULT, '1, "CTRL after a core reset");
+        end
+        1: begin
+          pulse_fabric_reset(0, REG_ID, 0, data);
+          if (data !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after the fabric reset", data));
+        end
+        default: begin
+          fork
+            pulse_core_reset();
+            pulse_fabric_reset(1, REG_IRQ_EN, 32'h5, data);
+          join
+          reset_end_fabric = fabric_cycles;
+          expect_register(REG_IRQ_EN, 32'h5, '1, "IRQ_EN written in the first cycle after the fabric reset");
+          write_register(REG_IRQ_EN, 0);
+        end
+      endcase
+      check_pending_clears("control after reset");
       expect_register(REG_CTRL, CTRL_DEFAULT, '1, "CTRL after reset");
-      if (kind == 2) write_register(REG_IRQ_EN, 0);
     end
     stream_repeat = 0;
     drain("resets");
     core_wait(64);
     expect_register(REG_POLYGONS, accepted_polygons, '1, "POLYGONS since the last core reset");
     expect_register(REG_VERTICES, accepted_vertices, '1, "VERTICES since the last core reset");
+    expect_register(REG_TRAPEZOIDS, trapezoid_beats, '1, "TRAPEZOIDS since the last core reset");
     $display("resets: %0d core resets, %0d output beats, %0d polygons since the last reset",
              core_resets, outputs_seen, accepted_polygons);
   endtask
@@ -798,30 +853,27 @@ module mcd_tb;
   // Resets in every cycle of a control transfer between the clocks
   task automatic run_crossing();
     logic [31:0] data;
-    bit error;
     if (!load_case("limit_probe", 0)) return;
     reset_both(32'h0000_0200);
     start_traffic(0);
     for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < 24; offset++) begin
-        logic [31:0] control = (offset % 2) ? 32'h0000_0040 : 32'h0000_0064;
-        logic [31:0] survivor = kind == 0 ? control : CTRL_DEFAULT;
+      for (int offset = 0; offset < TRANSFER_CYCLES; offset++) begin
+        logic [31:0] control;
+        logic [31:0] survivor;
+        control = offset % 2 == 1 ? 32'h0000_0040 : 32'h0000_0064;
+        survivor = kind == 0 ? control : CTRL_DEFAULT;
         write_register(REG_CTRL, control);
         core_wait(offset);
         #($urandom_range(0, 999) * core_period / 1000.0);
         if (kind == 0) begin
-          rst_core_n = 0;
-          #(RESET_CYCLES * core_period);
-          rst_core_n = 1;
+          pulse_core_reset();
+          reset_end_fabric = fabric_cycles;
         end else begin
-          ahb_hresetn = 0;
-          repeat (RESET_CYCLES) @(posedge clk_fabric);
-          ahb_hresetn <= 1;
-          ahb_access(0, REG_CTRL, 0, 3'd2, data, error, 1);
-          if (data !== survivor || error) fail($sformatf("CTRL reads %08h in the first cycle after the fabric reset", data));
+          pulse_fabric_reset(0, REG_CTRL, 0, data);
+          if (data !== survivor) fail($sformatf("CTRL reads %08h in the first cycle after the fabric reset", data));
         end
         expect_register(REG_CTRL, survivor, '1, kind == 0 ? "CTRL kept over a core reset" : "CTRL after a fabric reset");
-        core_wait(64);
+        check_pending_clears(kind == 0 ? "CTRL after a core reset" : "CTRL after a fabric reset");
         wait_control_settled("control transfer after reset");
         vlimit_now = survivor[10:0];
         timeout_now = survivor[31:16];
@@ -839,13 +891,18 @@ module mcd_tb;
     @(negedge clk_core);
     rst_core_n = 0;
     write_register(REG_CMD, 32'h1);
-    repeat (20) @(posedge clk_fabric);
+    repeat (RESET_FABRIC_CYCLES + 4) @(posedge clk_fabric);
     read_register(REG_STATUS, data);
     if (!data[10]) fail($sformatf("STATUS %08h: no command pending during the core reset", data));
     if (!data[9]) fail($sformatf("STATUS %08h: CORE_RESET clear during the core reset", data));
+    @(negedge clk_core);
     rst_core_n = 1;
     flush_written = cycle;
     play_probe("command written during a core reset");
+
+    // The first polygon opens its batch before the command can cross, so the command closes it
+    if (epoch_first_accept >= 0 && epoch_first_accept <= flush_written + RESET_EXIT_EDGES + 4 && highest_batch != 1)
+      fail($sformatf("three polygons after a command written in reset end in batch %0d, expected 1", highest_batch));
     wait_control_settled("command after the core reset");
   endtask
 
@@ -860,11 +917,8 @@ module mcd_tb;
 
     // Reset values, with an access in the first cycle after the fabric reset
     rst_core_n = 0;
-    ahb_hresetn = 0;
-    repeat (RESET_CYCLES + 1) @(posedge clk_fabric);
-    ahb_hresetn <= 1;
-    ahb_access(0, REG_ID, 0, 3'd2, data, error, 1);
-    if (data !== ID_VALUE || error) fail($sformatf("ID reads %08h in the first cycle after reset", data));
+    pulse_fabric_reset(0, REG_ID, 0, data);
+    if (data !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after reset", data));
     repeat (20) @(posedge clk_fabric);
     expect_register(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET | 32'h0F, "STATUS while the core is in reset");
     rst_core_n = 1;
@@ -1018,6 +1072,8 @@ module mcd_tb;
     scan_in = '0;
     errors = 0;
     fabric_reset_edges = 0;
+    fabric_cycles = 0;
+    reset_end_fabric = 0;
     running = 0;
     stream_enable = 0;
     stream_repeat = 0;
