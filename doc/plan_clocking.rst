@@ -194,10 +194,10 @@ paths between the clocks are bounded to one core period.
      - Two-flop reset synchronizer ``mcd_reset_sync``
    * - ``control_request``, ``snapshot_acknowledge``
      - fabric, core
-     - Two-flop synchronizer ``u_core_sync``
+     - Two-flop synchronizer ``u_sync_core``
    * - ``control_acknowledge``, ``snapshot_toggle``, ``core_reset``, ``core_busy``
      - core, fabric
-     - Two-flop synchronizer ``u_fabric_sync``
+     - Two-flop synchronizer ``u_sync_fabric``
    * - ``control_hold[28:0]``
      - fabric, core
      - Held word, taken when the synchronized request rises

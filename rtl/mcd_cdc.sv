@@ -83,7 +83,7 @@ module mcd_cdc (
   // Synchronize core signals into the fabric domain
   mcd_sync #(
     .WIDTH (4)
-  ) u_fabric_sync (
+  ) u_sync_fabric (
     .clk      (clk_fabric),
     .async_in ({core_busy, core_reset, snapshot_toggle, control_acknowledge}),
     .sync_out ({busy_fabric, core_reset_fabric, snapshot_toggle_fabric, control_acknowledge_fabric})
@@ -92,7 +92,7 @@ module mcd_cdc (
   // Synchronize fabric signals into the core domain
   mcd_sync #(
     .WIDTH (2)
-  ) u_core_sync (
+  ) u_sync_core (
     .clk      (clk_core),
     .async_in ({snapshot_acknowledge, control_request}),
     .sync_out ({snapshot_acknowledge_core, control_request_core})
