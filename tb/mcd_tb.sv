@@ -467,7 +467,7 @@ module mcd_tb;
       record.index = accepted_polygons;
       record.batch_end = beat[92];
       record.vlimit = vlimit_now;
-      record.batch_skip = pending_rejected > 0 ? 1 : 0;
+      record.batch_skip = 0;
       record.batch_rule = RULE_SAME;
       if (pending_closed) record.batch_rule = RULE_NEW;
       else if (timeout_now < 0 || vlimit_now < 0 || pending_rejected > 0) record.batch_rule = -1;
