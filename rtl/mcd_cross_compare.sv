@@ -46,12 +46,15 @@ module mcd_cross_compare (
     end
   end
 
-  // Stage 2: products split at bit 11 of the point offsets
+  // Stage 2: products, with each point offset split into three 7-bit parts to keep the
+  // multipliers small
   logic               valid_2;
-  logic signed [32:0] above_low_2;
-  logic signed [30:0] above_high_2;
-  logic signed [32:0] below_low_2;
-  logic signed [30:0] below_high_2;
+  logic signed [28:0] above_low_2;
+  logic signed [28:0] above_middle_2;
+  logic signed [27:0] above_high_2;
+  logic signed [28:0] below_low_2;
+  logic signed [28:0] below_middle_2;
+  logic signed [27:0] below_high_2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -63,18 +66,20 @@ module mcd_cross_compare (
 
   always_ff @(posedge clk) begin
     if (valid_1) begin
-      above_low_2  <= 33'(edge_dx_1 * $signed({1'b0, point_dy_1[10:0]}));
-      above_high_2 <= 31'(edge_dx_1 * $signed(point_dy_1[20:11]));
-      below_low_2  <= 33'(edge_dy_1 * $signed({1'b0, point_dx_1[10:0]}));
-      below_high_2 <= 31'(edge_dy_1 * $signed(point_dx_1[20:11]));
+      above_low_2    <= 29'(edge_dx_1 * $signed({1'b0, point_dy_1[6:0]}));
+      above_middle_2 <= 29'(edge_dx_1 * $signed({1'b0, point_dy_1[13:7]}));
+      above_high_2   <= 28'(edge_dx_1 * $signed(point_dy_1[20:14]));
+      below_low_2    <= 29'(edge_dy_1 * $signed({1'b0, point_dx_1[6:0]}));
+      below_middle_2 <= 29'(edge_dy_1 * $signed({1'b0, point_dx_1[13:7]}));
+      below_high_2   <= 28'(edge_dy_1 * $signed(point_dx_1[20:14]));
     end
   end
 
   // Stage 3: sign of the difference
   logic signed [43:0] difference;
 
-  assign difference = (44'(above_high_2) <<< 11) + 44'(above_low_2)
-                    - (44'(below_high_2) <<< 11) - 44'(below_low_2);
+  assign difference = (44'(above_high_2) <<< 14) + (44'(above_middle_2) <<< 7) + 44'(above_low_2)
+                    - (44'(below_high_2) <<< 14) - (44'(below_middle_2) <<< 7) - 44'(below_low_2);
 
   always_ff @(posedge clk) begin
     if (valid_2) begin

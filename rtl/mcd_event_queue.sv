@@ -18,35 +18,56 @@ module mcd_event_queue (
   logic [44:0]      entry [Depth];
   logic [Depth-1:0] valid;
 
-  function automatic logic [39:0] sort_key(input logic [39:0] value);
-    return {value[19:0], value[39:20]};
-  endfunction
-
-  // Compare every entry with the new key
+  // Compare every entry with the new key, x and y side by side to keep the path short
   logic [Depth+1:0] not_greater;
 
   always_comb begin
     not_greater = '0;
     for (int i = 0; i < Depth; i++) begin
-      not_greater[i] = valid[i] && (sort_key(entry[i][39:0]) <= sort_key(insert_entry[39:0]));
+      logic x_less;
+      logic x_equal;
+      logic y_not_greater;
+      x_less = entry[i][19:0] < insert_entry[19:0];
+      x_equal = entry[i][19:0] == insert_entry[19:0];
+      y_not_greater = entry[i][39:20] <= insert_entry[39:20];
+      not_greater[i] = valid[i] && (x_less || (x_equal && y_not_greater));
     end
   end
 
   // Drop the popped entries
-  logic [44:0]    kept_entry [Depth];
-  logic [Depth:0] kept_valid;
-  logic [Depth:0] kept_not_greater;
+  logic [44:0]      padded_entry [Depth+2];
+  logic [Depth+1:0] padded_valid;
+  logic [44:0]      kept_entry [Depth];
+  logic [Depth:0]   kept_valid;
+  logic [Depth:0]   kept_not_greater;
 
   always_comb begin
+    for (int i = 0; i < Depth; i++) begin
+      padded_entry[i] = entry[i];
+    end
+    padded_entry[Depth] = '0;
+    padded_entry[Depth+1] = '0;
+    padded_valid = {2'b00, valid};
     kept_valid = '0;
     kept_not_greater = '0;
     for (int i = 0; i < Depth; i++) begin
-      kept_entry[i] = entry[i];
-      if (i + int'(pop_count) < Depth) begin
-        kept_entry[i] = entry[i + int'(pop_count)];
-        kept_valid[i] = valid[i + int'(pop_count)];
-      end
-      kept_not_greater[i] = not_greater[i + int'(pop_count)];
+      case (pop_count)
+        2'd1: begin
+          kept_entry[i] = padded_entry[i + 1];
+          kept_valid[i] = padded_valid[i + 1];
+          kept_not_greater[i] = not_greater[i + 1];
+        end
+        2'd2: begin
+          kept_entry[i] = padded_entry[i + 2];
+          kept_valid[i] = padded_valid[i + 2];
+          kept_not_greater[i] = not_greater[i + 2];
+        end
+        default: begin
+          kept_entry[i] = padded_entry[i];
+          kept_valid[i] = padded_valid[i];
+          kept_not_greater[i] = not_greater[i];
+        end
+      endcase
     end
   end
 

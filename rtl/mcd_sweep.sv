@@ -83,11 +83,27 @@ module mcd_sweep (
     end
   end
 
+  // Shift out the popped heads and append the pushed one behind the rest
+  logic [64:0] head_shifted [HeadDepth];
+  logic [2:0]  head_kept;
+
+  assign head_kept = head_count - {1'b0, head_pops};
+
+  always_comb begin
+    for (int i = 0; i < HeadDepth; i++) begin
+      case (head_pops)
+        2'd1: head_shifted[i] = i + 1 < HeadDepth ? head_entry[(i + 1) % HeadDepth] : head_entry[i];
+        2'd2: head_shifted[i] = i + 2 < HeadDepth ? head_entry[(i + 2) % HeadDepth] : head_entry[i];
+        default: head_shifted[i] = head_entry[i];
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < HeadDepth; i++) begin
-      if (i + int'(head_pops) < HeadDepth && 3'(i + int'(head_pops)) < head_count) begin
-        head_entry[i] <= head_entry[i + int'(head_pops)];
-      end else if (head_push && 3'(i + int'(head_pops)) == head_count) begin
+      if (3'(i) < head_kept) begin
+        head_entry[i] <= head_shifted[i];
+      end else if (head_push && 3'(i) == head_kept) begin
         head_entry[i] <= {head_batch_end, head_data};
       end
     end
