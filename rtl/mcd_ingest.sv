@@ -223,8 +223,9 @@ module mcd_ingest (
   logic        heads_error;
   logic        polygon_end;
   logic        drained_end;
-  logic [11:0] vertices_after;
-  logic [11:0] heads_after;
+  logic [10:0] vlimit_room;
+  logic [10:0] half_room;
+  logic [9:0]  heads_room;
   logic        start_half;
   logic [1:0]  open_halves;
 
@@ -373,8 +374,6 @@ module mcd_ingest (
   end
 
   // Admission, commit and stage 2 hand-off
-  assign vertices_after = {1'b0, batch_vertices} + {1'b0, s2_count};
-  assign heads_after    = {2'd0, batch_heads} + {1'b0, s2_count};
   assign start_half     = batch_first[9];
   assign open_halves    = (s2_count > 11'd512) ? 2'b11 : (next_half ? 2'b10 : 2'b01);
 
@@ -397,9 +396,9 @@ module mcd_ingest (
       if (close_request) begin
         admit = 1'b0;
       end else if (batch_open) begin
-        if (vertices_after > {1'b0, batch_vlimit} || heads_after > 12'd512 || flush_pending) begin
+        if (s2_count > vlimit_room || s2_count > {1'b0, heads_room} || flush_pending) begin
           refuse = 1'b1;
-        end else if (vertices_after > 12'd512 && !batch_halves[~start_half]) begin
+        end else if (s2_count > half_room && !batch_halves[~start_half]) begin
           if (!half_owned[~start_half]) begin
             admit       = 1'b1;
             claim_other = 1'b1;
@@ -538,7 +537,7 @@ module mcd_ingest (
       end
       if (admit) begin
         poly_pairs    <= 10'd0;
-        prior_address <= open_batch ? {next_half, 9'd0} : batch_first + batch_vertices[9:0];
+        prior_address <= !batch_open ? {next_half, 9'd0} : batch_first + batch_vertices[9:0];
       end
       if (s2_valid && s2_kind == ACCEPT && phase == 2'd0 && s2_index != 10'd0) begin
         prior_vertex0 <= s2_vertex0;
@@ -566,13 +565,13 @@ module mcd_ingest (
 
   always_ff @(posedge clk) begin
     if (admit) begin
-      poly_base      <= open_batch ? {next_half, 9'd0} : batch_first + batch_vertices[9:0];
-      poly_last      <= (open_batch ? {next_half, 9'd0} : batch_first + batch_vertices[9:0])
+      poly_base      <= !batch_open ? {next_half, 9'd0} : batch_first + batch_vertices[9:0];
+      poly_last      <= (!batch_open ? {next_half, 9'd0} : batch_first + batch_vertices[9:0])
                         + s2_count[9:0] - 10'd1;
-      poly_tag       <= open_batch ? 8'd0 : batch_tag[7:0];
+      poly_tag       <= !batch_open ? 8'd0 : batch_tag[7:0];
       poly_count     <= s2_count;
-      poly_head_base <= open_batch ? 8'd0 : batch_heads[8:1];
-      poly_alone     <= open_batch ? (s2_count > ctrl_vlimit || s2_count > 11'd512)
+      poly_head_base <= !batch_open ? 8'd0 : batch_heads[8:1];
+      poly_alone     <= !batch_open ? (s2_count > ctrl_vlimit || s2_count > 11'd512)
                                    : (batch_vertices == 11'd0
                                       && (s2_count > batch_vlimit || s2_count > 11'd512));
       first_vertex0  <= s2_vertex0;
@@ -595,6 +594,9 @@ module mcd_ingest (
       batch_heads    <= 10'd0;
       batch_tag      <= 9'd0;
       batch_vlimit   <= 11'd0;
+      vlimit_room    <= 11'd0;
+      half_room      <= 11'd0;
+      heads_room     <= 10'd0;
       batch_timeout  <= 16'd0;
       batch_side     <= 1'b0;
       batch_halves   <= 2'd0;
@@ -622,6 +624,9 @@ module mcd_ingest (
         batch_heads    <= 10'd0;
         batch_tag      <= 9'd0;
         batch_vlimit   <= ctrl_vlimit;
+        vlimit_room    <= ctrl_vlimit;
+        half_room      <= 11'd512;
+        heads_room     <= 10'd512;
         batch_timeout  <= ctrl_timeout;
         batch_side     <= ~side_free[0];
         batch_halves   <= open_halves;
@@ -638,6 +643,9 @@ module mcd_ingest (
         batch_vertices <= batch_vertices + poly_count;
         batch_heads    <= batch_heads + {poly_pairs[8:0] + 9'(pair_found), 1'b0};
         batch_tag      <= batch_tag + 9'd1;
+        vlimit_room    <= (poly_count > vlimit_room) ? 11'd0 : vlimit_room - poly_count;
+        half_room      <= (poly_count > half_room) ? 11'd0 : half_room - poly_count;
+        heads_room     <= heads_room - {poly_pairs[8:0] + 9'(pair_found), 1'b0};
       end
       if ((polygon_end && (poly_alone || (commit && s2_last && s2_batch_end))) || drained_end) begin
         close_request <= 1'b1;
