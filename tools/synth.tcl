@@ -22,8 +22,8 @@ read_lef [lsort [glob $platform/lef/asap7sc7p5t_28_*.lef]]
 read_lef [lsort [glob $platform/lef/fake*.lef]]
 
 # Bar the weak cells that crowd routing, the scan flops that the flow swaps in later, the
-# flip-flop with Q that has no scan twin, negative-edge flops and the inferred clock gates
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
+# flip-flop with Q that has no scan twin and the negative-edge flops
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*}
 set_design_rules -same_polarity
 
 # Keep every register of the text until the outline is fixed at RTL freeze

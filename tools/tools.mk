@@ -15,3 +15,4 @@ equivalence-synth: $(FLOW_SYNTH)/mcd.v
 
 equivalence-place: $(FLOW_OUT)/3_global_place.odb
 	$(EQUIVALENCE) $(FLOW_OUT)/3_global_place.v $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_DIR)/equivalence/place 1 $(FLOW_RTL)
+LOG_CHECK = bash tools/log_check.sh
