@@ -75,7 +75,9 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
 
 # Core reset
 # Bound the asynchronous core reset to one core period into its synchronizer and leave out hold,
-# because it may be asserted at any time and its release is taken up by the two synchronizer stages.
+# because it may be asserted at any time and the two synchronizer stages take up its timing.
+# The zero input delay only gives the bound a start point.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
