@@ -146,6 +146,11 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/pdn.tcl
+
+# Stop if the grid leaves a tap, an end cap or an SRAM unconnected
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 source $flow_dir/scan_swap.tcl
 
 report_stage 2_floorplan

@@ -11,7 +11,7 @@ FLOW_CORE_SIZE ?=
 PLATFORM_SOURCE ?= $(FLOW_HOME)/platforms/asap7
 
 # Flops of the synchronizers, which stay off the scan chains
-FLOW_SYNCHRONIZERS ?= *u_reset_sync.* *u_sync*.*
+FLOW_SYNCHRONIZERS ?= *u_reset_sync.* *sync*.stage*
 
 export FLOW_PLATFORM FLOW_OUT FLOW_SETTINGS FLOW_SDC FLOW_CORE_SIZE FLOW_SYNCHRONIZERS
 
@@ -25,7 +25,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: macro-set macro-set-test synth floorplan global-place place flow-ci flow-check flow-check-test FORCE
+.PHONY: macro-set macro-set-test synth floorplan global-place place flow-ci flow-check flow-check-test flow-early FORCE
 FORCE:
 
 # Macro set
@@ -114,3 +114,19 @@ macro-set-test: $(FLOW_PLATFORM)/macros.txt
 	    echo "macro-set-test: linking took the withdrawn SRAM"; exit 1; fi
 	grep fakeram_256x128 $(MACRO_TEST)/link.log
 	@echo "macro-set-test: synthesis and linking refuse fakeram_256x128, as they must"
+
+# Continuous integration: the flow through global placement with its checks, then the floorplan
+# check on the legal placement
+flow-ci: $(FLOW_OUT)/3_global_place.odb $(FLOW_OUT)/4_place.odb
+	$(LOG_CHECK) $(FLOW_OUT)/2_floorplan.log $(FLOW_OUT)/3_global_place.log
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	    name=$$(basename $$sdc .sdc); \
+	    FLOW_CHECK_DB=$(FLOW_OUT)/3_global_place.odb FLOW_SDC=$$sdc \
+	        $(LAYOUT) -log $(FLOW_OUT)/ci_$$name.log flow/ci_checks.tcl || exit 1; \
+	    $(LOG_CHECK) $(FLOW_OUT)/ci_$$name.log || exit 1; \
+	done
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DB=$(FLOW_OUT)/4_place.odb
+
+# Early sign-off of the placed constraints and taps
+flow-early: $(FLOW_OUT)/3_global_place.odb
+	signoff run signoff/mcd.toml --early $(FLOW_OUT)/3_global_place.def --out $(FLOW_DIR)/signoff_early

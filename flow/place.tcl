@@ -20,6 +20,8 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement
 check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
 estimate_parasitics -placement
 
 report_stage 4_place

@@ -17,4 +17,4 @@ foreach lib [concat [lsort [glob $platform/lib/slow/asap7sc7p5t_*]] [lsort [glob
 }
 
 # Keep repair off the weak cells, the scan flops and the flop without a scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*}

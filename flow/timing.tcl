@@ -14,4 +14,20 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 20 -format end > $out/reports/$stage.ends.txt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/reports/$stage.paths.txt
     report_design_area > $out/reports/$stage.area.txt
+
+    # Count cells by threshold flavour, taps and end caps aside
+    set counts [dict create L 0 R 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+            dict incr counts $flavour
+        }
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    puts [format "%s: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $stage $total \
+        [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
+        [expr {100.0 * [dict get $counts SL] / $total}]]
 }
