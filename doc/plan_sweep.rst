@@ -60,8 +60,10 @@ order:
    FIFO holds more than two beats (a step writes at most two).
 2. The insert candidate is the front of the head queue when it is a head and the table is
    empty or holds chains of the front's polygon.
-3. When the event queue is not empty and either there is no insert candidate or the event
-   queue head's key is not greater than the front's key, the event is taken. Its chain is
+3. An event waits while the head queue is empty, because a head of the current polygon with
+   a smaller key may still be on its way. When the event queue and the head queue are both
+   not empty and either there is no insert candidate or the event queue head's key is not
+   greater than the front's key, the event is taken. Its chain is
    found by tag. When that chain's end flag is set the step is a pair remove of the first
    two event-queue entries, otherwise an advance.
 4. Otherwise the insert candidate is taken as a pair insert once the second head is in the

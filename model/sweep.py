@@ -393,6 +393,10 @@ class SweepModel:
             return IDLE
         event = self.queue[0] if self.queue else None
         insert_ready = front is not None and (count == 0 or front["tag"] == self.current_tag)
+        if event is not None and not heads:
+            # A head of this polygon may still come with a smaller key, so wait for the front.
+            step["stalled"] = True
+            return IDLE
         if event is not None and (not insert_ready or (event[0], event[1]) <= (front["x"], front["y"])):
             position = self._position(event[2])
             step["x"] = event[0]
@@ -680,13 +684,13 @@ def _self_test():
         for address, word in store_words.items():
             store[address] = word
         items += batch_items
-    for ready in ((1,), (1, 0, 0, 1, 0)):
-        model, beats = run_heads(store, items, ready=ready, gaps=(0, 3, 1))
+    for ready, gaps in (((1,), (0,)), ((1, 0, 0, 1, 0), (0, 3, 1)), ((1,), (9, 0, 14))):
+        model, beats = run_heads(store, items, ready=ready, gaps=gaps)
         aborted = [check_beats(polygons, batch, [beat for beat in beats if beat["batch"] == batch])
                    for batch, polygons in enumerate(batches)]
         latency = max(beat["cycle"] - beat["e1"] + 1 for beat in beats if not beat["met"])
-        print("ready pattern %s: %d beats, aborted %s, steps %s, latency %d, stale results discarded %d"
-              % ("".join(map(str, ready)), len(beats), aborted, model.steps, latency, model.discarded))
+        print("ready pattern %s, head gaps %s: %d beats, aborted %s, steps %s, latency %d, stale results discarded %d"
+              % ("".join(map(str, ready)), ",".join(map(str, gaps)), len(beats), aborted, model.steps, latency, model.discarded))
         assert aborted == [set(), {0}]
         assert latency <= 6
     print("sweep model self-test passed")

@@ -235,7 +235,9 @@ module mcd_sweep (
   assign may_start = phase == Idle && !drop_active && emitter_room;
   assign insert_candidate = front_is_head && (table_empty || front_tag == polygon_tag);
   assign front_first = {front_x, front_y} < {queue_head[19:0], queue_head[39:20]};
-  assign take_event = queue_head_valid && !(insert_candidate && front_first);
+  // An event waits for the head queue front, because a head of this polygon may still come
+  // with a smaller key
+  assign take_event = queue_head_valid && head_count != 3'd0 && !(insert_candidate && front_first);
   assign insert_possible = may_start && !take_event && insert_candidate && second_is_head && relation_ready;
   assign start_advance = may_start && take_event && !event_end;
   assign start_remove = may_start && take_event && event_end;
