@@ -450,8 +450,6 @@ class Ingest:
         self.settle = max(settle - 1, 0)
         if request and was_open and not write_busy and was_phase == 0:
             self.close()
-        elif request and not was_open:
-            self.close_request = 0
 
         # Write registers
         self.store_write_enable = 0

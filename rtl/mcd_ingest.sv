@@ -689,8 +689,6 @@ module mcd_ingest (
         end else begin
           owned = owned & ~batch_halves;
         end
-      end else if (close_request && !batch_open) begin
-        close_request <= 1'b0;
       end
       half_owned <= owned;
       done_count <= done_left;
