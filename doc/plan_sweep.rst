@@ -63,9 +63,9 @@ order:
 3. An event waits while the head queue is empty, because a head of the current polygon with
    a smaller key may still be on its way. When the event queue and the head queue are both
    not empty and either there is no insert candidate or the event queue head's key is not
-   greater than the front's key, the event is taken. Its chain is
-   found by tag. When that chain's end flag is set the step is a pair remove of the first
-   two event-queue entries, otherwise an advance.
+   greater than the front's key, the event is taken. Its chain is found by tag. When that
+   chain's end flag is set the step is a pair remove of the first two event-queue entries,
+   otherwise an advance.
 4. Otherwise the insert candidate is taken as a pair insert once the second head is in the
    queue and every valid entry's relation bit is valid. Until then the sweep waits. With 32
    chains in the table the polygon is abandoned instead.
@@ -76,8 +76,9 @@ order:
 Steps
 ^^^^^
 
-Cycle 1 is E1. Trapezoids are built from the table as it stands at E1, and the table, the
-spans and the event queue change at the end of the step's last cycle.
+Cycle 1 is E1. Trapezoids are built from the table as it stands at E1. The table and the
+spans change at the end of the step's last cycle, and the event queue at the end of the cycle
+in which a new vertex arrives.
 
 .. list-table:: Advance of the chain at entry ``p``, event ``(x, y)``
    :header-rows: 1
@@ -88,8 +89,9 @@ spans and the event queue change at the end of the step's last cycle.
    * - 1
      - Find ``p`` by tag. Read the chain store at the entry's pointer.
    * - 2
-     - Close span ``p/2`` (integer division) at ``x``: lower edge ``2k``, upper edge ``2k+1``,
-       left bound from the span table. Write the beat unless it has zero width.
+     - Close span ``k = p/2`` (integer division) at ``x``, with the edges of entries ``2k``
+       and ``2k+1`` and the left bound from the span table. Write the beat unless it has
+       zero width.
    * - 3
      - Take the vertex ``V``. The edge becomes (old end, ``V``), the pointer and end flag
        come from ``V``. Span ``p/2`` reopens at ``x``. Pop the event and queue ``V``.
@@ -168,7 +170,7 @@ edge and "below" when it is smaller than both. Otherwise the comparator finds th
    comparator and goes to ``pending``, unless the step uses the comparator in that cycle.
 3. A compare result that is still live finds its entry by tag, which goes to ``valid``.
 4. An entry written by a step is evaluated by the prefilter on the new edge in the same
-   cycle, and goes to ``valid`` or ``need``.
+   cycle, and goes to ``valid`` or ``need``. It stays fresh when the front is not a head.
 5. When the front of the head queue changes (a pop, or a head arriving in an empty queue),
    every entry becomes fresh.
 
@@ -182,8 +184,8 @@ then arrives, it would say "below" and the next E1 would put ``P`` under ``T``. 
 ``stale_compare`` polygon of the self-test is this case. The order compare of a shared start
 is not killed by these events.
 
-For a legal polygon the valid bits below the insert position are all 1 and those above
-all 0, so ``p`` is the position of the first 0. All the edges then span ``S.x``, because every
+For a legal polygon the ``above`` bits of the entries below the insert position are all 1
+and those of the entries above it all 0, so ``p`` is the position of the first 0. All the edges then span ``S.x``, because every
 event with a smaller key has been taken.
 
 Abandoning a polygon
