@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from model.front import FrontModel, MERGE_WAYS  # noqa: E402
 
 QUIET_CYCLES = 64
-STALL_LIMIT = 2000000
+STALL_LIMIT = 300000
 
 
 def load_stimulus(path):
@@ -31,10 +31,19 @@ class McdModel:
         self.sweep = sweep_class(self.store)
 
     def idle(self):
+        """Nothing moves any more, apart from an open batch that no timeout will close."""
         front = self.front.outputs()
         sweep = self.sweep.outputs()
-        return not (front["ingest_busy"] or front["head_valid"] or sweep["sweep_busy"]
-                    or sweep["trap_valid"])
+        if front["head_valid"] or sweep["sweep_busy"] or sweep["trap_valid"]:
+            return False
+        if not front["ingest_busy"]:
+            return True
+        ingest = self.front.ingest
+        waiting = (ingest.batch_open and not ingest.batch_timeout and not ingest.fifo
+                   and ingest.s1 is None and ingest.s2 is None and not ingest.done_queue
+                   and not ingest.close_request and not ingest.store_write_enable
+                   and not ingest.head_write_enable and not self.front.sorter.queue)
+        return bool(waiting)
 
 
 def run(stimulus, ways=MERGE_WAYS, sweep_class=None, trace=None):
