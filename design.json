@@ -27,7 +27,7 @@
   "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "mcd_tb",
-    "files": ["tb/models/fakeram_256x64.sv", "tb/mcd_tb_pkg.sv", "tb/mcd_tb.sv"],
+    "files": ["tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_L.sv", "tb/mcd_tb_pkg.sv", "tb/mcd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,

@@ -273,6 +273,7 @@ module mcd_tb;
   int batch_reserved;
   int batch_vlimit;
   bit batch_closing;
+  bit batch_free_start;
   int highest_batch;
 
   decomposer geometry;
@@ -325,7 +326,7 @@ module mcd_tb;
     step = (batch - batch_number) & 255;
     if (!batch_started) begin
       opens = 1;
-      if (tag != 0 || batch > group.batch_skip)
+      if (tag != 0 || (!batch_free_start && batch > group.batch_skip))
         fail($sformatf("first polygon after reset has batch %0d tag %0d", batch, tag));
     end else if (batch == batch_number && tag == batch_tag + 1) begin
       opens = 0;
@@ -507,6 +508,7 @@ module mcd_tb;
         fail($sformatf("vtx_ready %b trap_valid %b while the core is in reset", vtx_ready, trap_valid));
       if (resetting && !in_core_reset) begin
         core_resets++;
+        batch_free_start = 0;
         finish_group(1);
         start_epoch();
         if (polygon_open) begin
@@ -717,8 +719,9 @@ module mcd_tb;
   endtask
 
   // Start counting cycles and offering beats from the loaded case
-  task automatic start_traffic(input bit enable = 1);
+  task automatic start_traffic(input bit enable = 1, input bit after_reset = 1);
     @(negedge clk_core);
+    batch_free_start = !after_reset;
     cycle = 0;
     beat_next = 0;
     accepted_beats = 0;
@@ -1019,7 +1022,7 @@ module mcd_tb;
     foreach (counters[k]) expect_register(counters[k], 0, '1, "counter after CLEAR");
 
     // A core reset alone restarts the counters and keeps the registers
-    start_traffic();
+    start_traffic(1, 0);
     core_wait(400);
     write_register(REG_IRQ_EN, 32'h3);
     rst_core_n = 0;

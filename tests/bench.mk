@@ -13,7 +13,7 @@ BENCH_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.jso
 BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
 BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
 BENCH_SELFTEST := $(BENCH_DIR)/selftest/mcd_decompose_tb
-BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(BENCH_JOBS)
+BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --build-jobs $(BENCH_JOBS)
 
 .PHONY: bench bench-build bench-stimulus bench-selftest bench-clean
 
