@@ -1,0 +1,205 @@
+Floorplan, power grid and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is a rectangle with the eight SRAMs along its south edge in two clusters, the
+logic above and between them, and its pins on the edges that face the neighbouring blocks.
+The layout stages in ``flow/`` place every object by query, from the settings in
+``flow/settings.tcl``, so the same scripts follow the netlist as it changes. The figures
+below come from the first synthesis of the full RTL with ``MERGE_WAYS`` at 8.
+
+Outline
+^^^^^^^
+
+The core is sized from the measured cell area at the starting utilization of 54%, with
+every flop counted as the larger scan flop that replaces it. The width is 1.2 times the
+height, inside the allowed aspect ratio of 1:1 to 1.5:1, and both are rounded up to
+2.16 um, which is a whole number of rows (0.27 um) and of M4 tracks (0.048 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Note
+   * - Standard cells, scan flops counted
+     - 11,014 um2
+     - 69,507 cells
+   * - SRAMs
+     - 5,618 um2
+     - 8 x 16.72 x 42 um
+   * - Core (cells and SRAMs / 0.54, rounded)
+     - 194.40 x 159.84 um
+     - 53.5% used
+   * - Die (2.16 um margin on each side)
+     - 198.72 x 164.16 um
+     - aspect 1.21
+
+When the RTL is frozen, you fix the outline by setting ``FLOW_CORE_SIZE`` (width and height
+of the core in um) in ``flow/flow.mk``. Until then each synthesis resizes it.
+
+SRAM clusters
+^^^^^^^^^^^^^
+
+Each cluster has two columns and two rows of SRAMs, flush with the south core edge. The
+SRAM's pins are all on one long side on M4, so the west column is mirrored (``MY``) and the
+east column is upright (``R0``), which turns both pin sides to the channel between them.
+The channel holds the bank select and the read registers. The two SRAMs of one row form the
+pair that moves in one cycle (the two banks of a chain-store half, or of a sort-buffer
+side).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cluster
+     - West edge
+     - Neighbours
+   * - Sort buffer
+     - 0 um (core)
+     - Merge sorter above it, ingest at the west pins
+   * - Chain store
+     - 73.44 um (core)
+     - Active table and event queue above it, at the block's centre
+
+Every SRAM has a hard keep-out of 2 um, and the rows under it are cut with the same halo.
+The gaps are chosen so that rows beside an SRAM stay long enough to get taps, which the
+placer leaves out of rows under 14 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Space
+     - Width
+     - Rows after halos
+   * - Channel inside a cluster
+     - 20 um
+     - 16 um
+   * - Gap between the clusters
+     - 20 um
+     - 16 um
+   * - East of the chain store cluster
+     - 67.5 um
+     - 65.5 um
+   * - Above the clusters
+     - 75.8 um high
+     - 73.8 um high, full width
+
+Pins
+^^^^
+
+Pins are placed on M4 (west and east edges) and M5 (north and south edges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Edge
+     - Ports
+     - Span
+   * - West
+     - ``clk_core``, ``rst_core_n``
+     - Within 2 um of the middle of the edge
+   * - West
+     - ``vtx_*``
+     - Above the sort buffer cluster
+   * - East
+     - ``trap_*``
+     - Whole edge
+   * - North
+     - ``ahb_*``, ``clk_fabric``
+     - Whole edge
+   * - South
+     - ``scan_*``, ``test_mode``
+     - Between the two clusters, where no SRAM lies under their wires
+
+Power grid
+^^^^^^^^^^
+
+The grid is built in ``flow/pdn.tcl``. M1 and M2 carry the rails, M5 to M7 carry sparse
+straps that leave most tracks to signals, and M8 and M9, which carry no signals, carry wide
+straps. The block's supply pins are its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Width
+     - Pitch
+     - Joined to
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - Each other and M5
+   * - M5
+     - 0.12 um
+     - 10.8 um
+     - M6
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - M7, with a cut pitch of 0.078 um
+   * - M7
+     - 0.544 um
+     - 21.6 um
+     - M8
+   * - M8, M9
+     - 1.6 um
+     - 10.8 um
+     - Each other, with a cut pitch of 0.114 um
+   * - M5 over each SRAM
+     - 0.12 um
+     - 2.16 um
+     - The SRAM's M4 supply pins and the M6 straps
+
+The wider cut pitches between M6 and M7 and between M8 and M9 keep the via arrays within the
+deck's via spacing. The floorplan stage stops if ``check_power_grid`` finds a tap, an end cap
+or an SRAM off either net. The static drop limit is 2% per rail with 3 mW for each SRAM.
+
+Clock tree
+^^^^^^^^^^
+
+The core clock enters at the middle of the west edge. The planned tree uses LVT buffers on
+M5 to M7 under a wide rule, with a trunk from the port to the centre of the block, which lies
+just above the chain store cluster. The SRAM clock pins are taken off the tree builder's
+macro tree and hung on the register tree, so that the SRAMs are clocked with the flops that
+they feed. The insertion delay must stay within 350 ps at the slow corner. The tree has not
+been built yet, so all timing below uses ideal clocks.
+
+Scan
+^^^^
+
+After the floorplan, every ``DFFHQN`` flop is rebuilt as the ``SDFH`` flop of the same
+drive and threshold, with its scan enable on ``scan_en``. The flops of the two crossing
+synchronizers and of the reset synchronizer (14 in all) keep their plain cells and stay off
+the chains. After global placement the scan flops are stitched by location, in a
+serpentine over bands of 10.8 um, into eight chains. ``SDFH`` has only an inverted output,
+so each link inverts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``clk_core``
+     - 1,809 each (the last 1,804)
+   * - 7
+     - ``clk_fabric``
+     - 377
+
+Each chain leaves through an AND cell with ``test_mode``, so ``scan_out`` is low in the
+functional mode. No chain crosses a clock.
+
+Checks
+^^^^^^
+
+``make flow-check`` runs ``flow/check_floorplan.tcl`` on the placed database and holds it
+and the settings to the rules above: utilization, the 2 um keep-outs, pin edges, SRAM
+orientations and channel widths, rows of 14 um or more, eight chains each on one clock, and
+signal and clock layers no higher than M7. ``make flow-check-test`` feeds it a channel of
+12 um and a signal layer of M8 and expects it to fail.
