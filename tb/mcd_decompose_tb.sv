@@ -1,5 +1,5 @@
-`timescale 1ns/1ps
 // Check of the testbench decomposition
+`timescale 1ns/1ps
 
 module mcd_decompose_tb;
   import mcd_tb_pkg::*;

@@ -1,5 +1,5 @@
-`timescale 1ns/1ps
 // Top-level testbench of mcd
+`timescale 1ns/1ps
 
 module mcd_tb;
   import mcd_tb_pkg::*;
@@ -47,6 +47,7 @@ module mcd_tb;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h200;
   localparam logic [31:0] STATUS_PENDING = 32'h400;
 
+  localparam int RULE_EITHER = -1;
   localparam int RULE_SAME = 0;
   localparam int RULE_NEW = 1;
 
@@ -326,13 +327,13 @@ module mcd_tb;
     step = (batch - batch_number) & 255;
     if (!batch_started) begin
       opens = 1;
-      if (tag != 0 || (!batch_free_start && batch > group.batch_skip))
+      if (tag != 0 || (!batch_free_start && batch != 0))
         fail($sformatf("first polygon after reset has batch %0d tag %0d", batch, tag));
     end else if (batch == batch_number && tag == batch_tag + 1) begin
       opens = 0;
     end else begin
       opens = 1;
-      if (tag != 0 || step < 1 || step > 1 + group.batch_skip)
+      if (tag != 0 || step != 1)
         fail($sformatf("polygon %0d has batch %0d tag %0d after batch %0d tag %0d",
                        group.index, batch, tag, batch_number, batch_tag));
     end
@@ -468,16 +469,15 @@ module mcd_tb;
       record.index = accepted_polygons;
       record.batch_end = beat[92];
       record.vlimit = vlimit_now;
-      record.batch_skip = 0;
       record.batch_rule = RULE_SAME;
       if (pending_closed) record.batch_rule = RULE_NEW;
-      else if (timeout_now < 0 || vlimit_now < 0 || pending_rejected > 0) record.batch_rule = -1;
+      else if (timeout_now < 0 || vlimit_now < 0 || pending_rejected > 0) record.batch_rule = RULE_EITHER;
       else if (timeout_now > 0 && pending_idle >= timeout_now + TIMEOUT_MARGIN) record.batch_rule = RULE_NEW;
-      else if (timeout_now > 0 && pending_idle >= timeout_now - TIMEOUT_MARGIN) record.batch_rule = -1;
+      else if (timeout_now > 0 && pending_idle >= timeout_now - TIMEOUT_MARGIN) record.batch_rule = RULE_EITHER;
 
       // A command may close the batch before any polygon that starts soon after it
       if (flush_written >= 0 && parse_first_offer >= flush_written) begin
-        if (record.batch_rule == RULE_SAME) record.batch_rule = -1;
+        if (record.batch_rule == RULE_SAME) record.batch_rule = RULE_EITHER;
         if (parse_first_offer > flush_written + FLUSH_WINDOW) flush_written = -1;
       end
       expected.push_back(record);

@@ -1,5 +1,5 @@
-`timescale 1ns/1ps
 // Testbench decomposition and polygon records
+`timescale 1ns/1ps
 
 package mcd_tb_pkg;
 
@@ -19,7 +19,6 @@ package mcd_tb_pkg;
     trapezoid_t trapezoids[$];
     int vlimit;
     int batch_rule;
-    int batch_skip;
     string fault;
 
     function bit must_abort();
