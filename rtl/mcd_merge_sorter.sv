@@ -33,6 +33,7 @@ module mcd_merge_sorter #(
   localparam int FIFOS      = 2 * WAYS;
   localparam int LEAF_DEPTH = 4;
   localparam int NODE_DEPTH = 2;
+  localparam int PASS_LEVELS = (9 + WAY_BITS - 1) / WAY_BITS;
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] PASS = 2'd1;
@@ -261,7 +262,6 @@ module mcd_merge_sorter #(
   end
 
   // Schedule one pair read or end-of-run token a cycle
-  logic [15:0] run_length;
   logic [9:0]  first_index;
   logic [7:0]  first_pair;
   logic        first_both_free;
@@ -274,7 +274,6 @@ module mcd_merge_sorter #(
   logic        chosen_found;
   logic [WAY_BITS-1:0] left_leaf;
 
-  assign run_length      = 16'd1 << (level * WAY_BITS);
   assign first_index     = 10'(group * 10'(WAYS / 2)) + 10'(slot);
   assign first_pair      = first_index[7:0];
   assign left_leaf       = {slot, 1'b0};
@@ -282,13 +281,30 @@ module mcd_merge_sorter #(
                            && credit[left_leaf + 1'b1] >= 3'd2;
   assign group_done      = &end_sent;
 
+  // Pick the lowest leaf that still owes its run and has room for a pair
+  logic [WAYS-1:0] eligible;
+  logic [WAYS-1:0] chosen;
+  logic [WAYS-1:0] has_heads;
+  logic [WAYS-1:0] take_pair;
+  logic [WAYS-1:0] take_end;
+  logic            later_pass;
+
+  for (genvar leaf = 0; leaf < WAYS; leaf++) begin : g_choose
+    assign eligible[leaf]  = !end_sent[leaf] && credit[leaf] >= 3'd2;
+    assign has_heads[leaf] = read_pointer[leaf] < read_end[leaf];
+  end
+
+  assign chosen       = eligible & ~(eligible - 1'b1);
+  assign chosen_found = eligible != '0;
+  assign later_pass   = state == PASS && group < groups && level != 4'd0 && !group_done;
+  assign take_pair    = later_pass ? (chosen & has_heads) : '0;
+  assign take_end     = later_pass ? (chosen & ~has_heads) : '0;
+
   always_comb begin
-    chosen_found = 1'b0;
-    chosen_leaf  = '0;
-    for (int leaf = WAYS - 1; leaf >= 0; leaf--) begin
-      if (!end_sent[leaf] && credit[leaf] >= 3'd2) begin
-        chosen_found = 1'b1;
-        chosen_leaf  = WAY_BITS'(leaf);
+    chosen_leaf = '0;
+    for (int leaf = 0; leaf < WAYS; leaf++) begin
+      if (chosen[leaf]) begin
+        chosen_leaf = WAY_BITS'(leaf);
       end
     end
   end
@@ -308,11 +324,11 @@ module mcd_merge_sorter #(
         end
       end else if (!group_done && chosen_found) begin
         order_valid = 1'b1;
-        if (read_pointer[chosen_leaf] < read_end[chosen_leaf]) begin
-          order_kind = ORDER_PAIR;
-          order_pair = read_pointer[chosen_leaf][8:1];
-        end else begin
-          order_kind = ORDER_END;
+        order_kind  = (take_pair != '0) ? ORDER_PAIR : ORDER_END;
+        for (int leaf = 0; leaf < WAYS; leaf++) begin
+          if (take_pair[leaf]) begin
+            order_pair = read_pointer[leaf][8:1];
+          end
         end
       end
     end
@@ -320,43 +336,49 @@ module mcd_merge_sorter #(
 
   // Parameters of the pass that starts this cycle
   logic [3:0]  start_level;
-  logic [15:0] start_span;
   logic [9:0]  start_groups;
   logic        start_final;
   logic [9:0]  start_heads;
-  logic [4:0]  start_shift;
 
-  assign start_level  = (state == GAP) ? level + 4'd1 : 4'd0;
-  assign start_heads  = queue_heads[0];
-  assign start_shift  = 5'(32'(start_level + 4'd1) * WAY_BITS);
-  assign start_span   = 16'd1 << start_shift;
-  assign start_groups = 10'((16'(start_heads) + start_span - 16'd1) >> start_shift);
-  assign start_final  = start_span >= 16'(start_heads);
+  assign start_level = (state == GAP) ? level + 4'd1 : 4'd0;
+  assign start_heads = queue_heads[0];
+
+  // Count the groups of each possible pass with fixed shifts, then pick one
+  always_comb begin
+    start_groups = 10'd0;
+    start_final  = 1'b0;
+    for (int pass_level = 0; pass_level < PASS_LEVELS; pass_level++) begin
+      if (start_level == 4'(pass_level)) begin
+        start_groups = 10'(start_heads >> (WAY_BITS * (pass_level + 1)))
+                       + 10'((start_heads & 10'((1 << (WAY_BITS * (pass_level + 1))) - 1)) != 10'd0);
+        start_final  = (32'(start_heads) <= (1 << (WAY_BITS * (pass_level + 1))));
+      end
+    end
+  end
 
   logic start_pass;
   assign start_pass = !finished_batch && !pass_done
                       && (state == GAP || (state == IDLE && queue_count != 2'd0));
 
-  // Leaves of a group in the passes after the first
-  function automatic logic [9:0] group_start(input logic [9:0] group_number, input int leaf,
-                                             input logic [3:0] pass_level, input logic [9:0] total);
-    logic [19:0] start;
-    start = 20'((32'(group_number) * WAYS + leaf)) << (pass_level * WAY_BITS);
-    if (start > 20'(total)) begin
-      start = 20'(total);
-    end
-    return start[9:0];
-  endfunction
+  // Run bounds of each leaf for the next group, kept unclamped and one group span ahead
+  logic [13:0] run_first [WAYS];
+  logic [13:0] run_last [WAYS];
+  logic [13:0] start_first [WAYS];
+  logic [13:0] start_last [WAYS];
+  logic [13:0] group_span;
+  logic [13:0] start_span;
+  logic [4:0]  run_shift;
+  logic [4:0]  start_run_shift;
 
-  function automatic logic [9:0] group_stop(input logic [9:0] start, input logic [15:0] span,
-                                            input logic [9:0] total);
-    logic [16:0] stop;
-    stop = 17'(start) + 17'(span);
-    if (stop > 17'(total)) begin
-      stop = 17'(total);
-    end
-    return stop[9:0];
-  endfunction
+  assign run_shift       = 5'(32'(level) * WAY_BITS);
+  assign start_run_shift = 5'(32'(start_level) * WAY_BITS);
+  assign group_span      = 14'd1 << (run_shift + 5'(WAY_BITS));
+  assign start_span      = 14'd1 << (start_run_shift + 5'(WAY_BITS));
+
+  for (genvar leaf = 0; leaf < WAYS; leaf++) begin : g_bounds
+    assign start_first[leaf] = 14'(leaf) << start_run_shift;
+    assign start_last[leaf]  = 14'(leaf + 1) << start_run_shift;
+  end
 
   // Sequencer, scheduler and writer registers
   always_ff @(posedge clk) begin
@@ -383,6 +405,8 @@ module mcd_merge_sorter #(
         credit[leaf]       <= 3'(LEAF_DEPTH);
         read_pointer[leaf] <= 10'd0;
         read_end[leaf]     <= 10'd0;
+        run_first[leaf]    <= 14'd0;
+        run_last[leaf]     <= 14'd0;
       end
     end else begin
       logic [1:0] count_left;
@@ -426,9 +450,9 @@ module mcd_merge_sorter #(
             taken = 3'd2;
           end else if (order_kind == ORDER_ENDS && (leaf >> 1) == int'(slot)) begin
             taken = 3'd1;
-          end else if (order_kind == ORDER_PAIR && leaf == int'(order_leaf)) begin
+          end else if (take_pair[leaf]) begin
             taken = 3'd2;
-          end else if (order_kind == ORDER_END && leaf == int'(order_leaf)) begin
+          end else if (take_end[leaf]) begin
             taken = 3'd1;
           end
         end
@@ -448,17 +472,21 @@ module mcd_merge_sorter #(
           group <= group + 10'd1;
           if (group + 10'd1 < groups) begin
             for (int leaf = 0; leaf < WAYS; leaf++) begin
-              read_pointer[leaf] <= group_start(group + 10'd1, leaf, level, heads);
-              read_end[leaf]     <= group_stop(group_start(group + 10'd1, leaf, level, heads),
-                                               run_length, heads);
+              run_first[leaf]    <= run_first[leaf] + group_span;
+              run_last[leaf]     <= run_last[leaf] + group_span;
+              read_pointer[leaf] <= (run_first[leaf] > 14'(heads)) ? heads : run_first[leaf][9:0];
+              read_end[leaf]     <= (run_last[leaf] > 14'(heads)) ? heads : run_last[leaf][9:0];
             end
             end_sent <= '0;
           end
-        end else if (order_valid) begin
-          if (order_kind == ORDER_PAIR) begin
-            read_pointer[order_leaf] <= read_pointer[order_leaf] + 10'd2;
-          end else begin
-            end_sent[order_leaf] <= 1'b1;
+        end else begin
+          for (int leaf = 0; leaf < WAYS; leaf++) begin
+            if (take_pair[leaf]) begin
+              read_pointer[leaf] <= read_pointer[leaf] + 10'd2;
+            end
+            if (take_end[leaf]) begin
+              end_sent[leaf] <= 1'b1;
+            end
           end
         end
       end
@@ -485,9 +513,12 @@ module mcd_merge_sorter #(
         end_sent      <= '0;
         source        <= (state == GAP) ? ~source : queue_side[0];
         for (int leaf = 0; leaf < WAYS; leaf++) begin
-          read_pointer[leaf] <= group_start(10'd0, leaf, start_level, start_heads);
-          read_end[leaf]     <= group_stop(group_start(10'd0, leaf, start_level, start_heads),
-                                           16'd1 << (start_level * WAY_BITS), start_heads);
+          run_first[leaf]    <= start_first[leaf] + start_span;
+          run_last[leaf]     <= start_last[leaf] + start_span;
+          read_pointer[leaf] <= (start_first[leaf] > 14'(start_heads)) ? start_heads
+                                                                        : start_first[leaf][9:0];
+          read_end[leaf]     <= (start_last[leaf] > 14'(start_heads)) ? start_heads
+                                                                       : start_last[leaf][9:0];
         end
       end
       if (batch_close_valid) begin
