@@ -588,18 +588,26 @@ module mcd_tb;
 
   always @(negedge rst_core_n) reset_seen = 1;
 
-  // Fabric-side monitor: the bus stays ready through a fabric reset
+  // Fabric-side monitor: the bus stays ready through a fabric reset, and the interrupt
+  // stays low while no enable is set
   int fabric_reset_edges;
+  logic [3:0] irq_enables;
+  longint irq_enables_written;
   always @(posedge clk_fabric) begin
     fabric_cycles++;
     if (!ahb_hresetn) begin
       fabric_reset_edges++;
-      if (fabric_reset_edges > 1 && (ahb_hreadyout !== 1 || ahb_hresp !== 0))
-        fail($sformatf("hreadyout %b hresp %b during the fabric reset", ahb_hreadyout, ahb_hresp));
+      irq_enables = 0;
+      irq_enables_written = fabric_cycles;
+      if (fabric_reset_edges > 1 && (ahb_hreadyout !== 1 || ahb_hresp !== 0 || ahb_irq !== 0))
+        fail($sformatf("hreadyout %b hresp %b irq %b during the fabric reset", ahb_hreadyout, ahb_hresp, ahb_irq));
     end else begin
       fabric_reset_edges = 0;
       if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_irq})) fail("AHB outputs unknown out of reset");
+      if (irq_enables == 0 && fabric_cycles - irq_enables_written > 2 && ahb_irq !== 0)
+        fail("ahb_irq set while IRQ_EN is zero");
     end
+    if (scan_out !== 0) fail($sformatf("scan_out %h while test_mode is low", scan_out));
   end
 
   // AHB-Lite master
@@ -629,6 +637,10 @@ module mcd_tb;
       fail($sformatf("ERROR response to %03h without its first cycle", address));
     end
     read_data = ahb_hrdata;
+    if (write && !error && size == 3'd2 && address[11:2] == REG_IRQ_EN[11:2]) begin
+      irq_enables = data[3:0];
+      irq_enables_written = fabric_cycles;
+    end
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -1077,6 +1089,8 @@ module mcd_tb;
     fabric_reset_edges = 0;
     fabric_cycles = 0;
     reset_end_fabric = 0;
+    irq_enables = 0;
+    irq_enables_written = 0;
     running = 0;
     stream_enable = 0;
     stream_repeat = 0;
