@@ -1,6 +1,6 @@
 # Front end cycle model: ingest, chain store writes, sort buffer and merge sorter
 
-MERGE_WAYS = 8
+MERGE_WAYS = 4
 LEAF_DEPTH = 4
 NODE_DEPTH = 2
 SIDE_HEADS = 512

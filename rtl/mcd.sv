@@ -1,6 +1,6 @@
 // Monotone-chain decomposer
 module mcd #(
-  parameter int MERGE_WAYS = 8
+  parameter int MERGE_WAYS = 4
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
