@@ -25,7 +25,8 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: macro-set macro-set-test synth floorplan global-place place flow-ci flow-check flow-check-test flow-early FORCE
+.PHONY: macro-set macro-set-test synth floorplan global-place place flow-ci flow-check flow-check-test flow-early
+.PHONY: equivalence-synth equivalence-place FORCE
 FORCE:
 
 # Macro set
@@ -130,3 +131,11 @@ flow-ci: $(FLOW_OUT)/3_global_place.odb $(FLOW_OUT)/4_place.odb
 # Early sign-off of the placed constraints and taps
 flow-early: $(FLOW_OUT)/3_global_place.odb
 	signoff run signoff/mcd.toml --early $(FLOW_OUT)/3_global_place.def --out $(FLOW_DIR)/signoff_early
+
+# Equivalence with the RTL of the synthesized netlist, and of the netlist after global placement
+# with scan
+equivalence-synth: $(FLOW_SYNTH)/mcd.v
+	$(EQUIVALENCE) $(FLOW_SYNTH)/mcd.v $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_DIR)/equivalence/synth 0 $(FLOW_RTL)
+
+equivalence-place: $(FLOW_OUT)/3_global_place.odb
+	$(EQUIVALENCE) $(FLOW_OUT)/3_global_place.v $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_DIR)/equivalence/place 1 $(FLOW_RTL)
