@@ -185,8 +185,8 @@ then arrives, it would say "below" and the next E1 would put ``P`` under ``T``. 
 is not killed by these events.
 
 For a legal polygon the ``above`` bits of the entries below the insert position are all 1
-and those of the entries above it all 0, so ``p`` is the position of the first 0. All the edges then span ``S.x``, because every
-event with a smaller key has been taken.
+and those of the entries above it all 0, so ``p`` is the position of the first 0. All the
+edges then span ``S.x``, because every event with a smaller key has been taken.
 
 Abandoning a polygon
 ^^^^^^^^^^^^^^^^^^^^

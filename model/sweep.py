@@ -690,7 +690,8 @@ def _self_test():
                    for batch, polygons in enumerate(batches)]
         latency = max(beat["cycle"] - beat["e1"] + 1 for beat in beats if not beat["met"])
         print("ready pattern %s, head gaps %s: %d beats, aborted %s, steps %s, latency %d, stale results discarded %d"
-              % ("".join(map(str, ready)), ",".join(map(str, gaps)), len(beats), aborted, model.steps, latency, model.discarded))
+              % ("".join(map(str, ready)), ",".join(map(str, gaps)), len(beats), aborted, model.steps, latency,
+                 model.discarded))
         assert aborted == [set(), {0}]
         assert latency <= 6
     print("sweep model self-test passed")
