@@ -1,15 +1,30 @@
 #!/usr/bin/env bash
 # Equivalence of a netlist with the RTL
 #
-# tools/equivalence.sh NETLIST SYNTH_DIR PLATFORM WORK_DIR SCAN(0|1) RTL_FILES..
+# tools/equivalence.sh reference SYNTH_DIR PLATFORM RTL_FILES..
+# tools/equivalence.sh prove NETLIST SYNTH_DIR PLATFORM WORK_DIR SCAN(0|1)
 set -euo pipefail
 
-netlist=$1
-synth=$2
-platform=$3
-work=$4
-scan=$5
-shift 5
+# Write the reference without the scan outputs, from the same RTL as the synthesis beside it
+if [ "$1" = reference ]; then
+    synth=$2
+    platform=$(realpath "$3")
+    shift 3
+    lib_args=()
+    for lib in "$platform"/lib/slow/asap7sc7p5t_* "$platform"/lib/slow/fakeram_256x64.lib; do
+        lib_args+=(--lib "$lib")
+    done
+    mkdir -p "$synth/reference_scan"
+    echo "equivalence: reference without scan_out in $synth/reference_scan"
+    gatesyn ref --top mcd "${lib_args[@]}" --remove-port scan_out -o "$synth/reference_scan/mcd.v" "$@"
+    exit 0
+fi
+
+netlist=$2
+synth=$3
+platform=$4
+work=$5
+scan=$6
 
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -19,12 +34,7 @@ macro=$(realpath "$platform")/lib/slow/fakeram_256x64.lib
 
 # Take the scan outputs off the reference and off a copy of the netlist, which only the netlist drives
 if [ "$scan" = 1 ]; then
-    echo "equivalence: reference without scan_out"
-    lib_args=()
-    for lib in $cells $macro; do
-        lib_args+=(--lib "$lib")
-    done
-    gatesyn ref --top mcd "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" "$@"
+    cp "$synth/reference_scan/mcd.v" "$work/in/ref.v"
     python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()

@@ -3,8 +3,8 @@
 FLOW_THREADS ?= 6
 
 SYNTHESIZE = gatesyn tools/synth.tcl
-SYNTH_REFERENCE = gatesyn ref
 LAYOUT = laypnr -threads $(FLOW_THREADS) -exit
-EQUIVALENCE = bash tools/equivalence.sh
+EQUIVALENCE = bash tools/equivalence.sh prove
+EQUIVALENCE_REFERENCE = bash tools/equivalence.sh reference
 
 LOG_CHECK = bash tools/log_check.sh
