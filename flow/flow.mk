@@ -45,6 +45,7 @@ $(FLOW_DIR)/stamps/synth: $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) $(FLOW_PLATFOR
 $(FLOW_SYNTH)/mcd.v: $(FLOW_DIR)/stamps/synth
 	rm -rf $(FLOW_SYNTH) && mkdir -p $(FLOW_SYNTH)
 	$(SYNTHESIZE) mcd $(FLOW_PLATFORM) $(FLOW_SDC) $(FLOW_SYNTH) $(FLOW_THREADS) $(FLOW_RTL) 2>&1 | tee $(FLOW_SYNTH)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(EQUIVALENCE_REFERENCE) $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_RTL) > $(FLOW_SYNTH)/reference.log 2>&1
 
 synth: $(FLOW_SYNTH)/mcd.v
 
