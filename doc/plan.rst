@@ -119,7 +119,8 @@ A half is free again once the sweep has finished every polygon of the batch in i
 
 A batch's tags count from 0 in arrival order over the polygons that ingest accepts. A
 rejected polygon uses no tag. Batch numbers count from 0 after a core reset, over every batch
-that closes, and wrap at 256.
+that closes with at least one accepted polygon, and wrap at 256. A batch whose polygons were
+all rejected is dropped: it gets no number, is not counted in ``BATCHES`` and sends nothing.
 
 Errors
 ~~~~~~
