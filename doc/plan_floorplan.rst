@@ -5,7 +5,7 @@ The block is a rectangle with the eight SRAMs along its south edge in two cluste
 logic above and between them, and its pins on the edges that face the neighbouring blocks.
 The layout stages in ``flow/`` place every object by query, from the settings in
 ``flow/settings.tcl``, so the same scripts follow the netlist as it changes. The figures
-below come from the first synthesis of the full RTL with ``MERGE_WAYS`` at 8.
+below come from the synthesis of the full RTL with ``MERGE_WAYS`` at 4.
 
 Outline
 ^^^^^^^
@@ -23,17 +23,17 @@ height, inside the allowed aspect ratio of 1:1 to 1.5:1, and both are rounded up
      - Value
      - Note
    * - Standard cells, scan flops counted
-     - 11,014 um2
-     - 69,507 cells
+     - 9,778 um2
+     - 61,730 cells
    * - SRAMs
      - 5,618 um2
      - 8 x 16.72 x 42 um
    * - Core (cells and SRAMs / 0.54, rounded)
-     - 194.40 x 159.84 um
-     - 53.5% used
+     - 185.76 x 155.52 um
+     - 53.3% used
    * - Die (2.16 um margin on each side)
-     - 198.72 x 164.16 um
-     - aspect 1.21
+     - 190.08 x 159.84 um
+     - aspect 1.19
 
 When the RTL is frozen, you fix the outline by setting ``FLOW_CORE_SIZE`` (width and height
 of the core in um) in ``flow/flow.mk``. Until then each synthesis resizes it.
@@ -80,11 +80,11 @@ placer leaves out of rows under 14 um.
      - 20 um
      - 16 um
    * - East of the chain store cluster
-     - 67.5 um
-     - 65.5 um
+     - 58.9 um
+     - 56.9 um
    * - Above the clusters
-     - 75.8 um high
-     - 73.8 um high, full width
+     - 71.5 um high
+     - 69.5 um high, full width
 
 Pins
 ^^^^
@@ -187,7 +187,7 @@ so each link inverts.
      - Flops
    * - 0 to 6
      - ``clk_core``
-     - 1,809 each (the last 1,804)
+     - 1,584 each (the last 1,583)
    * - 7
      - ``clk_fabric``
      - 377
