@@ -153,6 +153,7 @@ check_power_grid -net VSS
 
 source $flow_dir/scan_swap.tcl
 
+# Report timing here only for the record, since no cell is placed yet
 report_stage 2_floorplan
 write_db $out/2_floorplan.odb
 write_def $out/2_floorplan.def

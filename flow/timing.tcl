@@ -5,7 +5,7 @@ set ::scan_enable_free 1
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_PLATFORM)/setRC.tcl
 
-# Report slack and the worst paths of a stage
+# Report slack and the worst paths of a stage, and its cells by threshold flavour
 proc report_stage {stage} {
     set out $::env(FLOW_OUT)
     puts "$stage: setup WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
