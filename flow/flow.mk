@@ -8,7 +8,7 @@ FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_SDC ?= constraints/func.sdc
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_CORE_SIZE ?=
-PLATFORM_SOURCE ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_SOURCE ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 # Flops of the synchronizers, which stay off the scan chains
 FLOW_SYNCHRONIZERS ?= *u_reset_sync.* *sync*.stage*
