@@ -99,7 +99,7 @@ module mcd_decompose_tb;
 
   initial begin
     string cases[$] = '{"workload", "random_1", "random_2", "directed", "errors", "batch_end", "batch_timeout",
-                        "batch_limit", "traffic", "limit_probe", "flush_probe"};
+                        "batch_limit", "batch_heads", "traffic", "limit_probe", "flush_probe"};
     polygon_record record;
     errors = 0;
     geometry = new;

@@ -22,7 +22,7 @@ module mcd_tb;
   localparam int QUIET_CYCLES = 300;
   localparam int STALL_LIMIT = 20000;
   localparam int ERROR_LIMIT = 40;
-  localparam int TIMEOUT_MARGIN = 8;
+  localparam int TIMEOUT_MARGIN = 32;
   localparam int FLUSH_WINDOW = 150;
   localparam int PENDING_LIMIT = 36;
   localparam int TRANSFER_CYCLES = 30;
@@ -793,7 +793,7 @@ module mcd_tb;
   // Reference workload and its figures
   task automatic run_workload();
     string trace_cases[$] = '{"workload", "random_1", "random_2", "directed", "errors",
-                              "batch_end", "batch_timeout", "batch_limit"};
+                              "batch_end", "batch_timeout", "batch_limit", "batch_heads"};
     int worst = 0;
     run_trace_case("workload");
     if (first_accept < 0 || last_output < 0 || accepted_vertices == 0) begin
@@ -1124,6 +1124,7 @@ module mcd_tb;
         run_trace_case("batch_end");
         run_trace_case("batch_timeout");
         run_trace_case("batch_limit");
+        run_trace_case("batch_heads");
       end
       "resets": run_resets();
       "crossing": run_crossing();

@@ -246,6 +246,22 @@ def star_polygon(vertices, radius, rng):
     return points
 
 
+def rake(rng, teeth, length=2000, pitch=60, width=30, spine=40, slope=None):
+    # slanted teeth of random length, so that their y ranges overlap and their tips differ
+    slope = rng.uniform(0.2, 1.5) if slope is None else slope
+    points = [(0, 0)]
+    for k in range(teeth):
+        reach = rng.randint(length // 10, length)
+        base = k * pitch
+        points += [(spine, base), (spine + reach, base + width // 2 + round(reach * slope)), (spine, base + width)]
+    points.append((0, (teeth - 1) * pitch + width))
+    if rng.random() < 0.5:
+        points = reflect(points)
+    if rng.random() < 0.5:
+        points = [(x, -y) for x, y in points]
+    return points
+
+
 def legal(make, rng, tries=200):
     for _ in range(tries):
         points = make()
@@ -257,7 +273,7 @@ def legal(make, rng, tries=200):
 
 def random_polygon(rng, small=True):
     size = rng.choice([12, 40, 300, 5000]) if small else rng.choice([40, 300, 5000, 60000])
-    kind = rng.choice(["rect", "opc", "letter", "diagonal", "star", "curve"])
+    kind = rng.choice(["rect", "opc", "letter", "diagonal", "star", "curve", "rake"])
     if kind == "rect":
         return legal(lambda: rectangle(rng.randint(1, size), rng.randint(1, size)), rng)
     if kind == "opc":
@@ -268,6 +284,8 @@ def random_polygon(rng, small=True):
         return legal(lambda: diagonal_polygon(rng, max(size, 8)), rng)
     if kind == "star":
         return legal(lambda: star_polygon(rng.randint(3, 24), max(size, 200), rng), rng)
+    if kind == "rake":
+        return legal(lambda: rake(rng, rng.randint(2, 15), length=max(size, 100)), rng)
     count = rng.randint(8, 64) if small else rng.randint(64, 256)
     return legal(lambda: curved_polygon(count, max(size, 40 * count), rng), rng)
 
@@ -478,6 +496,9 @@ def directed_case():
             for start in (0, len(points) // 2):
                 rotated = orientation_points[start:] + orientation_points[:start]
                 case.add(rotated, gap=rng.choice([0, 0, 3]))
+    for teeth in (3, 8, 12, 15, 16):
+        for _ in range(2):
+            case.add(legal(lambda: rake(rng, teeth), rng), gap=rng.choice([0, 5]))
     case.add(check_legal("comb16", place(comb(16), rng)), batch_end=True)
     return case
 
@@ -565,6 +586,16 @@ def batch_limit_case():
     return case
 
 
+def batch_heads_case():
+    rng = random.Random(24)
+    case = Case("batch_heads", control_word(1024, 0))
+    for index in range(260):
+        case.add(legal(lambda: rectangle(rng.randint(2, 500), rng.randint(2, 500)), rng))
+    for index in range(6):
+        case.add(legal(lambda: rake(rng, rng.randint(10, 16)), rng), batch_end=index == 5)
+    return case
+
+
 def traffic_case():
     rng = random.Random(31)
     noise = random.Random(32)
@@ -606,6 +637,7 @@ def main():
         "batch_end": batch_end_case,
         "batch_timeout": batch_timeout_case,
         "batch_limit": batch_limit_case,
+        "batch_heads": batch_heads_case,
         "traffic": traffic_case,
         "limit_probe": limit_probe_case,
         "flush_probe": flush_probe_case,
