@@ -17,6 +17,40 @@ cases:
 -include tests/bench.mk
 -include flow/flow.mk
 
+# Checks of every landing, in order
+CHECKS = check-models check-cases check-function macro-set-test flow-ci flow-check-test equivalence-place flow-early
+
+.PHONY: check check-models check-cases check-function
+
+check:
+	@passed=0; failed=0; failures=""; \
+	for target in $(CHECKS); do \
+		echo "=== $$target"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); result=pass; \
+		else failed=$$((failed + 1)); failures="$$failures $$target"; result=FAIL; fi; \
+		echo "=== $$target: $$result ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "check: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Reference model self-tests
+check-models:
+	$(PYTHON) model/sweep.py
+	$(PYTHON) model/front.py
+
+# Committed stimulus and traces equal the ones the generators write now
+check-cases: cases
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+
+# Testbench, and mutants once the bench passes
+FUNCTION_CHECKS ?= lock,design,bench
+
+check-function:
+	signoff run signoff/mcd.toml --only $(FUNCTION_CHECKS) --out build/ci/function -j 8
+
 # Continuous integration
 ci:
 	bash .ci/run
