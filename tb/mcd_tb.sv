@@ -616,6 +616,9 @@ module mcd_tb;
                             input bit aligned = 0);
     int waits = 0;
     if (!aligned) @(posedge clk_fabric);
+    // Drive 100 ps after the edge. Verilator let the register bank miss a write phase driven
+    // at the edge itself, which the other simulator took.
+    #0.1;
     ahb_hsel <= 1;
     ahb_haddr <= address;
     ahb_htrans <= 2'b10;
@@ -623,6 +626,7 @@ module mcd_tb;
     ahb_hsize <= size;
     @(posedge clk_fabric);
     if (!ahb_hreadyout) fail("address phase taken while hreadyout is low");
+    #0.1;
     ahb_hsel <= 0;
     ahb_htrans <= 2'b00;
     ahb_hwrite <= 0;
