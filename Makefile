@@ -45,8 +45,8 @@ check-cases: cases
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 
-# Testbench, and mutants once the bench passes
-FUNCTION_CHECKS ?= lock,design,bench
+# Testbench, coverage and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 check-function:
 	signoff run signoff/mcd.toml --only $(FUNCTION_CHECKS) --out build/ci/function -j 8
