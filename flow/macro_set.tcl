@@ -19,7 +19,16 @@ proc withdrawn_view {path} {
 }
 
 proc copy_view {source target} {
-    file copy -force $source $target
+    # Copy the file behind a link under the link's own name, because the platform's RVT fast
+    # view is a link into the other release
+    set file $source
+    while {[file type $file] eq "link"} {
+        set file [file join [file dirname $file] [file readlink $file]]
+    }
+    if {[file isdirectory $target]} {
+        set target [file join $target [file tail $source]]
+    }
+    file copy -force $file $target
     puts "macro_set: [file tail $source] -> $target"
 }
 
@@ -33,7 +42,7 @@ set corner_tag {slow SS typical TT fast FF}
 foreach {corner tag} $corner_tag {
     foreach vt {LVT RVT SLVT} {
         foreach source [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_*.lib*] {
-            # Skip the newer RVT fast view, which duplicates the release that the other flavours share
+            # Skip the newer RVT fast view by its own name, since the older name links to it
             if {[string match *_250407.lib* $source]} {
                 continue
             }
@@ -42,9 +51,13 @@ foreach {corner tag} $corner_tag {
     }
 }
 
-# Copy the wire values and routing tracks
+# Copy the wire values, extraction rules, routing tracks and the layer map for streaming
 copy_view $platform/setRC.tcl $out/
+copy_view $platform/rcx_patterns.rules $out/
 copy_view $platform/openRoad/make_tracks.tcl $out/
+file mkdir $out/klayout
+copy_view $platform/KLayout/asap7.lyt $out/klayout/
+copy_view $platform/KLayout/asap7.lyp $out/klayout/
 
 # Copy every macro view but the withdrawn ones
 set macros {}
