@@ -11,9 +11,21 @@ foreach lef [lsort [glob $platform/lef/fake*.lef]] {
     read_lef $lef
 }
 
-# Read the slow corner, cells before macros
-foreach lib [concat [lsort [glob $platform/lib/slow/asap7sc7p5t_*]] [lsort [glob $platform/lib/slow/fake*.lib]]] {
-    read_liberty $lib
+# Read the slow corner, cells before macros, and the fast corner too from the clock tree on,
+# where hold is repaired
+proc read_corner {platform corner args} {
+    foreach lib [concat [lsort [glob $platform/lib/$corner/asap7sc7p5t_*]] [lsort [glob $platform/lib/$corner/fake*.lib]]] {
+        read_liberty {*}$args $lib
+    }
+}
+if {[info exists ::flow_corners] && $::flow_corners} {
+    define_corners slow fast
+    read_corner $platform slow -corner slow
+    read_corner $platform fast -corner fast
+} elseif {[info exists ::flow_view_corner]} {
+    read_corner $platform $::flow_view_corner
+} else {
+    read_corner $platform slow
 }
 
 # Keep repair off the weak cells, the scan flops and the flop without a scan twin
