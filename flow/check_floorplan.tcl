@@ -63,11 +63,11 @@ foreach inst $macros {
     set above_other 0
     foreach other $macros {
         set other_box [$other getBBox]
-        if {$other ne $inst && [$other_box yMax] == [$box yMin] && [$other_box xMin] == [$box xMin]} {
+        if {$other ne $inst && [$other_box yMax] + round($sram_row_gap * $dbu) == [$box yMin] && [$other_box xMin] == [$box xMin]} {
             set above_other 1
         }
     }
-    check {$on_south || $above_other} "$name stands on the south core edge or on an SRAM below it"
+    check {$on_south || $above_other} "$name stands on the south core edge or $sram_row_gap um above an SRAM"
 
     # Find the column across the channel and see that the pins face it
     set pin_x ""

@@ -50,7 +50,10 @@ source $::env(FLOW_PLATFORM)/make_tracks.tcl
 
 # Macro clusters
 # Each cluster has two columns and two rows of SRAMs flush with the south core edge. The west
-# column is mirrored, so that both columns turn their pins to the channel between them.
+# column is mirrored, so that both columns turn their pins to the channel between them. The
+# rows stand 2.16 um apart, because the top pin of a lower SRAM can't be reached without
+# breaking the M4 spacing to the SRAM above it when the two abut. The gap is a whole number
+# of rows and of M4 tracks, which keeps the upper SRAMs' pins on their tracks.
 set halo $sram_halo
 set channel $sram_channel
 set gap $cluster_gap
@@ -74,13 +77,13 @@ if {[llength $sort_buffer] != 4 || [llength $chain_store] != 4} {
 
 # Place the four SRAMs of a cluster, the banks of one pair on one row across the channel
 proc place_cluster {names x y} {
-    global sram_width sram_height channel
+    global sram_width sram_height channel sram_row_gap
     foreach name [lsort -dictionary $names] position {0 1 2 3} {
         set column [expr {$position % 2}]
         set row [expr {$position / 2}]
         set orientation [expr {$column == 0 ? "MY" : "R0"}]
         set left [expr {$x + $column * ($sram_width + $channel)}]
-        set bottom [expr {$y + $row * $sram_height}]
+        set bottom [expr {$y + $row * ($sram_height + $sram_row_gap)}]
         place_macro -macro_name $name -location [list $left $bottom] -orientation $orientation -exact
         puts "floorplan: $name at $left $bottom $orientation"
     }
@@ -134,7 +137,7 @@ proc port_names {patterns} {
     return $names
 }
 set middle [expr {$die_height / 2}]
-set cluster_top [expr {$margin + 2 * $sram_height + $halo}]
+set cluster_top [expr {$margin + 2 * $sram_height + $sram_row_gap + $halo}]
 set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n}] \
     -region left:[expr {$middle - 2}]-[expr {$middle + 2}]
 set_io_pin_constraint -pin_names [port_names {vtx_*}] -region left:[expr {$cluster_top + 2}]-[expr {$die_height - 2}]

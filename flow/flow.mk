@@ -25,7 +25,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: macro-set macro-set-test synth floorplan global-place place flow-ci flow-check flow-check-test flow-early
+.PHONY: macro-set macro-set-test synth floorplan global-place place cts global-route route finish flow-ci flow-check flow-check-test flow-early
 .PHONY: equivalence-synth equivalence-place FORCE
 FORCE:
 
@@ -140,3 +140,99 @@ equivalence-synth: $(FLOW_SYNTH)/mcd.v
 
 equivalence-place: $(FLOW_OUT)/3_global_place.odb
 	$(EQUIVALENCE) $(FLOW_OUT)/3_global_place.v $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_DIR)/equivalence/place 1 $(FLOW_RTL)
+
+# Clock tree and repair at both corners
+$(FLOW_DIR)/stamps/cts: $(FLOW_OUT)/4_place.odb flow/cts.tcl $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/5_cts.odb: $(FLOW_DIR)/stamps/cts
+	$(LAYOUT) -log $(FLOW_OUT)/5_cts.log flow/cts.tcl
+
+cts: $(FLOW_OUT)/5_cts.odb
+
+# Global routing and repair on its wires
+$(FLOW_DIR)/stamps/global_route: $(FLOW_OUT)/5_cts.odb flow/global_route.tcl $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/6_global_route.odb: $(FLOW_DIR)/stamps/global_route
+	$(LAYOUT) -log $(FLOW_OUT)/6_global_route.log flow/global_route.tcl
+
+global-route: $(FLOW_OUT)/6_global_route.odb
+
+# Detailed routing
+$(FLOW_DIR)/stamps/route: $(FLOW_OUT)/6_global_route.odb flow/route.tcl $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/7_route.odb: $(FLOW_DIR)/stamps/route
+	$(LAYOUT) -log $(FLOW_OUT)/7_route.log flow/route.tcl
+
+route: $(FLOW_OUT)/7_route.odb
+
+# Fill, final database, DEF, netlist and parasitics
+$(FLOW_DIR)/stamps/finish: $(FLOW_OUT)/7_route.odb flow/finish.tcl $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/8_final.odb: $(FLOW_DIR)/stamps/finish
+	$(LAYOUT) -log $(FLOW_OUT)/8_final.log flow/finish.tcl
+
+# GDS of the final layout, the standard cells drawn and the SRAMs as their abstracts
+$(FLOW_OUT)/8_final.gds: $(FLOW_OUT)/8_final.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd layout_def=$(FLOW_OUT)/8_final.def -rd out=$@ \
+	    -rd platform=$(FLOW_PLATFORM) -rd top=mcd 2>&1 | tee $(FLOW_OUT)/8_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+finish: $(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.gds
+
+# Own checks of the targets that sign-off does not measure: core clock insertion delay at the
+# slow corner, the SLVT share and the starting utilization
+TARGET_DB ?= $(FLOW_OUT)/8_final.odb
+TARGET_SPEF ?= $(FLOW_OUT)/8_final.spef
+TARGET_DIR = $(FLOW_DIR)/targets
+
+.PHONY: clock-check vt-check utilization-check target-checks target-checks-test
+
+clock-check: $(TARGET_DB)
+	mkdir -p $(TARGET_DIR)
+	FLOW_CHECK_DB=$(TARGET_DB) FLOW_CHECK_SPEF=$(TARGET_SPEF) $(LAYOUT) -log $(TARGET_DIR)/clock.log flow/clock_check.tcl
+
+vt-check: $(TARGET_DB)
+	mkdir -p $(TARGET_DIR)
+	FLOW_CHECK_DB=$(TARGET_DB) $(LAYOUT) -log $(TARGET_DIR)/vt.log flow/vt_check.tcl
+
+utilization-check: $(FLOW_OUT)/2_floorplan.odb
+	mkdir -p $(TARGET_DIR)
+	FLOW_CHECK_DB=$(FLOW_OUT)/2_floorplan.odb $(LAYOUT) -log $(TARGET_DIR)/utilization.log flow/utilization_check.tcl
+
+target-checks: clock-check vt-check utilization-check
+
+# Feed each check a limit that the layout misses, or the wrong database, and expect it to fail
+target-checks-test: $(TARGET_DB) $(FLOW_OUT)/2_floorplan.odb
+	mkdir -p $(TARGET_DIR)/test
+	if CLOCK_INSERTION_LIMIT=100 FLOW_CHECK_DB=$(TARGET_DB) FLOW_CHECK_SPEF=$(TARGET_SPEF) \
+	    $(LAYOUT) -log $(TARGET_DIR)/test/clock.log flow/clock_check.tcl; then \
+	    echo "target-checks-test: the clock check passed a limit of 100 ps"; exit 1; fi
+	grep -q "clock: FAIL  insertion delay" $(TARGET_DIR)/test/clock.log
+	if SLVT_LIMIT=1 FLOW_CHECK_DB=$(TARGET_DB) $(LAYOUT) -log $(TARGET_DIR)/test/vt.log flow/vt_check.tcl; then \
+	    echo "target-checks-test: the threshold check passed a limit of 1%"; exit 1; fi
+	grep -q "vt: FAIL  SLVT share" $(TARGET_DIR)/test/vt.log
+	if FLOW_CHECK_DB=$(TARGET_DB) $(LAYOUT) -log $(TARGET_DIR)/test/utilization.log flow/utilization_check.tcl; then \
+	    echo "target-checks-test: the utilization check passed the final layout"; exit 1; fi
+	grep -q "utilization: FAIL" $(TARGET_DIR)/test/utilization.log
+	@echo "target-checks-test: each check failed on its wrong input, as it must"
+
+# Hand-off views: GDS, abstract, Liberty of each corner, netlist, parasitics and constraints
+FLOW_VIEWS ?= $(FLOW_DIR)/views
+export FLOW_VIEWS
+
+.PHONY: views
+
+views: $(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.gds
+	rm -rf $(FLOW_VIEWS) && mkdir -p $(FLOW_VIEWS)
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(LAYOUT) -log $(FLOW_VIEWS)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(FLOW_OUT)/8_final.gds $(FLOW_VIEWS)/mcd.gds
+	cp $(FLOW_OUT)/8_final.v $(FLOW_VIEWS)/mcd.v
+	cp $(FLOW_OUT)/8_final.spef $(FLOW_VIEWS)/mcd.spef
+	cp constraints/func.sdc $(FLOW_VIEWS)/mcd_func.sdc
+	cp constraints/shift.sdc $(FLOW_VIEWS)/mcd_shift.sdc
+	ls -l $(FLOW_VIEWS)

@@ -6,6 +6,7 @@ set aspect 1.2
 set core_margin 2.16
 set sram_halo 2.0
 set sram_channel 20.0
+set sram_row_gap 2.16
 set cluster_gap 20.0
 set tap_distance 25
 
@@ -23,3 +24,21 @@ set place_density 0.62
 # Scan
 set scan_chains_core 7
 set scan_chains_fabric 1
+
+# Clock tree
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_insertion_limit 350
+
+# Repair after the tree
+set hold_margin 5
+
+# Global routing capacity kept back on each layer
+set route_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1}
+
+# Finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Targets that the own checks hold
+set slvt_limit 32.0

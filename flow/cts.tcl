@@ -1,0 +1,113 @@
+# mcd clock tree
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out $::env(FLOW_OUT)
+source $::env(FLOW_SETTINGS)
+set ::flow_corners 1
+source $flow_dir/platform.tcl
+read_db $out/4_place.odb
+source $flow_dir/timing.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# flops that they feed, so they are hung on the register tree once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clock_pins $pin
+        $pin disconnect
+    }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the clock"
+
+# Build the trees of both clocks in LVT buffers
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -apply_ndr none -no_inverters
+
+# Report whether a clock net reaches its port through buffers alone
+proc ungated_net {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Hang each SRAM on the ungated leaf net of the nearest flop of its own unit
+foreach pin $sram_clock_pins {
+    set macro [$pin getInst]
+    set unit [lindex [split [$macro getName] .] 0]
+    set pin_x [[$pin getBBox] xCenter]
+    set pin_y [[$pin getBBox] yCenter]
+    set best_net ""
+    set best_distance 1e12
+    foreach inst [$block getInsts] {
+        if {![string match "$unit.*" [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance && [ungated_net $net]} {
+            set best_distance $distance
+            set best_net $net
+        }
+    }
+    if {$best_net eq ""} {
+        error "cts: no ungated flop of $unit for [$macro getName]"
+    }
+    $pin connect $best_net
+    puts [format "cts: %s clock on %s, %.1f um from its flop" [$macro getName] [$best_net getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Time with the built tree, the port budgets following it
+set ::clock_tree_built 1
+source $flow_dir/timing.tcl
+estimate_parasitics -placement
+report_stage 5_cts_tree
+
+# Repair setup and hold at both corners
+repair_timing -setup_margin 0 -hold_margin $hold_margin
+detailed_placement
+improve_placement
+check_placement
+estimate_parasitics -placement
+
+# Route the tree above the leaves at double spacing
+# The rule keeps the least width, because the width tables of M5 to M7 jump from 24 nm to
+# 120 nm and the router draws any rule between them at the least width without its spacing.
+create_ndr -name clock_wide -spacing *2
+set wide_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf} {
+        assign_ndr -ndr clock_wide -net [$net getName]
+        incr wide_nets
+    }
+}
+puts "cts: $wide_nets clock nets on the wide rule"
+
+report_stage 5_cts
+write_db $out/5_cts.odb
+write_def $out/5_cts.def
