@@ -2,12 +2,12 @@ include = "signoff/mcd.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "6_final"
+layout = "8_final"
 
 [files]
 synth = "build/flow/synth/mcd.v"
 def = "build/flow/run/$layout.def"
-gds = "build/flow/run/6_final.gds"
+gds = "build/flow/run/$layout.gds"
 
 [[mode]]
 name = "func"
@@ -69,3 +69,4 @@ reason = "the fabric holds the control word while its request crosses, and the c
 
 [power]
 mode = "func"
+workload = "test=workload"
