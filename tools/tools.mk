@@ -8,3 +8,8 @@ EQUIVALENCE = bash tools/equivalence.sh prove
 EQUIVALENCE_REFERENCE = bash tools/equivalence.sh reference
 
 LOG_CHECK = bash tools/log_check.sh
+
+# Simulation of the scan and four-state reset benches, each followed by its top module
+SIMULATE_THREADS ?= 2
+SIMULATE = poppy sim --threads $(SIMULATE_THREADS) --top
+SIMULATE_NETLIST = poppy sim -nospecify --threads $(SIMULATE_THREADS) --top
