@@ -47,16 +47,18 @@ scan-shift: $(FLOW_OUT)/$(SCAN_STAGE).odb $(NETLIST_MODELS) tb/mcd_scan_tb.sv
 	done
 	@$(call scan_shift,$(SCAN_NETLIST),$(DFT_DIR)/scan)
 
-# Cut chain 2 at its input and put one more flop at the head of chain 0, and expect exactly those
-# two chains to fail
-SCAN_TEST_FLOP = SDFHx1_ASAP7_75t_R scan_test_flop (.CLK(clk_core), .D(scan_en), .QN(scan_test_link), .SE(scan_en), .SI(scan_in[0]));
+# Cut chain 2 before its output gate and put one more flop at the tail of chain 0, and expect
+# exactly those two chains to fail. Both edits are made at the output gates, which the port
+# buffers of repair leave in place.
+SCAN_TEST_FLOP = SDFHx1_ASAP7_75t_R scan_test_flop (.CLK(clk_core), .D(scan_en), .QN(scan_test_link), .SE(scan_en), .SI(\3));
 
 scan-shift-test: $(FLOW_OUT)/$(SCAN_STAGE).odb $(NETLIST_MODELS) tb/mcd_scan_tb.sv
 	mkdir -p $(DFT_DIR)/scan_test
-	test "$$(grep -c '\.SI(scan_in\[0\])' $(SCAN_NETLIST))" -eq 1
-	test "$$(grep -c '\.SI(scan_in\[2\])' $(SCAN_NETLIST))" -eq 1
-	sed -e 's/\.SI(scan_in\[2\])/.SI(1'"'"'b0)/' -e 's/\.SI(scan_in\[0\])/.SI(scan_test_link)/' \
-	    -e '/^endmodule/i \ $(SCAN_TEST_FLOP)' $(SCAN_NETLIST) > $(DFT_DIR)/scan_test/mcd.v
+	test "$$(grep -Ec ' scan_out_gate_[02] \(\.A\(' $(SCAN_NETLIST))" -eq 2
+	sed -E -e 's/ (scan_out_gate_2 \()\.A\([^)]*\)/ \1.A(1'"'"'b0)/' \
+	    -e 's/^( *)([A-Za-z0-9_]+ scan_out_gate_0 \()\.A\(([^)]*)\)/\1$(SCAN_TEST_FLOP)\n\1\2.A(scan_test_link)/' \
+	    $(SCAN_NETLIST) > $(DFT_DIR)/scan_test/mcd.v
+	grep -q '^ *SDFHx1_ASAP7_75t_R scan_test_flop ' $(DFT_DIR)/scan_test/mcd.v
 	@if $(call scan_shift,$(DFT_DIR)/scan_test/mcd.v,$(DFT_DIR)/scan_test); then \
 	    echo "scan-shift-test: the bench passed a cut and a lengthened chain"; exit 1; fi
 	length=$$(sed -n 's/^scan_stitch: chain 0 on clk_core, \([0-9]*\) flops$$/\1/p' $(SCAN_RECORD)); \
