@@ -122,20 +122,20 @@ module mcd_reset_x_tb;
     end
   end
 
-  // Apply both resets together for their minimum lengths
-  task automatic reset_both(string what);
-    $display("%0.3f ns: both resets asserted (%s)", $realtime, what);
-    core_checking = 0;
-    fabric_checking = 0;
+  // Apply the core reset, the fabric reset or both for their minimum lengths
+  task automatic apply_resets(bit core, bit fabric, string what);
+    $display("%0.3f ns: reset %s", $realtime, what);
     fork
-      begin
+      if (core) begin
+        core_checking = 0;
         if ($realtime > 0) @(negedge clk_core);
         rst_core_n = 0;
         repeat (RESET_CORE_CYCLES) @(negedge clk_core);
         rst_core_n = 1;
         core_checking = 1;
       end
-      begin
+      if (fabric) begin
+        fabric_checking = 0;
         if ($realtime > 0) begin
           @(posedge clk_fabric);
           #0.1;
@@ -147,7 +147,7 @@ module mcd_reset_x_tb;
         fabric_checking = 1;
       end
     join
-    $display("%0.3f ns: both resets released", $realtime);
+    $display("%0.3f ns: released", $realtime);
   endtask
 
   // Vertex beats of the error and directed cases, one after the other
@@ -234,6 +234,16 @@ module mcd_reset_x_tb;
     end
   end
 
+  // Run traffic, starting the stream again at its first polygon after a core reset
+  task automatic run_traffic(bit restart);
+    if (restart) beat_next = 0;
+    streaming = 1;
+    bus_running = 1;
+    repeat (TRAFFIC_CYCLES) @(posedge clk_core);
+    $display("%0.3f ns: %0d beats in, %0d trapezoids out, %0d bus accesses (%0d ERROR) so far", $realtime,
+             beats_accepted, trapezoids, bus_accesses, bus_errors);
+  endtask
+
   // Show that the run starts from unknown values, as a four-state run must
   bit started_unknown;
 
@@ -244,31 +254,28 @@ module mcd_reset_x_tb;
              vtx_ready, trap_valid, ahb_hreadyout);
   end
 
-  // Sequence: reset from unknown, idle, traffic, reset in mid-traffic, traffic
+  // Sequence: both resets from unknown, idle, then traffic around each reset
   initial begin
     load_beats();
-
     $display("four-state reset: %0d beats of traffic, resets of %0d core and %0d fabric cycles",
              beat_count, RESET_CORE_CYCLES, RESET_FABRIC_CYCLES);
 
-    reset_both("from unknown");
+    apply_resets(1, 1, "of both domains from unknown");
     repeat (IDLE_CYCLES) @(posedge clk_core);
     $display("%0.3f ns: %0d idle core cycles checked", $realtime, IDLE_CYCLES);
+    run_traffic(0);
 
-    streaming = 1;
-    bus_running = 1;
-    repeat (TRAFFIC_CYCLES) @(posedge clk_core);
-    $display("%0.3f ns: traffic, %0d beats in, %0d trapezoids out, %0d bus accesses", $realtime,
-             beats_accepted, trapezoids, bus_accesses);
+    apply_resets(1, 1, "of both domains in mid-traffic");
+    run_traffic(1);
+    apply_resets(1, 0, "of the core alone in mid-traffic");
+    run_traffic(1);
+    apply_resets(0, 1, "of the fabric alone in mid-traffic");
+    run_traffic(0);
 
-    reset_both("in mid-traffic");
-    beat_next = 0;
-    repeat (TRAFFIC_CYCLES) @(posedge clk_core);
     streaming = 0;
     bus_running = 0;
     repeat (DRAIN_CYCLES) @(posedge clk_core);
-    $display("%0.3f ns: traffic, %0d beats in, %0d trapezoids out, %0d bus accesses (%0d ERROR), irq high %0d cycles",
-             $realtime, beats_accepted, trapezoids, bus_accesses, bus_errors, irq_cycles);
+    $display("%0.3f ns: drained, irq high in %0d fabric cycles", $realtime, irq_cycles);
 
     $display("checked: core outputs in %0d cycles, fabric outputs in %0d cycles, %0d unknown", core_checked,
              fabric_checked, errors);
