@@ -44,31 +44,42 @@ proc ungated_net {net} {
     }
 }
 
-# Hang each SRAM on the ungated leaf net of the nearest flop of its own unit
+# Hang each SRAM on the ungated leaf net whose buffer stands nearest to its clock pin
+set leaf_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$flops > 0 && [ungated_net $net]} {
+        lappend leaf_nets $net
+    }
+}
 foreach pin $sram_clock_pins {
     set macro [$pin getInst]
-    set unit [lindex [split [$macro getName] .] 0]
     set pin_x [[$pin getBBox] xCenter]
     set pin_y [[$pin getBBox] yCenter]
     set best_net ""
     set best_distance 1e12
-    foreach inst [$block getInsts] {
-        if {![string match "$unit.*" [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm CLK] getNet]
-        lassign [$inst getLocation] x y
+    foreach net $leaf_nets {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance && [ungated_net $net]} {
+        if {$distance < $best_distance} {
             set best_distance $distance
             set best_net $net
         }
     }
     if {$best_net eq ""} {
-        error "cts: no ungated flop of $unit for [$macro getName]"
+        error "cts: no ungated leaf net for [$macro getName]"
     }
     $pin connect $best_net
-    puts [format "cts: %s clock on %s, %.1f um from its flop" [$macro getName] [$best_net getName] \
+    puts [format "cts: %s clock on %s, %.1f um from its buffer" [$macro getName] [$best_net getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
