@@ -246,14 +246,16 @@ def star_polygon(vertices, radius, rng):
     return points
 
 
-def rake(rng, teeth, length=2000, pitch=60, width=30, spine=40, slope=None):
-    # slanted teeth of random length, so that their y ranges overlap and their tips differ
+def rake(rng, teeth, length=2000, pitch=60, width=30, spine=40, slope=None, stagger=0):
+    # slanted teeth of random length, so that their y ranges overlap and their tips differ;
+    # a staggered spine starts the teeth at shared vertices in random order
     slope = rng.uniform(0.2, 1.5) if slope is None else slope
     points = [(0, 0)]
     for k in range(teeth):
         reach = rng.randint(length // 10, length)
         base = k * pitch
-        points += [(spine, base), (spine + reach, base + width // 2 + round(reach * slope)), (spine, base + width)]
+        root = spine + rng.randint(0, stagger)
+        points += [(root, base), (root + reach, base + width // 2 + round(reach * slope)), (root, base + width)]
     points.append((0, (teeth - 1) * pitch + width))
     if rng.random() < 0.5:
         points = reflect(points)
@@ -285,7 +287,8 @@ def random_polygon(rng, small=True):
     if kind == "star":
         return legal(lambda: star_polygon(rng.randint(3, 24), max(size, 200), rng), rng)
     if kind == "rake":
-        return legal(lambda: rake(rng, rng.randint(2, 15), length=max(size, 100)), rng)
+        return legal(lambda: rake(rng, rng.randint(2, 15), length=max(size, 100), slope=rng.uniform(0.2, 0.9),
+                                  stagger=rng.choice([0, 12])), rng)
     count = rng.randint(8, 64) if small else rng.randint(64, 256)
     return legal(lambda: curved_polygon(count, max(size, 40 * count), rng), rng)
 
@@ -497,8 +500,9 @@ def directed_case():
                 rotated = orientation_points[start:] + orientation_points[:start]
                 case.add(rotated, gap=rng.choice([0, 0, 3]))
     for teeth in (3, 8, 12, 15, 16):
-        for _ in range(2):
-            case.add(legal(lambda: rake(rng, teeth), rng), gap=rng.choice([0, 5]))
+        for stagger in (0, 12, 12):
+            case.add(legal(lambda: rake(rng, teeth, slope=rng.uniform(0.2, 0.9), stagger=stagger), rng),
+                     gap=rng.choice([0, 5]))
     case.add(check_legal("comb16", place(comb(16), rng)), batch_end=True)
     return case
 
