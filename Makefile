@@ -16,9 +16,10 @@ cases:
 -include tools/tools.mk
 -include tests/bench.mk
 -include flow/flow.mk
+-include tests/scan.mk
 
 # Checks of every landing, in order
-CHECKS = check-models check-cases check-function macro-set-test flow-ci flow-check-test equivalence-place flow-early
+CHECKS = check-models check-cases check-function macro-set-test flow-ci flow-check-test equivalence-place dft-checks flow-early
 
 .PHONY: check check-models check-cases check-function
 
