@@ -25,9 +25,41 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the clock"
 
-# Build the trees of both clocks in LVT buffers
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -apply_ndr none -no_inverters
+# Place the trunk from the clk_core port toward the centre of the core
+if {$clock_trunk_buffers > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set port_box [[$block findBTerm clk_core] getBBox]
+    set core [$block getCoreArea]
+    set start_x [expr {[$port_box xCenter] / double($dbu)}]
+    set start_y [expr {[$port_box yCenter] / double($dbu)}]
+    set end_x [expr {[$core xCenter] / double($dbu)}]
+    set end_y [expr {[$core yCenter] / double($dbu)}]
+    set trunk_net clk_core
+    for {set stage 1} {$stage <= $clock_trunk_buffers} {incr stage} {
+        set x [expr {$start_x + ($end_x - $start_x) * $stage / $clock_trunk_buffers}]
+        set y [expr {$start_y + ($end_y - $start_y) * $stage / $clock_trunk_buffers}]
+        set buffer [insert_buffer -net $trunk_net -buffer_cell $clock_root_buffer -location [list $x $y] \
+            -buffer_name clock_trunk_$stage -net_name clock_trunk_$stage]
+        set trunk_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+        set trunk_net [$trunk_net getName]
+        puts [format "cts: trunk buffer %d at %.1f %.1f um drives %s" $stage $x $y $trunk_net]
+    }
+    detailed_placement
+
+    # Build the trees below the trunk and below every clock gate, and the fabric clock
+    set clock_nets [list $trunk_net clk_fabric]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -max_skew $clock_max_skew -apply_ndr none -no_inverters
+} else {
+    # Build the trees of both clocks in LVT buffers
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -max_skew $clock_max_skew -apply_ndr none -no_inverters
+}
 
 # Report whether a clock net reaches its port through buffers alone
 proc ungated_net {net} {
@@ -119,6 +151,5 @@ foreach net [$block getNets] {
 }
 puts "cts: $wide_nets clock nets on the wide rule"
 
-report_stage 5_cts
-write_db $out/5_cts.odb
-write_def $out/5_cts.def
+report_stage 5_1_cts
+write_db $out/5_1_cts.odb

@@ -25,7 +25,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: macro-set macro-set-test synth floorplan global-place place cts global-route route finish flow-ci flow-check flow-check-test flow-early
+.PHONY: macro-set macro-set-test synth floorplan global-place place cts global-route route finish picture flow-ci flow-check flow-check-test flow-early
 .PHONY: equivalence-synth equivalence-place FORCE
 FORCE:
 
@@ -142,11 +142,12 @@ equivalence-place: $(FLOW_OUT)/3_global_place.odb
 	$(EQUIVALENCE) $(FLOW_OUT)/3_global_place.v $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_DIR)/equivalence/place 1 $(FLOW_RTL)
 
 # Clock tree and repair at both corners
-$(FLOW_DIR)/stamps/cts: $(FLOW_OUT)/4_place.odb flow/cts.tcl $(FLOW_SCRIPTS) FORCE
+$(FLOW_DIR)/stamps/cts: $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/hold_shift.tcl constraints/shift.sdc $(FLOW_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/5_cts.odb: $(FLOW_DIR)/stamps/cts
-	$(LAYOUT) -log $(FLOW_OUT)/5_cts.log flow/cts.tcl
+	$(LAYOUT) -log $(FLOW_OUT)/5_1_cts.log flow/cts.tcl
+	$(LAYOUT) -log $(FLOW_OUT)/5_cts.log flow/hold_shift.tcl
 
 cts: $(FLOW_OUT)/5_cts.odb
 
@@ -236,3 +237,10 @@ views: $(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.gds
 	cp constraints/func.sdc $(FLOW_VIEWS)/mcd_func.sdc
 	cp constraints/shift.sdc $(FLOW_VIEWS)/mcd_shift.sdc
 	ls -l $(FLOW_VIEWS)
+
+# Picture of the final layout
+$(FLOW_DIR)/picture/mcd.png: $(FLOW_OUT)/8_final.gds flow/picture.py
+	mkdir -p $(dir $@)
+	klayout -zz -r flow/picture.py -rd gds=$(FLOW_OUT)/8_final.gds -rd lyp=$(FLOW_PLATFORM)/klayout/asap7.lyp -rd out=$@
+
+picture: $(FLOW_DIR)/picture/mcd.png

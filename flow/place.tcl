@@ -11,6 +11,13 @@ estimate_parasitics -placement
 
 # Buffer the ports, then repair slew, load and fanout, the scan enable tree among them
 buffer_ports -inputs -outputs
+
+# Buffer the scan outputs too, which buffer_ports passes by because test mode holds them
+# constant in the functional mode
+foreach port [get_ports scan_out*] {
+    set name [get_full_name $port]
+    insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_buffer -net_name ${name}_net
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement

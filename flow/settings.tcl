@@ -29,10 +29,14 @@ set scan_chains_fabric 1
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
+set clock_trunk_buffers 0
 set clock_insertion_limit 350
 
 # Repair after the tree
+# Scan shift gets a wider hold margin, because its 10 ns period leaves the room and the routed
+# wires must not take the margin away
 set hold_margin 5
+set shift_hold_margin 15
 
 # Global routing capacity kept back on each layer
 set route_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1}
