@@ -901,6 +901,15 @@ module mcd_tb;
     end
     $display("crossing: %0d core resets, %0d probe polygons checked", core_resets, groups_seen);
 
+    // Two CTRL writes in quick succession leave the core with the last one
+    write_register(REG_CTRL, 32'h0000_0040);
+    write_register(REG_CTRL, 32'h0000_0064);
+    expect_register(REG_CTRL, 32'h0000_0064, '1, "CTRL after two writes");
+    wait_control_settled("two CTRL writes");
+    vlimit_now = 100;
+    timeout_now = 0;
+    play_probe("two CTRL writes in quick succession");
+
     // A command written during a core reset is applied once afterwards
     if (!load_case("flush_probe", 0)) return;
     write_register(REG_CTRL, 32'h0000_0200);
