@@ -224,7 +224,8 @@ already sent.
 Registers
 ---------
 
-The register bank answers every access with no wait state. ``ahb_haddr[1:0]`` is ignored.
+The register bank answers every access with no wait state. ``ahb_hreadyout`` is high
+while ``ahb_hresetn`` is asserted, from the first clock edge of the reset. ``ahb_haddr[1:0]`` is ignored.
 Only word accesses (``ahb_hsize`` = 2) are taken. Any other size gets the two-cycle ERROR
 response and changes nothing. An address that no register uses reads as zero and ignores
 writes, with an OKAY response. Reset values are set by ``ahb_hresetn``. A core reset alone
@@ -276,7 +277,7 @@ once their new values have crossed (see the specification, section Resets).
      - RW
      - 0
      - ``[3:0]`` enables for ``STATUS[3:0]``. ``ahb_irq`` is the OR of the enabled sticky
-       bits, one cycle after they change.
+       bits, one cycle after they change. Bits 31:4 read as zero.
    * - 0x020
      - ``POLYGONS``
      - RO

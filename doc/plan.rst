@@ -284,7 +284,9 @@ Case files
 ~~~~~~~~~~
 
 Each case ``NAME`` is a set of ``$readmemh`` files, all made by ``model/make_cases.py``
-from committed generators with fixed seeds.
+from the stimulus that ``tests/stimulus.py`` writes with fixed seeds. After any change of the
+model or the stimulus, run ``make cases`` and commit the files again. ``make check`` fails
+when the committed files differ from the ones that the generators write.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +325,6 @@ whenever ``vtx_ready`` is high, divided by its vertex count. The limit is 4.0.
 met no queue, in every case. The output cycle is checked against the RTL, and the E1 cycle
 comes from the model. The limit is 6.
 
-The reference workload is made by ``model/workload.py`` with a fixed seed. About 60% of its
+The reference workload is made by ``tests/stimulus.py`` with a fixed seed. About 60% of its
 vertices are Manhattan (rectangles and OPC-like polygons with jogs), 15% are 45-degree
 polygons and 25% are curvilinear shapes of 64 to 256 vertices.
