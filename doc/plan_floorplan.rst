@@ -41,9 +41,10 @@ of the core in um) in ``flow/flow.mk``. Until then each synthesis resizes it.
 SRAM clusters
 ^^^^^^^^^^^^^
 
-Each cluster has two columns and two rows of SRAMs, flush with the south core edge. The
-SRAM's pins are all on one long side on M4, so the west column is mirrored (``MY``) and the
-east column is upright (``R0``), which turns both pin sides to the channel between them.
+Each cluster has two columns and two rows of SRAMs, flush with the south core edge, the
+rows 2.16 um apart (see Routing). The SRAM's pins are all on one long side on M4, so the
+west column is mirrored (``MY``) and the east column is upright (``R0``), which turns both
+pin sides to the channel between them.
 The channel holds the bank select and the read registers. The two SRAMs of one row form the
 pair that moves in one cycle (the two banks of a chain-store half, or of a sort-buffer
 side).
@@ -83,8 +84,8 @@ placer leaves out of rows under 14 um.
      - 58.9 um
      - 56.9 um
    * - Above the clusters
-     - 71.5 um high
-     - 69.5 um high, full width
+     - 69.4 um high
+     - 67.4 um high, full width
 
 Pins
 ^^^^
@@ -161,12 +162,86 @@ or an SRAM off either net. The static drop limit is 2% per rail with 3 mW for ea
 Clock tree
 ^^^^^^^^^^
 
-The core clock enters at the middle of the west edge. The planned tree uses LVT buffers on
-M5 to M7 under a wide rule, with a trunk from the port to the centre of the block, which lies
-just above the chain store cluster. The SRAM clock pins are taken off the tree builder's
-macro tree and hung on the register tree, so that the SRAMs are clocked with the flops that
-they feed. The insertion delay must stay within 350 ps at the slow corner. The tree has not
-been built yet, so all timing below uses ideal clocks.
+The core clock enters at the middle of the west edge. The tree is built in ``flow/cts.tcl``
+of LVT buffers (``BUFx4f`` to ``BUFx16f``) with a skew bound of 25 ps. The clock gates of the
+RTL (one per active-table entry, per event-queue entry, per merge node and per emitter entry,
+75 in all) stay in the tree, and the builder balances the gated branches against the free
+ones. Clock wires are estimated with the resistance of M5, which is 19 ohm/um against the
+platform's default of 51, and are routed on M5 to M7. Every clock net above the leaves is
+routed at double spacing. Double width can't be drawn there, because the width tables of M5
+to M7 go straight from 24 nm to 120 nm.
+
+The SRAM clock pins are taken off the clock before the tree is built, so that the builder
+does not give the SRAMs a tree of their own. Afterwards each one is joined to the ungated
+leaf net whose buffer stands nearest to its pin, which clocks it with the flops that it
+feeds.
+
+A hand-placed trunk of two ``BUFx16f`` buffers from the port to the centre of the core was
+tried and is off (``clock_trunk_buffers`` is 0). The tree builder then has to be given the
+trunk's last net and every gated net, and it does not balance the gated branches against the
+rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After the tree, before routing
+     - Trunk of two buffers
+     - Tree from the port
+   * - Latest clock pin, slow corner
+     - 447.5 ps (emitter)
+     - 340.9 ps (SRAM)
+   * - Worst hold before repair
+     - -145.8 ps
+     - -24.2 ps
+   * - Cells after repair
+     - 75,112
+     - 70,502
+
+After the tree, the constraints are read again with ``clock_tree_built`` set, so that the
+port budgets count from the mean clock arrival, and setup and hold are repaired at the slow
+and fast corners together with a hold margin of 5 ps. Hold is then repaired once more under
+the scan shift constraints (``flow/hold_shift.tcl``), with a margin of 15 ps, in a session of
+its own. The functional constraints have no hold check on ``rst_core_n``, so the first
+repair alone leaves the shift-mode path into the reset synchronizer short.
+
+The insertion delay must stay within 350 ps at the slow corner. ``make clock-check``
+measures the late arrival at every register and SRAM clock pin of ``clk_core`` on the final
+layout with extracted parasitics, and the spread of the registers at the vertex and
+trapezoid ports about their mean. The SRAM clock pins are the latest, because the lower SRAMs
+of the sort buffer lie over 30 um from the nearest leaf buffer.
+
+Routing
+^^^^^^^
+
+Signals are routed on M2 to M7 and the clock on M5 to M7. Global routing keeps back part of
+each layer's capacity for the detailed router (``route_adjustments`` in
+``flow/settings.tcl``): 30% on M2, 20% on M3, 15% on M4 and M5 and 10% on M6 and M7. The
+route is repaired for setup and hold on the global routes and routed again incrementally.
+Detailed routing starts only when no gcell edge is over its full capacity and timing is met
+on the global routes. The technology sets no antenna rules, so ``check_antennas`` is run as
+a record only and no diodes are inserted.
+
+The rows of SRAMs in each cluster stand 2.16 um apart. Where they abutted, the top M4 pin of
+each lower SRAM could not be reached without breaking the spacing to the SRAM above it, and
+the router ended with eight violations. The gap is a whole number of rows and of M4 tracks,
+so the pins of the upper SRAMs stay on their tracks.
+
+Finish and hand-off views
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``flow/finish.tcl`` fills every row with the fill cell of its neighbours' threshold
+flavour, joins the new cells to the supplies and writes the final database, DEF and netlist
+before extraction. It then extracts the parasitics and times both corners on them.
+``flow/gds_merge.py`` streams the DEF to GDS with KLayout and the platform's layer map,
+puts in each standard cell's drawn layout, and fails if any cell but the SRAM lacks one.
+The SRAM has no drawn view in the platform and stays its LEF abstract.
+
+``make views`` writes the hand-off views to ``build/flow/views``: the GDS, an abstract LEF,
+the netlist, the SPEF, both SDC files and a Liberty view of each corner (slow, typical and
+fast). Each Liberty view is written in a session that loads only its own corner, from the
+functional constraints without ``set_driving_cell``, which would otherwise be counted into
+every arc.
 
 Scan
 ^^^^
@@ -203,3 +278,23 @@ and the settings to the rules above: utilization, the 2 um keep-outs, pin edges,
 orientations and channel widths, rows of 14 um or more, eight chains each on one clock, and
 signal and clock layers no higher than M7. ``make flow-check-test`` feeds it a channel of
 12 um and a signal layer of M8 and expects it to fail.
+
+``make target-checks`` holds the final layout to the targets that sign-off does not measure,
+and ``make target-checks-test`` feeds each check an input that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Check
+     - Target
+     - Wrong input in the test
+   * - ``clock-check``
+     - Insertion delay of ``clk_core`` at most 350 ps at the slow corner
+     - A limit of 100 ps
+   * - ``vt-check``
+     - At most 32% of the logic cells are SLVT
+     - A limit of 1%
+   * - ``utilization-check``
+     - Starting utilization of the floorplan from 52.5% to 54%
+     - The final database in place of the floorplan

@@ -29,8 +29,11 @@ set scan_chains_fabric 1
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
-set clock_trunk_buffers 0
 set clock_insertion_limit 350
+
+# Leave the trunk to the core centre out, because the tree builder then leaves the gated
+# branches unbalanced and the emitter's flops were clocked 447 ps after the port
+set clock_trunk_buffers 0
 
 # Repair after the tree
 # Scan shift gets a wider hold margin, because its 10 ns period leaves the room and the routed
