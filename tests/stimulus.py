@@ -454,6 +454,7 @@ def directed_shapes():
         "wide_triangle": [(0, 0), (COORD_MAX, 1), (1, COORD_MAX)],
         "wide_split": [(0, 0), (COORD_MAX, 0), (3, 524288), (COORD_MAX, COORD_MAX), (0, COORD_MAX)],
         "thin_wedges": [(0, 0), (COORD_MAX, 2), (524288, 3), (COORD_MAX, 5), (0, 6)],
+        "stale_compare": [(0, 0), (10, 10), (20, 0), (40, 0), (40, 8), (12, 9), (40, 12), (40, 20), (0, 20)],
     }
 
     # a curved notch splits the span between a curved and a straight edge
@@ -476,6 +477,33 @@ def comb(teeth, tooth=4, length=60, spine=10):
         points += [(spine, (2 * k - 1) * tooth), (spine, 2 * k * tooth),
                    (length, 2 * k * tooth), (length, (2 * k + 1) * tooth)]
     return points + [(0, (2 * teeth - 1) * tooth)]
+
+
+def bent_comb(teeth, rng, tooth=4, length=60, spine=10):
+    # each tooth side bends one unit inward at its own x, so that every table entry advances
+    def bend():
+        return rng.randint(spine + 1, length - 1)
+
+    points = [(0, 0), (bend(), 1), (length, 0), (length, tooth)]
+    for k in range(1, teeth):
+        points += [(bend(), (2 * k - 1) * tooth - 1), (spine, (2 * k - 1) * tooth), (spine, 2 * k * tooth),
+                   (bend(), 2 * k * tooth + 1), (length, 2 * k * tooth), (length, (2 * k + 1) * tooth)]
+    top = (2 * teeth - 1) * tooth
+    return points + [(bend(), top - 1), (0, top)]
+
+
+def late_teeth(tooth=4, spine=100):
+    # teeth open to the left. Fifteen start together, a sixteenth fills the table, a gap
+    # closes below, and the last tooth then starts above every chain whose relation bit was
+    # decided while the sixteenth went in
+    tips = [0] * 15 + [20, 40]
+    closes = [30] + [60 + 2 * j for j in range(1, len(tips) - 1)]
+    top = (2 * len(tips) - 1) * tooth
+    points = [(tips[0], 0), (spine, 0), (spine, top), (tips[-1], top), (tips[-1], top - tooth)]
+    for j in range(len(tips) - 2, -1, -1):
+        points += [(closes[j], (2 * j + 2) * tooth), (closes[j], (2 * j + 1) * tooth),
+                   (tips[j], (2 * j + 1) * tooth), (tips[j], 2 * j * tooth)]
+    return points[:-1]
 
 
 def zigzag(points_wanted, step=4, depth=20, width=200):
@@ -503,6 +531,11 @@ def directed_case():
         for stagger in (0, 12, 12):
             case.add(legal(lambda: rake(rng, teeth, slope=rng.uniform(0.2, 0.9), stagger=stagger), rng),
                      gap=rng.choice([0, 5]))
+    late = check_legal("late_teeth", late_teeth())
+    for points in (late, late[::-1]):
+        case.add(place(points, rng), gap=rng.choice([0, 5]))
+    for teeth in (9, 16):
+        case.add(check_legal("bent_comb", place(bent_comb(teeth, rng), rng)), gap=rng.choice([0, 5]))
     case.add(check_legal("comb16", place(comb(16), rng)), batch_end=True)
     return case
 
