@@ -76,7 +76,7 @@ proc ungated_net {net} {
     }
 }
 
-# Hang each SRAM on the ungated leaf net whose buffer stands nearest to its clock pin
+# Find the ungated leaf nets, and the one whose buffer stands nearest to each SRAM clock pin
 set leaf_nets {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -93,6 +93,9 @@ foreach net [$block getNets] {
         lappend leaf_nets $net
     }
 }
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
 foreach pin $sram_clock_pins {
     set macro [$pin getInst]
     set pin_x [[$pin getBBox] xCenter]
@@ -110,10 +113,31 @@ foreach pin $sram_clock_pins {
     if {$best_net eq ""} {
         error "cts: no ungated leaf net for [$macro getName]"
     }
-    $pin connect $best_net
-    puts [format "cts: %s clock on %s, %.1f um from its buffer" [$macro getName] [$best_net getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    # Drive the SRAM from a copy of the leaf buffer beside its pin, fed from the net above the
+    # leaf, because its 25 fF and the wire to it slowed the leaf's flops past the clock slew limit
+    set leaf_buffer [[$best_net getFirstOutput] getInst]
+    set parent_net [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set box [$macro getBBox]
+    set offset [expr {round(($sram_halo + 0.5) * $dbu)}]
+    if {$pin_x > [$box xCenter]} {
+        set buffer_x [expr {[$box xMax] + $offset}]
+    } else {
+        set buffer_x [expr {[$box xMin] - $offset - [[$leaf_buffer getMaster] getWidth]}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clock from a copy of %s, fed by %s, whose buffer is %.1f um away" [$macro getName] \
+        [$leaf_buffer getName] [$parent_net getName] [expr {$best_distance / double($dbu)}]]
+    incr index
 }
+detailed_placement
 
 # Time with the built tree, the port budgets following it
 set ::clock_tree_built 1
