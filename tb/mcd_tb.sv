@@ -26,6 +26,10 @@ module mcd_tb;
   localparam int FLUSH_WINDOW = 150;
   localparam int PENDING_LIMIT = 36;
   localparam int TRANSFER_CYCLES = 30;
+  localparam int STATUS_TRIALS = 54;
+  localparam int CLEAR_TRIALS = 24;
+  localparam int CLEAR_INGEST_TRIALS = 14;
+  localparam int POLYGON_LAG = 16;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -214,12 +218,17 @@ module mcd_tb;
   longint first_accept;
   longint last_progress;
 
+  // One beat offered outside the case stream
+  bit manual_offer;
+  logic [127:0] manual_data;
+
   // Output state
   int outputs_seen;
   longint last_output;
   int trapezoid_beats;
   int abort_beats;
   bit stall_pending;
+  longint trapezoid_moves[$];
   logic [255:0] stall_data;
   bit reset_seen;
   bit in_core_reset;
@@ -245,6 +254,8 @@ module mcd_tb;
   int frame_errors;
   int heads_errors;
   int accepted_polygons;
+  longint polygon_ends[$];
+  int polygon_sizes[$];
   longint accepted_vertices;
 
   // What happened since the last accepted polygon
@@ -402,6 +413,7 @@ module mcd_tb;
       return;
     end
     trapezoid_beats++;
+    trapezoid_moves.push_back(cycle);
     if (group_aborted) fail($sformatf("trapezoid after the abort beat of polygon %0d", group.index));
     if (beat[39:20] <= beat[19:0]) fail($sformatf("trapezoid of zero or negative width: %s", describe(beat[199:0])));
     foreach (group.trapezoids[k]) begin
@@ -481,6 +493,8 @@ module mcd_tb;
         if (parse_first_offer > flush_written + FLUSH_WINDOW) flush_written = -1;
       end
       expected.push_back(record);
+      polygon_ends.push_back(cycle);
+      polygon_sizes.push_back(parse_count);
       accepted_polygons++;
       accepted_vertices += parse_count;
       pending_rejected = 0;
@@ -533,7 +547,10 @@ module mcd_tb;
       reset_seen = 0;
 
       // Input beat accepted
-      if (vtx_valid && vtx_ready && !resetting) begin
+      if (vtx_valid && vtx_ready && !resetting && manual_offer) begin
+        manual_offer = 0;
+        take_input(vtx_data, cycle);
+      end else if (vtx_valid && vtx_ready && !resetting) begin
         if (trace_on) begin
           if (accepted_beats >= beat_count) fail("more beats accepted than offered");
           else if (case_accepts[accepted_beats] != cycle[31:0])
@@ -579,6 +596,9 @@ module mcd_tb;
         offering = 1;
         vtx_valid <= 1;
         vtx_data <= case_beats[beat_next][127:0];
+      end else if (manual_offer) begin
+        vtx_valid <= 1;
+        vtx_data <= manual_data;
       end else begin
         vtx_valid <= 0;
       end
@@ -591,6 +611,8 @@ module mcd_tb;
   // Fabric-side monitor: the bus stays ready through a fabric reset, and the interrupt
   // stays low while no enable is set
   int fabric_reset_edges;
+  bit irq_watch;
+  realtime irq_high_at;
   logic [3:0] irq_enables;
   longint irq_enables_written;
   always @(posedge clk_fabric) begin
@@ -607,10 +629,13 @@ module mcd_tb;
       if (irq_enables == 0 && fabric_cycles - irq_enables_written > 2 && ahb_irq !== 0)
         fail("ahb_irq set while IRQ_EN is zero");
     end
+    if (irq_watch && ahb_irq === 1 && irq_high_at < 0) irq_high_at = $realtime;
     if (scan_out !== 0) fail($sformatf("scan_out %h while test_mode is low", scan_out));
   end
 
-  // AHB-Lite master
+  // AHB-Lite master, which keeps the time of the edge that ends each data phase
+  realtime data_phase_end;
+
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input logic [2:0] size, output logic [31:0] read_data, output bit error,
                             input bit aligned = 0);
@@ -632,6 +657,7 @@ module mcd_tb;
     ahb_hwrite <= 0;
     ahb_hwdata <= write ? data : 32'h0;
     @(posedge clk_fabric);
+    data_phase_end = $realtime;
     error = ahb_hresp;
     if (!ahb_hreadyout) begin
       if (!ahb_hresp) fail($sformatf("wait state on access to %03h", address));
@@ -1062,6 +1088,133 @@ module mcd_tb;
     expect_register(REG_CTRL, CTRL_DEFAULT, '1, "CTRL kept over a core reset");
     foreach (counters[k]) expect_register(counters[k], 0, '1, "counter after a core reset");
     expect_register(REG_STATUS, 0, STATUS_BUSY | STATUS_CORE_RESET, "STATUS after a core reset");
+
+    check_status_race();
+    check_clear_race();
+  endtask
+
+  // Sweep a clearing write of COUNT_ERR across the cycle in which a count error sets it. The
+  // interrupt rises one cycle after the bit, so it shows the cycle of the set even when the
+  // write clears the bit right after.
+  task automatic check_status_race();
+    int same_cycle = 0;
+    int kept = 0;
+    int cleared = 0;
+    write_register(REG_IRQ_EN, 32'h1);
+    for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+      logic [31:0] data;
+      realtime write_at;
+      int offset = 2 + trial % 9;
+      int lead;
+
+      // Start from a clear bit
+      write_register(REG_STATUS, 32'hF);
+      repeat (4) @(posedge clk_fabric);
+      expect_register(REG_STATUS, 0, 32'h1, "COUNT_ERR before the race");
+
+      // Offer a polygon of two vertices, then clear the bit after the offset. The core delay
+      // moves the error copy against the fabric clock from one round of offsets to the next.
+      irq_high_at = -1;
+      irq_watch = 1;
+      core_wait(trial / 9);
+      @(negedge clk_core);
+      manual_data = (128'd2 << 80) | (128'd1 << 91);
+      manual_offer = 1;
+      wait (!manual_offer);
+      repeat (offset) @(posedge clk_fabric);
+      write_register(REG_STATUS, 32'h1);
+      write_at = data_phase_end;
+      repeat (40) @(posedge clk_fabric);
+      irq_watch = 0;
+      read_register(REG_STATUS, data);
+
+      // Judge the outcome by the order of the set and the write
+      if (irq_high_at < 0) begin
+        if (!data[0]) fail($sformatf("trial %0d: a count error never set COUNT_ERR", trial));
+        kept++;
+        continue;
+      end
+      lead = int'((irq_high_at - 2 * fabric_period - write_at) / fabric_period);
+      if (lead < 0) begin
+        if (data[0]) fail($sformatf("trial %0d: COUNT_ERR set %0d cycles before a write of 1 stays set", trial, -lead));
+        cleared++;
+      end else begin
+        if (!data[0]) fail($sformatf("trial %0d: COUNT_ERR set %0d cycles after a write of 1 reads clear", trial, lead));
+        if (lead == 0) same_cycle++;
+        kept++;
+      end
+    end
+    write_register(REG_STATUS, 32'hF);
+    write_register(REG_IRQ_EN, 0);
+    $display("status race: %0d writes met the set cycle, %0d bits kept, %0d cleared", same_cycle, kept, cleared);
+    if (same_cycle == 0 || cleared == 0 || kept == 0)
+      fail("the STATUS sweep did not reach both sides of the set cycle");
+  endtask
+
+  // Count the port events of this trial at or after a core cycle
+  function automatic int events_from(longint moments[$], longint from);
+    int count = 0;
+    foreach (moments[k]) if (moments[k] >= from) count++;
+    return count;
+  endfunction
+
+  // Sweep CLEAR across the probe traffic. A counter keeps exactly the events that come after
+  // the cycle in which the core applies the command, which lies between the write and the
+  // read that sees PENDING clear. VERTICES must belong to the same polygons as POLYGONS.
+  task automatic check_clear_race();
+    int races = 0;
+    if (!load_case("clear_probe", 0)) return;
+    write_register(REG_CTRL, case_config[0]);
+    wait_control_settled("CTRL of the CLEAR sweep");
+    vlimit_now = case_config[0][10:0];
+    timeout_now = case_config[0][31:16];
+    for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+      longint written;
+      longint settled;
+      logic [31:0] polygons;
+      logic [31:0] vertices;
+      logic [31:0] trapezoids;
+      longint expected_vertices = 0;
+      int low;
+      int high;
+      polygon_ends.delete();
+      polygon_sizes.delete();
+      trapezoid_moves.delete();
+      fork
+        play_probe($sformatf("CLEAR sweep trial %0d", trial));
+        begin
+          core_wait(trial < CLEAR_INGEST_TRIALS ? 5 + 23 * trial : 1000 + 60 * (trial - CLEAR_INGEST_TRIALS));
+          written = cycle;
+          write_register(REG_CMD, 32'h2);
+          wait_control_settled("CLEAR in traffic");
+          settled = cycle;
+        end
+      join
+      core_wait(64);
+      read_register(REG_POLYGONS, polygons);
+      read_register(REG_VERTICES, vertices);
+      read_register(REG_TRAPEZOIDS, trapezoids);
+
+      // Polygons count some cycles after their last beat, trapezoids in the cycle after the move
+      low = events_from(polygon_ends, settled + 1);
+      high = events_from(polygon_ends, written - POLYGON_LAG);
+      if (polygons < low || polygons > high)
+        fail($sformatf("trial %0d: POLYGONS reads %0d after CLEAR, expected %0d to %0d", trial, polygons, low, high));
+      else
+        for (int k = polygon_sizes.size() - int'(polygons); k < polygon_sizes.size(); k++)
+          expected_vertices += polygon_sizes[k];
+      if (polygons <= polygon_sizes.size() && vertices != expected_vertices)
+        fail($sformatf("trial %0d: VERTICES reads %0d, but the last %0d polygons hold %0d", trial, vertices, polygons,
+                       expected_vertices));
+      low = events_from(trapezoid_moves, settled + 1);
+      high = events_from(trapezoid_moves, written - 2);
+      if (trapezoids < low || trapezoids > high)
+        fail($sformatf("trial %0d: TRAPEZOIDS reads %0d after CLEAR, expected %0d to %0d", trial, trapezoids, low, high));
+      if (events_from(trapezoid_moves, written) != events_from(trapezoid_moves, settled + 1)
+          || events_from(polygon_ends, written) != events_from(polygon_ends, settled + 1)) races++;
+    end
+    $display("clear race: %0d of %0d CLEAR commands met counted events on their way", races, CLEAR_TRIALS);
+    if (races == 0) fail("no CLEAR met a counting counter");
   endtask
 
   // Watchdog on simulated time
@@ -1116,6 +1269,9 @@ module mcd_tb;
     trapezoid_beats = 0;
     abort_beats = 0;
     groups_seen = 0;
+    manual_offer = 0;
+    irq_watch = 0;
+    irq_high_at = -1;
     polygons_parsed = 0;
     core_resets = 0;
     geometry = new;

@@ -661,6 +661,15 @@ def flush_probe_case():
     return case
 
 
+def clear_probe_case():
+    rng = random.Random(43)
+    case = Case("clear_probe", control_word(512, 0))
+    for index in range(80):
+        case.add(legal(lambda: rectangle(rng.randint(2, 40), rng.randint(2, 40)), rng), gap=rng.choice([0, 0, 1, 2, 3]),
+                 batch_end=index == 79)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench stimulus files")
     parser.add_argument("--only", nargs="*", help="case names")
@@ -678,6 +687,7 @@ def main():
         "traffic": traffic_case,
         "limit_probe": limit_probe_case,
         "flush_probe": flush_probe_case,
+        "clear_probe": clear_probe_case,
     }
     CASES.mkdir(exist_ok=True)
     for name, make in makers.items():
