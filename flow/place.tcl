@@ -13,10 +13,12 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Buffer the scan outputs too, which buffer_ports passes by because test mode holds them
-# constant in the functional mode
+# constant in the functional mode. The new names carry no brackets, which would read as bus
+# bits in the parasitics.
 foreach port [get_ports scan_out*] {
-    set name [get_full_name $port]
-    insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_buffer -net_name ${name}_net
+    regexp {\[(\d+)\]} [get_full_name $port] -> bit
+    insert_buffer -net [get_full_name $port] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name scan_out_buffer_$bit -net_name scan_out_net_$bit
 }
 repair_design
 detailed_placement
