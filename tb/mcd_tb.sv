@@ -1228,7 +1228,9 @@ module mcd_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.1765;
-    fabric_period = 2.3529;
+    // Run the fabric clock 0.05% slow. At 1 ps resolution 2.3529 ns is exactly twice the core
+    // period, which would lock the phase between the clocks for the whole run.
+    fabric_period = 2.354;
     void'($urandom(seed));
     fabric_phase = $urandom_range(0, 999) * fabric_period / 1000.0;
     $display("test %s, seed %0d, clk_core %0.4f ns, clk_fabric %0.4f ns with phase %0.3f ns",
