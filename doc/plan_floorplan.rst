@@ -172,9 +172,11 @@ routed at double spacing. Double width can't be drawn there, because the width t
 to M7 go straight from 24 nm to 120 nm.
 
 The SRAM clock pins are taken off the clock before the tree is built, so that the builder
-does not give the SRAMs a tree of their own. Afterwards each one is joined to the ungated
-leaf net whose buffer stands nearest to its pin, which clocks it with the flops that it
-feeds.
+does not give the SRAMs a tree of their own. Afterwards each SRAM gets a copy of the ungated
+leaf buffer that stands nearest to its pin. The copy is placed beside the pin and fed from
+the same net as that leaf buffer, so the SRAM is clocked with the flops that it feeds. Hung
+straight on the leaf net, its 25 fF pin and up to 37 um of wire slowed the leaf's flops to
+120 ps of clock slew at the typical corner, against the limit of 60 ps.
 
 A hand-placed trunk of two ``BUFx16f`` buffers from the port to the centre of the core was
 tried and is off (``clock_trunk_buffers`` is 0). The tree builder then has to be given the
@@ -208,8 +210,20 @@ repair alone leaves the shift-mode path into the reset synchronizer short.
 The insertion delay must stay within 350 ps at the slow corner. ``make clock-check``
 measures the late arrival at every register and SRAM clock pin of ``clk_core`` on the final
 layout with extracted parasitics, and the spread of the registers at the vertex and
-trapezoid ports about their mean. The SRAM clock pins are the latest, because the lower SRAMs
-of the sort buffer lie over 30 um from the nearest leaf buffer.
+trapezoid ports about their mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Final layout, slow corner
+     - Value
+   * - Core clock insertion delay, earliest to latest pin
+     - 242.9 to 276.2 ps
+   * - Port registers about their mean (255.4 ps)
+     - -5.0 to +10.5 ps
+   * - Worst clock pin slew, typical corner
+     - 33.9 ps
 
 Routing
 ^^^^^^^

@@ -6,3 +6,10 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 02,2026-12-22,e654dcd,synthesis,61738,14445,,2,,,,,MERGE_WAYS 4; estimate of synthesis; area of cells and SRAMs
 02,2026-12-22,e654dcd,global placement,67375,,,-72.4,-1287.0,,,,ideal clocks; slow corner; before repair
 02,2026-12-22,e654dcd,placement,67367,,55.4,36.0,0.0,,,,ideal clocks; slow corner; after repair; SLVT 5.4%
+03,2026-12-22,e654dcd,clock tree,70571,,,23.2,0.0,7.4,,,stock tree from the port; placement estimates; slow and fast corners
+03t,2026-12-22,e654dcd,clock tree,75112,,,1.9,0.0,4.6,,,trial trunk of two buffers to the core centre; latest clock pin 447.5 ps; left out
+03,2026-12-22,e654dcd,global route,71827,,,34.1,0.0,8.6,0,,1 gcell edge over its adjusted capacity by 1 track with free tracks
+03,2026-12-22,e654dcd,final,71827,,57.1,61.8,0.0,-5.2,0,0,sign-off; slow corner setup; hold -5.2 ps in shift at FF; clock pin slew 120 ps; latest clock pin 339 ps
+04,2026-12-23,e654dcd,clock tree,69736,,,23.3,0.0,7.6,,,each SRAM clocked from its own copy of the nearest leaf buffer; placement estimates
+04,2026-12-23,e654dcd,global route,71779,,,14.9,0.0,13.2,0,,3 gcell edges over their adjusted capacity by 1 track each with free tracks
+04,2026-12-23,e654dcd,final,71779,,56.9,28.8,0.0,6.8,0,0,SIGNOFF PASS; hold in shift at FF; clock pin slew 33 ps; latest clock pin 276 ps; SLVT 4.1%; IR drop 1.55%
