@@ -35,8 +35,11 @@ height, inside the allowed aspect ratio of 1:1 to 1.5:1, and both are rounded up
      - 190.08 x 159.84 um
      - aspect 1.19
 
-When the RTL is frozen, you fix the outline by setting ``FLOW_CORE_SIZE`` (width and height
-of the core in um) in ``flow/flow.mk``. Until then each synthesis resizes it.
+The outline was fixed at RTL freeze (commit e654dcd) from this synthesis, by setting
+``FLOW_CORE_SIZE`` (width and height of the core in um) in ``flow/flow.mk``. The die is then
+190.08 x 159.84 um, or 30,382.39 um2, with an aspect ratio of 1.19. Later syntheses of the
+same RTL keep this outline, and ``signoff/mcd.toml`` holds the die area to it. Clearing
+``FLOW_CORE_SIZE`` sizes the core from the netlist again.
 
 SRAM clusters
 ^^^^^^^^^^^^^

@@ -7,7 +7,8 @@ FLOW_SYNTH ?= $(FLOW_DIR)/synth
 FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_SDC ?= constraints/func.sdc
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_CORE_SIZE ?=
+# Core outline fixed at RTL freeze (commit e654dcd): width and height in um
+FLOW_CORE_SIZE ?= 185.76 155.52
 PLATFORM_SOURCE ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 # Flops of the synchronizers, which stay off the scan chains
