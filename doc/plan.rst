@@ -271,6 +271,31 @@ Units
 
 .. include:: plan_floorplan.rst
 
+RTL freeze
+----------
+
+The RTL was frozen at commit e654dcd, with ``MERGE_WAYS`` at 4. From then on an RTL change
+needs a reason from a report, a review or a failing test. The outline was fixed from the
+synthesis of that RTL at the starting utilization of 54% (see Floorplan, power grid and
+scan, section Outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Core
+     - Die
+   * - Width x height (um)
+     - 185.76 x 155.52
+     - 190.08 x 159.84
+   * - Area (um2)
+     - 28,889.40
+     - 30,382.39
+   * - Aspect ratio
+     - 1.19
+     - 1.19
+
 Verification
 ------------
 
