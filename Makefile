@@ -56,9 +56,24 @@ check-function:
 ci:
 	bash .ci/run
 
+# Layout to GDS, hand-off views and the project's own checks of the final layout
+SIGNOFF_JOBS ?= 8
+
+.PHONY: layout-checks release
+
+layout-checks:
+	$(MAKE) --no-print-directory finish views picture
+	$(MAKE) --no-print-directory target-checks target-checks-test
+	$(MAKE) --no-print-directory dft-checks SCAN_STAGE=8_final
+
 # Full sign-off from a clean checkout
-signoff:
-	signoff run signoff/mcd.toml --out $(SIGNOFF_OUT)
+signoff: layout-checks
+	signoff run signoff/mcd.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+# Release: the sign-off with the release bars, then the views with their checksums
+release: layout-checks
+	signoff run signoff/mcd.toml --release --out build/signoff-release -j $(SIGNOFF_JOBS)
+	bash flow/release.sh build/signoff-release/report.json
 
 clean:
 	rm -rf build/*

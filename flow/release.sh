@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Release of the mcd hand-off views
+set -euo pipefail
+
+views=${FLOW_VIEWS:-build/flow/views}
+report=${1:-build/signoff-release/report.json}
+commit=$(git rev-parse --short=12 HEAD)
+release=build/release/mcd-$commit
+
+# Refuse a tree with uncommitted changes
+if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+    echo "release: the work tree has uncommitted changes"
+    exit 1
+fi
+
+# Refuse anything but a passing release sign-off of this commit's views
+verdict=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" "$report")
+if [ "$verdict" != "PASS" ]; then
+    echo "release: sign-off verdict is $verdict in $report"
+    exit 1
+fi
+
+# Copy the views and the sign-off report
+echo "release: writing $release"
+rm -rf "$release"
+mkdir -p "$release"
+for file in mcd.gds mcd.lef mcd_slow.lib mcd_typical.lib mcd_fast.lib mcd.v mcd.spef mcd_func.sdc mcd_shift.sdc; do
+    if [ ! -s "$views/$file" ]; then
+        echo "release: missing view $views/$file"
+        exit 1
+    fi
+    cp "$views/$file" "$release/"
+done
+cp "$report" "$release/signoff_report.json"
+
+# Record the commit and checksums
+{
+    echo "commit $(git rev-parse HEAD)"
+    echo "verdict $verdict"
+} > "$release/RELEASE"
+(cd "$release" && sha256sum -- * > SHA256SUMS)
+echo "release: $(ls "$release" | wc -l) files in $release"
