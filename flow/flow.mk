@@ -242,6 +242,6 @@ views: $(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.gds
 # Picture of the final layout
 $(FLOW_DIR)/picture/mcd.png: $(FLOW_OUT)/8_final.gds flow/picture.py
 	mkdir -p $(dir $@)
-	klayout -zz -r flow/picture.py -rd gds=$(FLOW_OUT)/8_final.gds -rd lyp=$(FLOW_PLATFORM)/klayout/asap7.lyp -rd out=$@
+	klayout -zz -r flow/picture.py -rd gds=$(FLOW_OUT)/8_final.gds -rd out=$@
 
 picture: $(FLOW_DIR)/picture/mcd.png
