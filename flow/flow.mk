@@ -26,7 +26,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: macro-set macro-set-test synth floorplan global-place place cts global-route route finish picture flow-ci flow-check flow-check-test flow-early
+.PHONY: macro-set macro-set-test synth floorplan global-place place cts global-route route finish picture flow-ci flow-ci-test flow-check flow-check-test flow-early
 .PHONY: equivalence-synth equivalence-place FORCE
 FORCE:
 
@@ -129,6 +129,26 @@ flow-ci: $(FLOW_OUT)/3_global_place.odb $(FLOW_OUT)/4_place.odb
 	    $(LOG_CHECK) $(FLOW_OUT)/ci_$$name.log || exit 1; \
 	done
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DB=$(FLOW_OUT)/4_place.odb
+
+# Feed the CI checks a placed stage with a turned SRAM and a loose supply pin, and constraints
+# with the output delay of vtx_ready left out and a port that does not exist, and expect each
+# fault to be found
+CI_TEST = $(FLOW_DIR)/ci_test
+
+flow-ci-test: $(FLOW_OUT)/3_global_place.odb
+	rm -rf $(CI_TEST) && mkdir -p $(CI_TEST)
+	FLOW_CHECK_DB=$(FLOW_OUT)/3_global_place.odb FLOW_FAULT_DB=$(CI_TEST)/fault.odb \
+	    $(LAYOUT) -log $(CI_TEST)/fault.log flow/ci_checks_fault.tcl
+	grep -v 'vtx_ready' constraints/func.sdc > $(CI_TEST)/func.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(CI_TEST)/func.sdc
+	if FLOW_CHECK_DB=$(CI_TEST)/fault.odb FLOW_SDC=$(CI_TEST)/func.sdc \
+	    $(LAYOUT) -log $(CI_TEST)/ci.log flow/ci_checks.tcl; then \
+	    echo "flow-ci-test: the checks passed a damaged layout"; exit 1; fi
+	grep -q "ci_checks: FAIL  check_setup is clean" $(CI_TEST)/ci.log
+	grep -q "ci_checks: FAIL  .* stands upright (R180)" $(CI_TEST)/ci.log
+	grep -q "ci_checks: FAIL  every supply pin is on VDD or VSS (1 loose)" $(CI_TEST)/ci.log
+	if $(LOG_CHECK) $(CI_TEST)/ci.log; then echo "flow-ci-test: the log check missed the unmatched port"; exit 1; fi
+	@echo "flow-ci-test: the checks found the turned SRAM, the loose supply pin, the missing output delay and the unmatched port, as they must"
 
 # Early sign-off of the placed constraints and taps
 flow-early: $(FLOW_OUT)/3_global_place.odb
