@@ -27,7 +27,7 @@ define content_stamp
 endef
 
 .PHONY: macro-set macro-set-test synth floorplan global-place place cts global-route route finish picture flow-ci flow-ci-test flow-check flow-check-test flow-early
-.PHONY: equivalence-synth equivalence-place FORCE
+.PHONY: equivalence-synth equivalence-place equivalence-test FORCE
 FORCE:
 
 # Macro set
@@ -161,6 +161,15 @@ equivalence-synth: $(FLOW_SYNTH)/mcd.v
 
 equivalence-place: $(FLOW_OUT)/3_global_place.odb
 	$(EQUIVALENCE) $(FLOW_OUT)/3_global_place.v $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_DIR)/equivalence/place 1 $(FLOW_RTL)
+
+# Turn one AND gate of the placed netlist into an OR gate, and expect the proof to fail
+equivalence-test: $(FLOW_OUT)/3_global_place.odb
+	mkdir -p $(FLOW_DIR)/equivalence
+	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(FLOW_OUT)/3_global_place.v > $(FLOW_DIR)/equivalence/wrong.v
+	! cmp -s $(FLOW_OUT)/3_global_place.v $(FLOW_DIR)/equivalence/wrong.v
+	if $(EQUIVALENCE) $(FLOW_DIR)/equivalence/wrong.v $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_DIR)/equivalence/wrong 1 $(FLOW_RTL); then \
+	    echo "equivalence-test: the proof passed a netlist with a wrong gate"; exit 1; fi
+	@echo "equivalence-test: the proof failed on the netlist with a wrong gate, as it must"
 
 # Clock tree and repair at both corners
 $(FLOW_DIR)/stamps/cts: $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/hold_shift.tcl constraints/shift.sdc $(FLOW_SCRIPTS) FORCE
