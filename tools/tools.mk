@@ -13,3 +13,6 @@ LOG_CHECK = bash tools/log_check.sh
 SIMULATE_THREADS ?= 2
 SIMULATE = poppy sim --threads $(SIMULATE_THREADS) --top
 SIMULATE_NETLIST = poppy sim -nospecify --threads $(SIMULATE_THREADS) --top
+
+# Compiled simulation of the testbench, with Verilator's options
+VERILATE = poppy verilate
