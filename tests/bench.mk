@@ -1,9 +1,11 @@
-# Testbench build and runs in Verilator
+# Testbench build and runs
 #
 #   make -f tests/bench.mk bench                      every run of design.json
 #   make -f tests/bench.mk bench BENCH_RUNS="+test=directed"
 #   make -f tests/bench.mk bench-selftest             the decomposition check on its own
 #   make -f tests/bench.mk bench-stimulus             rewrite tests/cases/*.stim.json
+
+-include tools/tools.mk
 
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 3
@@ -13,7 +15,7 @@ BENCH_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.jso
 BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
 BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
 BENCH_SELFTEST := $(BENCH_DIR)/selftest/mcd_decompose_tb
-BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --build-jobs $(BENCH_JOBS)
+BENCH_COMPILE = $(VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --build-jobs $(BENCH_JOBS)
 
 .PHONY: bench bench-build bench-stimulus bench-selftest bench-clean
 
@@ -37,7 +39,7 @@ bench: $(BENCH_BINARY)
 	[ $$failed -eq 0 ]
 
 $(BENCH_BINARY): $(BENCH_SOURCES) design.json
-	$(BENCH_VERILATOR) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_SOURCES)
+	$(BENCH_COMPILE) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_SOURCES)
 
 bench-build: $(BENCH_BINARY)
 
@@ -45,7 +47,7 @@ bench-stimulus:
 	python3 tests/stimulus.py
 
 $(BENCH_SELFTEST): tb/mcd_tb_pkg.sv tb/mcd_decompose_tb.sv
-	$(BENCH_VERILATOR) --top-module mcd_decompose_tb -Mdir $(BENCH_DIR)/selftest -o mcd_decompose_tb $^
+	$(BENCH_COMPILE) --top-module mcd_decompose_tb -Mdir $(BENCH_DIR)/selftest -o mcd_decompose_tb $^
 
 bench-selftest: $(BENCH_SELFTEST)
 	@$(BENCH_SELFTEST) | grep -v '^- ' | tee $(BENCH_DIR)/selftest.log
