@@ -275,7 +275,10 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit e654dcd, with ``MERGE_WAYS`` at 4. From then on an RTL change
-needs a reason from a report, a review or a failing test. The outline was fixed from the
+needs a reason from a report, a review or a failing test. One change followed, for a failing
+test: the bank access checks of the chain store and the sort buffer wait for the first core
+reset, because they fired on power-up values before it. The checks are not synthesized, and
+the netlist is the same as before. The outline was fixed from the
 synthesis of that RTL at the starting utilization of 54% (see Floorplan, power grid and
 scan, section Outline).
 
