@@ -13,3 +13,4 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 04,2026-12-23,e654dcd,clock tree,69736,,,23.3,0.0,7.6,,,each SRAM clocked from its own copy of the nearest leaf buffer; placement estimates
 04,2026-12-23,e654dcd,global route,71779,,,14.9,0.0,13.2,0,,3 gcell edges over their adjusted capacity by 1 track each with free tracks
 04,2026-12-23,e654dcd,final,71779,,56.9,28.8,0.0,6.8,0,0,SIGNOFF PASS; hold in shift at FF; clock pin slew 33 ps; latest clock pin 276 ps; SLVT 4.1%; IR drop 1.55%
+05,2026-12-23,e654dcd,final,71779,,56.9,28.8,0.0,6.8,0,0,SIGNOFF PASS from a clean checkout of 396745a with make signoff; same figures as run 04
