@@ -110,6 +110,7 @@ The documents are in `doc/`, in reStructuredText:
 - Design review: the review findings and the test or run that covers each.
 - Macro substitution: the areas before and after the move to `fakeram_256x64`, as estimates
   from the abstract views.
+- Integration notes: views, placement, supplies, clocks, resets and test at the die level.
 
 `runs/` holds the table of runs (`runs.csv`), a record of each run that decided something,
 the sign-off figures (`signoff.csv`) and the layout picture.
