@@ -54,3 +54,8 @@ power and IR drop rest on the macro's typical-only view and the assumed 3 mW, so
 figures are estimates. The commits after 396745a change no layout input: the test targets,
 the picture's colours, the testbench build, and an RTL check that synthesis leaves out
 (the netlist is the same cell for cell).
+
+The same command ran again from a clean checkout of commit e205510, after the RTL change of
+the bank access checks, the testbench build in the simulator's compiled mode and the README.
+It gave SIGNOFF PASS with 29 checks, the same figures and the same own checks (run 06 in the
+table).

@@ -9,15 +9,17 @@ flat hard block on ASAP7 with a core clock of 850 MHz, an AHB-Lite register bank
 the sort buffer).
 
 The block passes the full sign-off of the machine's `signoff` command: SIGNOFF PASS, from a
-clean checkout with `make signoff` (run 05, commit 396745a, the RTL frozen at e654dcd). See
-Status for what that covers and what stays open.
+clean checkout with `make signoff` (run 06, commit e205510, the RTL frozen at e654dcd with
+one later change to its simulation checks). See Status for what that covers and what stays
+open.
 
 ![Routed layout of mcd: M2 grey, M4 blue, M5 red, M6 green, M7 orange; the eight SRAMs stand in two clusters along the south edge](runs/layout.png)
 
 ## Targets and results
 
-Figures come from run 05 (`make signoff` from a clean checkout of commit 396745a, recorded
-in `runs/` as Sign-off from a clean checkout), which repeats run 04 figure for figure. Timing is at the slow
+Figures come from run 06 (`make signoff` from a clean checkout of commit e205510, recorded
+in `runs/` as Sign-off from a clean checkout), which repeats runs 04 and 05 figure for
+figure. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, and hold also at the fast corner, on parasitics
 extracted by the sign-off command.
 
