@@ -4,7 +4,7 @@ Integration notes
 ``mcd`` is delivered as one flat hard block, and the renderer die carries 16 copies, one per
 render channel. This page gives what you need to place, connect, time and test a copy at the
 die level. The ports and registers are described in the interface description (Interface of
-mcd), and the figures below come from the sign-off of the frozen RTL (run 05 in ``runs/``).
+mcd), and the figures below come from the sign-off of the frozen RTL (run 06 in ``runs/``).
 
 Views
 -----
