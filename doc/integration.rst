@@ -104,5 +104,6 @@ every clock gate. ``scan_out`` is low while ``test_mode`` is low.
 What is not checked
 -------------------
 
-The views were written but not read back by a die-level design. Timing of the SRAM paths
+The views were read back once by OpenROAD: the LEF and the slow and fast Liberty parse, with
+the same 497 signal pins. No die-level design has used them yet. Timing of the SRAM paths
 rests on the typical-only view with a 10% derate.
