@@ -74,7 +74,7 @@ Open or not verified:
   not allocated yet.
 - Behaviour on polygons that break the rules of the interface description is not defined and
   not tested. Metastability is not modelled in simulation.
-- The hand-off views were read back once by OpenROAD by hand (the LEF and the Liberty of
+- The hand-off views were read back once by OpenROAD outside the build (the LEF and the Liberty of
   both corners parse, with the same 497 signal pins), but no die-level design has used them.
 - Two mutants survive (a write address bit of `run_first` and the group count of `run_last`
   in the merge sorter). The next pass rewrites both registers before they are read, so no
