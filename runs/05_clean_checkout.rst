@@ -59,3 +59,13 @@ The same command ran again from a clean checkout of commit e205510, after the RT
 the bank access checks, the testbench build in the simulator's compiled mode and the README.
 It gave SIGNOFF PASS with 29 checks, the same figures and the same own checks (run 06 in the
 table).
+
+``make release`` then ran in the same checkout. The sign-off with the release bars gave
+SIGNOFF PASS with 29 checks, and the release script wrote the GDS, LEF, the three Liberty
+views, the netlist, the SPEF, both SDCs and the sign-off report with their checksums:
+
+::
+
+  SIGNOFF PASS mcd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  release: writing build/release/mcd-e2055106d45d
+  release: 12 files in build/release/mcd-e2055106d45d

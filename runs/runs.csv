@@ -15,3 +15,4 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 04,2026-12-23,e654dcd,final,71779,,56.9,28.8,0.0,6.8,0,0,SIGNOFF PASS; hold in shift at FF; clock pin slew 33 ps; latest clock pin 276 ps; SLVT 4.1%; IR drop 1.55%
 05,2026-12-23,e654dcd,final,71779,,56.9,28.8,0.0,6.8,0,0,SIGNOFF PASS from a clean checkout of 396745a with make signoff; same figures as run 04
 06,2026-12-23,31e7aab,final,71779,,56.9,28.8,0.0,6.8,0,0,SIGNOFF PASS from a clean checkout of e205510 with make signoff; same figures as run 05
+06r,2026-12-23,31e7aab,release,71779,,56.9,28.8,0.0,6.8,0,0,make release at e205510: SIGNOFF PASS with the release bars; views written with checksums
