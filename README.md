@@ -54,6 +54,8 @@ Closed:
   chains), clock tree, routing on M1 to M7, GDS and hand-off views (`make views`).
 - The full sign-off with SIGNOFF PASS, and the project's own checks: scan shift through
   every chain, the four-state reset run, insertion delay, SLVT share and utilization.
+- `make release` at e205510: SIGNOFF PASS with the release bars, and the views written with
+  their checksums.
 - RTL freeze at e654dcd, with the outline fixed from its synthesis (Pinfish-MCD
   specification, section RTL freeze). One RTL change followed, for a failing test: the bank access checks of the
   chain store and sort buffer wait for the first core reset. Synthesis gives the same
