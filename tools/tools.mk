@@ -33,6 +33,9 @@ tools-present:
 	    echo "tools-present: $$command at $$(command -v $$command)"; \
 	done
 
+# Equivalence proofs of the testbench's surviving mutants: make mutant-proofs, mutant-proofs-test
+include tools/mutants.mk
+
 # Cells of each unit, from a synthesis that keeps every module, beside the flat netlist
 UNIT_CELLS_DIR ?= $(FLOW_DIR)/unit_cells
 
