@@ -14,7 +14,7 @@ ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/e
 
 # Make targets of the flow on the ECO's layout, whose databases are written here and never by
 # the flow's own rules
-ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_DIR) FLOW_OUT=$(ECO1_OUT) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_DIR) FLOW_OUT=$(ECO1_OUT) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_VIEWS=$(ECO1_DIR)/views \
     SCAN_STAGE=8_final -o $(ECO1_OUT)/8_final.odb -o $(ECO1_OUT)/8_final.gds
 
 .PHONY: eco1-source eco1-function eco1-synth eco1-start eco1-change eco1-layout eco1-views eco1-scan eco1-checks
@@ -109,7 +109,7 @@ ECO1_SIGNOFF_FLAGS ?=
 signoff-eco1: eco1-build
 	signoff run $(ECO1_CONFIG) $(ECO1_SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 	$(PYTHON) flow/clock_slack.py $(ECO1_SIGNOFF_OUT)
-	$(ECO1_MAKE) extraction-compare SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
+	$(ECO1_MAKE) extraction-compare SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) EXTRACTION_SIGNOFF_REPORT=$(ECO1_SIGNOFF_OUT)/report.json
 
 # Release 1.1: the ECO's sign-off with the release bars, then its views with their checksums
 release-eco1: eco1-build
