@@ -72,7 +72,7 @@ eco1-views:
 
 # Shift through every chain of the ECO layout, with the lengths that its layout step records and
 # the patched plan lists
-eco1-scan:
+eco1-scan: $(NETLIST_MODELS) tb/mcd_scan_tb.sv
 	@grep -q '^scan_stitch: chain' $(ECO1_OUT)/eco1_apply.log || { echo "eco1-scan: no chain record"; exit 1; }
 	$(PYTHON) eco/eco1/chains.py $(ECO1_OUT)/eco1_apply.log $(ECO1_SRC)/doc/plan_floorplan.rst
 	@$(call scan_shift,$(ECO1_OUT)/8_final.v,$(ECO1_DFT)/scan)
