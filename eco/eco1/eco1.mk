@@ -106,12 +106,27 @@ eco1-build:
 
 ECO1_SIGNOFF_FLAGS ?=
 
-signoff-eco1: eco1-build
+# Build the ECO layout unless the one in the build folder came from these very inputs: every
+# tracked file but the run records, the README and the integration notes, unchanged since
+ECO1_STAMP = $(ECO1_DIR)/inputs.sha256
+ECO1_EXCLUDED = ':!runs' ':!README.md' ':!doc/integration.rst'
+ECO1_INPUTS = $(shell git ls-files -s -- . $(ECO1_EXCLUDED) | sha256sum | cut -c1-64)
+
+.PHONY: eco1-ready
+
+eco1-ready:
+	@if [ -f $(ECO1_STAMP) ] && [ "$$(cat $(ECO1_STAMP))" = "$(ECO1_INPUTS)" ] && git diff --quiet HEAD -- . $(ECO1_EXCLUDED); then \
+	    echo "eco1-ready: the ECO layout in $(ECO1_DIR) was built from these inputs"; \
+	else \
+	    rm -f $(ECO1_STAMP) && $(MAKE) --no-print-directory eco1-build && echo $(ECO1_INPUTS) > $(ECO1_STAMP); \
+	fi
+
+signoff-eco1: eco1-ready
 	signoff run $(ECO1_CONFIG) $(ECO1_SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 	$(PYTHON) flow/clock_slack.py $(ECO1_SIGNOFF_OUT)
 	$(ECO1_MAKE) extraction-compare SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) EXTRACTION_SIGNOFF_REPORT=$(ECO1_SIGNOFF_OUT)/report.json
 
 # Release 1.1: the ECO's sign-off with the release bars, then its views with their checksums
-release-eco1: eco1-build
+release-eco1: eco1-ready
 	signoff run $(ECO1_CONFIG) --release --out $(ECO1_RELEASE_OUT) -j $(SIGNOFF_JOBS)
 	RELEASE_VERSION=1.1 FLOW_VIEWS=$(ECO1_DIR)/views bash flow/release.sh $(ECO1_RELEASE_OUT)/report.json
