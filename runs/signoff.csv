@@ -14,3 +14,18 @@ mcd,setup_slack_ns,0.114204
 mcd,synth_cells,61730
 mcd,timed_endpoints,47727
 mcd,wire_length_um,567639
+mcd_eco1,bench_cycles_per_event,3.438
+mcd_eco1,bench_event_to_trap_cycles,5
+mcd_eco1,cell_area_um2,10693.5
+mcd_eco1,core_area_um2,28889.4
+mcd_eco1,die_area_um2,30382.4
+mcd_eco1,excepted_endpoints,1190
+mcd_eco1,exceptions,14
+mcd_eco1,hold_slack_ns,0.01125
+mcd_eco1,max_delays_ns,1.176
+mcd_eco1,period_ns,1.1765
+mcd_eco1,power_mw,54.4999
+mcd_eco1,setup_slack_ns,0.114204
+mcd_eco1,synth_cells,61896
+mcd_eco1,timed_endpoints,47755
+mcd_eco1,wire_length_um,568569
