@@ -4,17 +4,53 @@ Integration notes
 ``mcd`` is delivered as one flat hard block, and the renderer die carries 16 copies, one per
 render channel. This page gives what you need to place, connect, time and test a copy at the
 die level. The ports and registers are described in the interface description (Interface of
-mcd). The figures below come from release 1.0, the sign-off of the frozen RTL with the
-setup margin and the ECO stage (run 10 in ``runs/``, cut as release run 10r). Figures that
-rest on the SRAM's typical-only timing view or on the assumed SRAM power are marked as
-estimates.
+mcd). Release 1.1 is release 1.0 with ECO 1, which adds an idle notice to the register bank
+(see Release 1.1). Unless a figure names release 1.1, it comes from release 1.0, the
+sign-off of the frozen RTL with the setup margin and the ECO stage (run 10 in ``runs/``, cut
+as release run 10r). Figures that rest on the SRAM's typical-only timing view or on the
+assumed SRAM power are marked as estimates.
+
+Release 1.1
+-----------
+
+ECO 1 gives software an interrupt when the channel has finished its work, so that it need
+not poll ``STATUS.BUSY`` in each of the 16 copies. The change is made on release 1.0's routed
+database: nine cells are removed, 106 are added beside the register bank and the crossing
+unit, and no other cell moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Register bit
+     - Change
+   * - ``STATUS[4] DONE``
+     - New. Sticky, set when the channel goes idle after work, cleared by writing 1 and by
+       ``ahb_hresetn``. A read that shows it set also shows complete counters.
+   * - ``IRQ_EN[4]``
+     - New. Enables ``DONE`` into ``ahb_irq``, like bits 3:0. Bits 31:5 read as zero.
+
+``STATUS[4]`` and ``IRQ_EN[4]`` were reserved in release 1.0, and software must write reserved
+bits as zero. A driver of release 1.0 that wrote 0xFFFFFFFF to ``IRQ_EN`` to enable every
+interrupt gets, on release 1.1, a level interrupt from ``DONE`` that its handler never
+clears. A driver that writes 0xF keeps the interrupt behaviour of release 1.0. The timing of
+``DONE`` and its outcomes around either reset are in the interface description (Interface of
+mcd, sections Idle notice and Requests that meet).
+
+The ports, the pin shapes and their order, the die and core outline, the supply pins and the
+placement of every cell of release 1.0 that the ECO kept are unchanged, so the die level
+places release 1.1 where it placed release 1.0. The ECO's seven new flops are on the scan
+chains of their clocks, which makes chains 4, 5 and 7 longer (see Test). The timing views,
+netlist, parasitics and constraints are written again from the ECO's layout.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed block, and ``make release`` copies
 them, after a sign-off with the release bars, into ``build/release/mcd-1.0-<commit>`` with
-a ``RELEASE`` file (version, commit, sign-off verdict) and their checksums.
+a ``RELEASE`` file (version, commit, sign-off verdict) and their checksums. For release 1.1,
+``make release-eco1`` does the same from the ECO's layout into
+``build/release/mcd-1.1-<commit>``.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +91,55 @@ a missing file. ``make views-check-test`` shows it failing on six damaged copies
 layout of run 08 the read-back gave the functional setup slack at SS as +106.6 ps, 7.6 ps
 below sign-off's figure, because the views carry the flow's extraction and sign-off
 extracts its own.
+
+Parasitics
+----------
+
+The hand-off SPEF and the three Liberty views carry the flow's own extraction of the final
+layout, while sign-off extracts the layout again and times the block on its own parasitics.
+``make extraction-compare`` times the final layout in the functional mode at each corner on
+both, and the worst slack of each clock on sign-off's parasitics less that on the flow's is,
+for release 1.1 (run 13), in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Clock
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - Setup
+     - +7.6
+     - +1.9
+     - +1.0
+   * - ``clk_core``
+     - Hold
+     - -0.1
+     - -0.4
+     - -0.2
+   * - ``clk_fabric``
+     - Setup
+     - +11.0
+     - +7.5
+     - +5.2
+   * - ``clk_fabric``
+     - Hold
+     - -0.3
+     - -0.2
+     - +0.1
+
+The flow's extraction gives the nets about 8% more capacitance than sign-off's and puts more
+of it to ground, and sign-off gives each via cut the resistance of the kit's RC table, which
+the flow's extraction leaves out. The hand-off views are therefore pessimistic for setup by up
+to 11.0 ps and optimistic for hold by up to 0.4 ps. Take sign-off's extraction as the
+reference, because the block was signed off on it. When you time the block from the hand-off
+netlist and SPEF, take 0.4 ps off its hold slack. On sign-off's parasitics the same script
+matches the worst slack of the sign-off report within 1.5 ps at every corner. Neither
+extraction was correlated against a field solver. Release 1.0 (run 11) showed the same
+differences within 4 ps.
 
 Placement and supplies
 ----------------------
@@ -219,8 +304,10 @@ AHB-Lite slave answers during a core reset.
 Test
 ----
 
-The block has eight scan chains. Chains 0 to 6 run on ``clk_core`` with 1,584 flops each
-(chain 6 has 1,583), and chain 7 runs on ``clk_fabric`` with 377 flops. The two flops of the
+The block has eight scan chains. In release 1.0, chains 0 to 6 run on ``clk_core`` with
+1,584 flops each (chain 6 has 1,583), and chain 7 runs on ``clk_fabric`` with 377 flops. In
+release 1.1, chain 4 has 1,585 flops, chain 5 has 1,586 and chain 7 has 381, and the others
+are unchanged. The two flops of the
 reset synchronizer and the synchronizer flops of the crossings are not on a chain. With
 ``test_mode`` high the reset synchronizer passes ``rst_core_n`` after one flop, so the tester
 drives it in step with ``clk_core``. ``scan_en`` holds the SRAMs' chip enables low and opens

@@ -28,3 +28,7 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 11,2026-12-23,31e7aab,final,71087,,56.9,114.2,0.0,11.3,0,0,SIGNOFF PASS from a clean checkout of 12fb5d7 on the replaced build machine with make signoff; same figures as run 10
 11r,2026-12-23,31e7aab,release,71087,,56.9,114.2,0.0,11.3,0,0,release 1.0 rebuilt with make release after run 11; SIGNOFF PASS with the release bars; every view but the GDS and the sign-off report equal to run 10r's
 11d,2026-12-23,31e7aab,drc draws,71087,,,,,,,0,make drc-draws on the layout of run 11: ten more DRC draws (--seed 2 to 11) passed; 218 of 320 windows drawn with the sign-off run's; 14 standard-cell windows inside the die never drawn
+12,2026-12-23,31e7aab,final,71087,,56.9,114.2,0.0,11.3,0,0,SIGNOFF PASS from a clean checkout of f2d0fef with make signoff; 7_eco.odb and final DEF and netlist equal to run 11's byte for byte
+13a,2026-12-23,e654dcd with the ECO 1 patch,ECO scan shift,,,,,,,,,make signoff-eco1 from a clean checkout of 24c003c stopped at the ECO's scan shift for want of the cell models
+13,2026-12-23,e654dcd with the ECO 1 patch,final,71184,,,114.2,0.0,11.3,0,0,SIGNOFF PASS of mcd_eco1 from a clean checkout of 7349361 with make signoff-eco1 and --record; 106 cells added; 9 removed; 0 moved; 232 nets rerouted; fabric setup +474.5 ps
+13r,2026-12-23,e654dcd with the ECO 1 patch,release,71184,,,114.2,0.0,11.3,0,0,release 1.1: make release-eco1 at 2542473 after run 13 with the same layout; SIGNOFF PASS with the release bars; folder mcd-1.1-2542473b78bd with 17 files and checksums
