@@ -18,11 +18,10 @@ cases:
 -include flow/flow.mk
 -include flow/extraction.mk
 -include tests/scan.mk
--include eco/eco1/eco1.mk
 
 # Checks of every landing, in two sequences that share no files and run side by side: the
 # function checks, and the flow through placement with its checks and the ECO stage
-CHECKS_FUNCTION = check-models check-cases check-function eco1-function
+CHECKS_FUNCTION = check-models check-cases check-function
 CHECKS_FLOW = macro-set-test flow-ci flow-ci-test flow-check-test equivalence-place equivalence-test dft-checks flow-early eco-test
 CHECKS = $(CHECKS_FUNCTION) $(CHECKS_FLOW)
 

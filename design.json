@@ -41,7 +41,9 @@
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=crossing +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=registers"
+      "+test=registers",
+      "+test=idle +seed=4",
+      "+test=idle_resets +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -231,3 +231,172 @@ Closure review
      - The figure is split into the 24 mW that the specification assumes (3 mW for each
        SRAM) and the part that the timer gives the SRAM instances from their view.
      - Sign-off power report of run 10, quoted in the README and the integration notes.
+
+Review of ECO 1
+---------------
+
+The change request for the idle notice (``STATUS.DONE``) was reviewed before it was made,
+by reading the request against the requirements, the specification and the RTL of release
+1.0. Its findings were fixed in the request itself, and the fixes are in the specification
+(Pinfish-MCD specification, section Idle notice) and in the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The last trapezoid beat moves at core edge ``E``. A ``DONE`` set from the synchronized
+       busy flag reaches the fabric side about 5 fabric cycles before ``TRAPEZOIDS`` counts
+       the beat, so one read can show ``DONE`` set and ``TABLE_ERR`` clear after an abandoned
+       last polygon.
+     - serious
+     - The idle pulse is made in the core only once every event has reached the counters,
+       and travels in the counter copy with the counts and error flags.
+     - ``idle`` (a read of ``STATUS`` and all eight counters at the first read that shows
+       ``DONE``, with and without an abandoned last polygon, and every read judged against
+       the visibility window).
+   * - E2
+     - In sustained traffic the next batch opens two cycles after the last closes, so the busy
+       flag never falls and a notice for each batch never comes.
+     - serious
+     - ``DONE`` marks the channel going idle, not the end of a batch.
+     - ``idle`` (``DONE`` clear in every read of six batches back to back, set once at the
+       end; set after each of twelve batches followed by a gap, with and without the
+       enable).
+   * - E3
+     - ``rst_core_n`` falls one or two cycles after the last beat, and the fall of busy from
+       finished work and the one from the reset pass the synchronizers in an order that
+       depends on the clock phase.
+     - serious
+     - The reset clears the pulse and its flags, the fabric side drops the notice of a copy
+       taken while it sees the core in reset, and the specification gives the window in
+       which either outcome is allowed.
+     - ``idle_resets`` (the reset at its minimum length from ``E - 4`` to ``E + 8`` and from
+       ``E + 21`` to ``E + 24``, judged by the stated window).
+   * - E4
+     - The released netlist is flat and shares the read-data decode and the pending bit
+       across module borders, so a separate synthesis of the changed modules cannot give the
+       cells to remove.
+     - serious
+     - The gate change is derived from the fan-in cones of the changed flops in the released
+       netlist and in a flat synthesis of the patched RTL, and only cells whose whole fanout
+       lies inside those cones are removed.
+     - The frozen figures of the ECO's sign-off against targets set from that derivation,
+       and its ``equiv`` and ``rtl`` checks.
+   * - E5
+     - A driver of release 1.0 writes 0xFFFFFFFF to ``IRQ_EN``, and on 1.1 the first idle
+       raises a level interrupt that its handler never clears.
+     - minor
+     - The interface description and the integration notes say that bit 4 was reserved in
+       1.0 and that reserved bits must be written as zero.
+     - ``idle`` (enables 0xF leave ``ahb_irq`` as in 1.0) and ``registers`` (reserved bits
+       of ``IRQ_EN`` and ``STATUS`` updated for bit 4).
+
+Review of the patched specification
+-----------------------------------
+
+The specification with the idle notice was then reviewed by reading only, by one reviewer who
+had no part in it and was given the requirements, the change request and the patched
+specification. It found no serious fault. Each finding below was fixed in the specification,
+and one more fault, found by the testbench before that review, heads the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The last beat moves during ``ahb_hresetn`` and the reset ends about 30 core cycles
+       later. A copy loaded before the reset waits through it and is the first taken after
+       it, so the notice arrives in the second copy and ``DONE`` sets 12 fabric cycles after
+       the release, where the specification said it stays clear.
+     - serious
+     - The fabric side drops the idle flags of the first two copies after ``ahb_hresetn``
+       (``idle_primed``), and the specification derives the window around the release.
+     - ``idle_resets`` (releases swept over the end of work, judged by the window).
+   * - F1
+     - ``TRAPEZOIDS`` wraps its low half with the last beat and the next polygon's first beat
+       is taken at ``E + 2``. The only low cycle of the busy flag is not settled, so no notice
+       comes, against the stated gap bound.
+     - moderate
+     - The gap bound is ``E + 2``, or ``E + 3`` with such a wrap, and the shortest gap is one
+       settled cycle.
+     - ``idle`` (gaps at ``E + 1``, ``E + 2``, ``E + 3`` and ``E + 6``). The wrap is not tested.
+   * - F2
+     - The gap bound depended on an edge that the text did not fix, and one reading of it
+       gives no idle cycle at ``E + 2``.
+     - moderate
+     - The edges are given: a beat taken at ``A`` raises ``ingest_busy`` at ``A + 1`` and
+       ``core_busy`` at ``A + 2``, which falls at ``E + 3``.
+     - ``idle`` (both sides of the bound, measured at the ports).
+   * - F3
+     - An error of work that spans ``ahb_hresetn`` travels in the first copy after the
+       reset, whose error flags are skipped, and a read shows ``DONE`` with the error bit
+       clear.
+     - moderate
+     - The interface description says that after ``ahb_hresetn`` the error bits cover only
+       the second and later copies, and that ``DONE`` then guarantees the counters.
+     - Not tested.
+   * - F4
+     - A ``CLEAR`` applied between the end of work and the copy with the notice, or a later
+       core reset, leaves ``DONE`` set with zero counters.
+     - minor
+     - The guarantee holds until a ``CLEAR`` or a core reset restarts the counters, and the
+       ``CLEAR`` case is stated.
+     - Not tested.
+   * - F5
+     - The shadow lag was stated as ``6 Tf + 4 Tc``, while the mechanism allows
+       ``8 Tf + 4 Tc``, and the copy period ignored carries.
+     - minor
+     - Both figures are corrected, with a core cycle for each carry. The interface's 16 fabric
+       cycles still hold.
+     - The bench's counter reads, which allow the interface's lag of 16 fabric cycles.
+   * - F6
+     - A core reset that outlasts ``ahb_hresetn`` moves the two dropped copies after its
+       end, and the interface row did not say so.
+     - minor
+     - The row names the condition and the outcome.
+     - Not tested.
+   * - F7
+     - The first copy after ``ahb_hresetn`` is taken at ``H + 7 Tf``, not ``H + 8 Tf``, so
+       work ending at ``H + 13`` can set ``DONE``.
+     - moderate
+     - The bounds are derived from ``H + 7 Tf``: no ``DONE`` up to ``H + 11``, ``DONE`` from
+       ``H + 14``.
+     - ``idle_resets`` (60 releases; clear up to ``H + 12.6`` and set from ``H + 14.3``).
+   * - F8
+     - The write-1 row did not say which phase of the write meets the set.
+     - minor
+     - The row names the data phase.
+     - ``idle`` (36 trials of the write-1 race).
+   * - F9
+     - A core reset can take the last copy again and set an error bit that software cleared,
+       as in release 1.0.
+     - minor
+     - Stated as the behaviour of release 1.0, which the change does not alter.
+     - Not tested.
+   * - F10
+     - A batch closed by ``FLUSH`` or the timeout still ends with a beat, and the 23-cycle
+       figure was not derived.
+     - minor
+     - The row names work of rejected polygons only, and the figure is derived.
+     - ``idle`` (count, frame and timeout endings, 13 cases).
+   * - F11
+     - By the text, ``BUSY`` could fall between two slow beats of one rejected polygon.
+     - minor
+     - The text names ``input_mid``, which holds the flag while a polygon is part way in.
+     - The ``BUSY`` check of every run.
+   * - F12
+     - The stated ``BUSY`` check ignored the synchronizer lag after the first beat.
+     - minor
+     - The check window is given as ``2 Tc + 4 Tf`` after the first beat until the last beat.
+     - The ``BUSY`` check of every run.

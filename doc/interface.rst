@@ -266,6 +266,8 @@ once their new values have crossed (see the specification, section Resets).
      - ``[0] COUNT_ERR``, ``[1] FRAME_ERR``, ``[2] HEADS_ERR``, ``[3] TABLE_ERR``: sticky,
        set when a copy of the counters brings a new error of that kind, cleared by writing 1.
        The first copy after ``ahb_hresetn`` sets none of them.
+       ``[4] DONE``: sticky, set when the channel goes idle after work, cleared by writing 1
+       (see Idle notice).
        ``[8] BUSY`` (RO) the core holds an open batch or work in flight.
        ``[9] CORE_RESET`` (RO) the core domain is in reset.
        ``[10] PENDING`` (RO) a control word or command is still crossing to the core. It is
@@ -276,8 +278,8 @@ once their new values have crossed (see the specification, section Resets).
      - ``IRQ_EN``
      - RW
      - 0
-     - ``[3:0]`` enables for ``STATUS[3:0]``. ``ahb_irq`` is the OR of the enabled sticky
-       bits, one cycle after they change. Bits 31:4 read as zero.
+     - ``[4:0]`` enables for ``STATUS[4:0]``. ``ahb_irq`` is the OR of the enabled sticky
+       bits, one cycle after they change. Bits 31:5 read as zero.
    * - 0x020
      - ``POLYGONS``
      - RO
@@ -323,6 +325,65 @@ Counters are 32 bits and wrap. They count in the core domain and are copied to s
 registers on the fabric side, which the bus reads. A shadow lags its counter by at most
 16 fabric cycles.
 
+Idle notice
+-----------
+
+``STATUS.DONE`` tells software that the channel has finished its work, so that it need not
+poll ``BUSY``. It is set once each time the core goes from busy to idle. In sustained traffic
+the next batch opens before the last one has drained, so ``BUSY`` stays high and ``DONE``
+sets once, at the end of the traffic. ``DONE`` does not mark the end of each batch.
+
+The core counts as idle in the first cycle in which its busy flag is low and every event of
+the work has reached the counters. The notice travels to the fabric side in the same counter
+copy as those counts and error flags. A read of ``STATUS`` that shows ``DONE`` set therefore
+shows counters and error bits that include every event of the work that went idle, and so
+does every read after it until a ``CLEAR`` or a core reset restarts the counters. Two
+exceptions apply. A ``CLEAR`` that the core applies between the end of work and the copy
+that carries the notice zeroes the counters in that copy too. After ``ahb_hresetn``, the
+error bits cover only errors of the second and later copies, so for work that began before
+the fabric reset ``DONE`` guarantees the counters but not the error bits, and you compare the
+error counters instead. With ``IRQ_EN[4]`` set, ``ahb_irq`` follows ``DONE`` like the error
+bits.
+
+The timing below counts core cycles from the rising edge ``E`` of ``clk_core`` at which the
+last trapezoid or abort beat of the work moves on the trapezoid stream. The figures are
+derived in the specification (Pinfish-MCD specification, section Idle notice).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Work ends, nothing follows
+     - A read whose address phase ends more than 26 core cycles (30.6 ns) after ``E`` shows
+       ``DONE`` set, or 27 when a counter's low half wraps at the end of the work. No read
+       whose address phase ends within 11 core cycles after ``E`` shows it.
+   * - The first beat of the next polygon is accepted at edge ``E + 2`` or later, after a
+       batch that was closed (``E + 3`` or later when a counter's low half wraps with the
+       last event)
+     - The core goes idle between the two, and ``DONE`` sets for the earlier work.
+   * - The first beat of the next polygon is accepted at edge ``E + 1`` or earlier
+       (``E + 2`` or earlier with such a wrap)
+     - The core stays busy, and ``DONE`` does not set until the later work ends.
+   * - A batch stays open (no ``batch_end``, ``FLUSH`` or timeout)
+     - ``BUSY`` stays high, so ``DONE`` does not set.
+   * - Work ends without a beat at its end, because every polygon of it was rejected (a batch
+       of such polygons may be closed by ``batch_end``, ``FLUSH`` or the timeout)
+     - ``DONE`` sets as for other work. It shows within 23 core cycles after the first read
+       that shows ``BUSY`` clear.
+
+``DONE`` depends only on the core's busy flag, which is high from two cycles after the first
+accepted beat of a batch until three cycles after its last trapezoid or abort beat has moved,
+including while ``trap_ready`` is held low and while a polygon is only part way in at the
+port. ``STATUS.BUSY`` shows the flag through a synchronizer, so a read whose address phase
+ends more than 2 core cycles and 4 fabric cycles after the first beat, and before the last
+beat moves, reads ``BUSY`` set.
+
+Note that ``STATUS[4]`` and ``IRQ_EN[4]`` were reserved in release 1.0. Software that wrote
+ones to them, for example 0xFFFFFFFF to ``IRQ_EN``, gets a level interrupt from ``DONE`` that
+it never clears. Reserved bits must be written as zero.
+
 Requests that meet
 ------------------
 
@@ -332,8 +393,34 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A write of 1 to a ``STATUS`` bit in the cycle in which that bit is set again
-     - The bit stays set.
+   * - A write of 1 to a ``STATUS`` bit whose data phase ends at the clock edge at which that
+       bit is set again
+     - The bit stays set. A write whose data phase ends one or more cycles later clears it.
+       This holds for ``DONE`` as for the error bits.
+   * - The channel goes idle while ``ahb_hresetn`` is asserted, or just after it
+     - Let ``H`` be the rising edge of ``clk_fabric`` at which ``ahb_hresetn`` is first seen
+       high, with the core out of reset. Work whose last beat moves at or before 11 core
+       cycles after ``H`` does not set ``DONE``, and work whose last beat moves 14 or more core
+       cycles after ``H`` does. In between, ``DONE`` may or may not set. When the core leaves
+       a reset later than ``H``, the same holds with ``H`` replaced by the fall of
+       ``STATUS.CORE_RESET``, and a notice within 18 core cycles after that may be dropped.
+   * - ``rst_core_n`` asserted while the core is busy, so that ``core_reset`` rises at or
+       before edge ``E + 3``, or with no work at all
+     - ``DONE`` does not set. A fall of ``BUSY`` that a core reset causes is never taken
+       for finished work.
+   * - ``rst_core_n`` asserted near the end of work
+     - Let ``S`` be the first rising edge of ``clk_core`` at which ``rst_core_n`` is low.
+       For ``S`` up to ``E + 1``, ``DONE`` does not set. For ``S`` from ``E + 2`` to
+       ``E + 20``, ``DONE`` may or may not set. For ``S`` at ``E + 21`` or later, ``DONE``
+       sets. When a counter's low half wraps at the end of the work, each bound is one cycle
+       later.
+   * - A core reset after an error bit was set and cleared by software
+     - As in release 1.0, the reset can make the fabric side take the last counter copy
+       again, and an error flag of that copy sets its bit once more. The idle flag of such a
+       copy is dropped, so ``DONE`` is not set again.
+   * - The first access after either reset
+     - It is taken as after any other cycle. ``DONE`` reads 0 after ``ahb_hresetn``, and keeps
+       its value over a core reset alone.
    * - ``CLEAR`` while a counter counts
      - Every counter reads zero after the command has crossed. Events in the cycle in which
        the core applies it are lost.

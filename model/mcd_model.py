@@ -46,9 +46,10 @@ class McdModel:
         return bool(waiting)
 
 
-def run(stimulus, ways=MERGE_WAYS, sweep_class=None, trace=None):
+def run(stimulus, ways=MERGE_WAYS, sweep_class=None, trace=None, notices=None):
     """Returns the accept cycle of every beat and every output beat as
-    (beat, cycle, e1_cycle, met_queue)."""
+    (beat, cycle, e1_cycle, met_queue). A list given as notices receives the cycle of each
+    idle pulse."""
     model = McdModel(stimulus["ctrl"], ways, sweep_class)
     front = model.front
     sweep = model.sweep
@@ -62,9 +63,18 @@ def run(stimulus, ways=MERGE_WAYS, sweep_class=None, trace=None):
     quiet = 0
     cycle = 0
     last_activity = 0
+    core_busy = 0
+    core_work = 0
     while True:
         front_out = front.outputs()
         sweep_out = sweep.outputs()
+
+        # Idle pulse: the registered busy flag low after work
+        if notices is not None and core_work and not core_busy:
+            notices.append(cycle)
+            core_work = 0
+        core_work = core_work or core_busy
+        core_busy = int(bool(front_out["ingest_busy"] or sweep_out["sweep_busy"]))
 
         # Input beat offered from its gap on
         vtx_valid = next_beat < len(beats) and cycle >= offer_from
@@ -103,9 +113,10 @@ def main():
     parser.add_argument("--ways", type=int, default=MERGE_WAYS)
     args = parser.parse_args()
     stimulus = load_stimulus(args.stimulus)
-    accepted, outputs, cycles = run(stimulus, args.ways)
-    print("%s: %d beats accepted, %d output beats, %d cycles"
-          % (stimulus["name"], len(accepted), len(outputs), cycles))
+    notices = []
+    accepted, outputs, cycles = run(stimulus, args.ways, notices=notices)
+    print("%s: %d beats accepted, %d output beats, %d cycles, idle pulses in cycles %s"
+          % (stimulus["name"], len(accepted), len(outputs), cycles, notices))
 
 
 if __name__ == "__main__":

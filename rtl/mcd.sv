@@ -96,6 +96,7 @@ module mcd #(
   logic              command_clear;
   logic [7:0][31:0]  shadow_counters;
   logic [3:0]        error_events;
+  logic              idle_event;
   logic              status_busy;
   logic              status_core_reset;
   logic              status_pending;
@@ -246,6 +247,7 @@ module mcd #(
     .command_clear     (command_clear),
     .shadow_counters   (shadow_counters),
     .error_events      (error_events),
+    .idle_event        (idle_event),
     .status_busy       (status_busy),
     .status_core_reset (status_core_reset),
     .status_pending    (status_pending)
@@ -261,6 +263,7 @@ module mcd #(
     .command_clear     (command_clear),
     .shadow_counters   (shadow_counters),
     .error_events      (error_events),
+    .idle_event        (idle_event),
     .status_busy       (status_busy),
     .status_core_reset (status_core_reset),
     .status_pending    (status_pending),

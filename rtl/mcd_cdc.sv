@@ -10,6 +10,7 @@ module mcd_cdc (
   input  logic              command_clear,
   output logic [7:0][31:0]  shadow_counters,
   output logic [3:0]        error_events,
+  output logic              idle_event,
   output logic              status_busy,
   output logic              status_core_reset,
   output logic              status_pending,
@@ -55,6 +56,7 @@ module mcd_cdc (
   logic              snapshot_acknowledge;
   logic              snapshot_capture;
   logic              snapshot_primed;
+  logic              idle_primed;
   logic              control_acknowledge_fabric;
   logic              snapshot_toggle_fabric;
   logic              core_reset_fabric;
@@ -79,6 +81,11 @@ module mcd_cdc (
   logic [7:0][31:0]  snapshot_counters;
   logic [3:0]        snapshot_errors;
   logic              core_busy;
+  logic              core_work;
+  logic              core_settled;
+  logic              idle_pulse;
+  logic              idle_seen;
+  logic              snapshot_idle;
 
   // Synchronize core signals into the fabric domain
   mcd_sync #(
@@ -200,8 +207,10 @@ module mcd_cdc (
     if (!ahb_hresetn) begin
       snapshot_acknowledge <= 1'b0;
       snapshot_primed <= 1'b0;
+      idle_primed <= 1'b0;
       shadow_counters <= '0;
       error_events <= '0;
+      idle_event <= 1'b0;
     end else begin
       if (snapshot_capture) begin
         snapshot_acknowledge <= ~snapshot_acknowledge;
@@ -214,6 +223,15 @@ module mcd_cdc (
       end else begin
         error_events <= '0;
       end
+      // Skip the idle notices of the first two copies after ahb_hresetn. A copy loaded before the
+      // reset can wait through it, so the second copy can still hold work that ended before it.
+      if (snapshot_capture && snapshot_primed) begin
+        idle_primed <= 1'b1;
+      end
+      // Drop the idle notice of a copy taken while the core is seen in reset. Such a copy can be
+      // an old one taken again, because the reset clears the toggle, and the reset is seen no
+      // later than that toggle change, since both pass the same synchronizer one core cycle apart.
+      idle_event <= snapshot_capture && idle_primed && !core_reset_fabric && snapshot_idle;
     end
   end
 
@@ -324,6 +342,7 @@ module mcd_cdc (
     if (snapshot_load) begin
       snapshot_counters <= counters;
       snapshot_errors <= error_seen;
+      snapshot_idle <= idle_seen;
     end
   end
 
@@ -333,6 +352,36 @@ module mcd_cdc (
       core_busy <= 1'b0;
     end else begin
       core_busy <= ingest_busy || sweep_busy;
+    end
+  end
+
+  // Note the end of work
+  // The channel counts as idle once busy has fallen and every event has reached the counters,
+  // so the copy that carries the notice also carries the last counts and errors.
+  assign core_settled = !core_busy
+                     && !polygon_event
+                     && count_events == '0
+                     && carry_pending == '0;
+
+  assign idle_pulse = core_work && core_settled;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_work <= 1'b0;
+    end else if (core_busy) begin
+      core_work <= 1'b1;
+    end else if (idle_pulse) begin
+      core_work <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      idle_seen <= 1'b0;
+    end else if (snapshot_load) begin
+      idle_seen <= idle_pulse;
+    end else begin
+      idle_seen <= idle_seen || idle_pulse;
     end
   end
 

@@ -20,6 +20,7 @@ module mcd_regs (
   output logic             command_clear,
   input  logic [7:0][31:0] shadow_counters,
   input  logic [3:0]       error_events,
+  input  logic             idle_event,
   input  logic             status_busy,
   input  logic             status_core_reset,
   input  logic             status_pending
@@ -48,8 +49,10 @@ module mcd_regs (
   logic [15:0] timeout_next;
   logic [3:0]  errors;
   logic [3:0]  errors_next;
-  logic [3:0]  irq_enable;
-  logic [3:0]  irq_enable_next;
+  logic        done;
+  logic        done_next;
+  logic [4:0]  irq_enable;
+  logic [4:0]  irq_enable_next;
   logic        pending_next;
   logic        control_write_next;
   logic        command_flush_next;
@@ -100,7 +103,8 @@ module mcd_regs (
   assign vlimit_next = write_ctrl && vlimit_legal ? ahb_hwdata[10:0] : control_vlimit;
   assign timeout_next = write_ctrl ? ahb_hwdata[31:16] : control_timeout;
   assign errors_next = (errors & ~(write_status ? ahb_hwdata[3:0] : 4'b0)) | error_events;
-  assign irq_enable_next = write_irq_enable ? ahb_hwdata[3:0] : irq_enable;
+  assign done_next = (done && !(write_status && ahb_hwdata[4])) || idle_event;
+  assign irq_enable_next = write_irq_enable ? ahb_hwdata[4:0] : irq_enable;
   assign control_write_next = write_ctrl;
   assign command_flush_next = write_cmd && ahb_hwdata[0];
   assign command_clear_next = write_cmd && ahb_hwdata[1];
@@ -120,6 +124,7 @@ module mcd_regs (
       control_vlimit <= VLIMIT_RESET;
       control_timeout <= TIMEOUT_RESET;
       errors <= '0;
+      done <= 1'b0;
       irq_enable <= '0;
       control_write <= 1'b0;
       command_flush <= 1'b0;
@@ -128,6 +133,7 @@ module mcd_regs (
       control_vlimit <= vlimit_next;
       control_timeout <= timeout_next;
       errors <= errors_next;
+      done <= done_next;
       irq_enable <= irq_enable_next;
       control_write <= control_write_next;
       command_flush <= command_flush_next;
@@ -144,8 +150,8 @@ module mcd_regs (
       case (word)
         WORD_ID: read_data = IDENTIFIER;
         WORD_CTRL: read_data = {timeout_next, 5'b0, vlimit_next};
-        WORD_STATUS: read_data = {21'b0, pending_next, status_core_reset, status_busy, 4'b0, errors_next};
-        WORD_IRQ_EN: read_data = {28'b0, irq_enable_next};
+        WORD_STATUS: read_data = {21'b0, pending_next, status_core_reset, status_busy, 3'b0, done_next, errors_next};
+        WORD_IRQ_EN: read_data = {27'b0, irq_enable_next};
         default: read_data = '0;
       endcase
     end
@@ -161,7 +167,7 @@ module mcd_regs (
       ahb_irq <= 1'b0;
     end else begin
       ahb_hrdata <= word_transfer && !ahb_hwrite ? read_data : '0;
-      ahb_irq <= |(errors & irq_enable);
+      ahb_irq <= |({done, errors} & irq_enable);
     end
   end
 

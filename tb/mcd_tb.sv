@@ -31,6 +31,41 @@ module mcd_tb;
   localparam int CLEAR_INGEST_TRIALS = 14;
   localparam int POLYGON_LAG = 16;
 
+  // BUSY rises at most 2 core cycles after a beat is accepted and the fabric synchronizer
+  // shows it within 3 fabric cycles. One more fabric cycle covers the read of STATUS. A fabric
+  // reset clears the synchronizer, which then needs the same 3 cycles plus the read.
+  localparam int BUSY_RISE_CORE_CYCLES = 2;
+  localparam int BUSY_RISE_FABRIC_CYCLES = 3 + 1;
+  localparam int BUSY_FABRIC_RESET_CYCLES = 3 + 1;
+
+  // DONE window after the edge E of the last output beat, in core cycles. A read whose
+  // address phase ends within the earliest bound never shows it, and one that ends after
+  // the latest bound always does. A wrap of a counter's low half adds one cycle.
+  localparam int DONE_EARLIEST_CYCLES = 11;
+  localparam int DONE_LATEST_CYCLES = 26;
+  localparam int DONE_WRAP_CYCLES = 1;
+
+  // Core reset near the end of work, by the first edge S with rst_core_n low. DONE never sets
+  // for S up to E + 1 and always sets for S from E + 21.
+  localparam int RESET_KILLS_LAST = 1;
+  localparam int RESET_KEEPS_FIRST = 21;
+
+  // Shortest idle gap after a closed batch that sets DONE, as the acceptance edge of the next beat
+  localparam int GAP_SHORTEST = 2;
+  localparam int DONE_TRIALS = 36;
+
+  // Fabric reset near the end of work, by the last beat E against the first fabric edge H that
+  // sees ahb_hresetn high. DONE never sets for E up to H + 11 and always sets from H + 14.
+  localparam int FABRIC_DROPS_LAST = 11;
+  localparam int FABRIC_KEEPS_FIRST = 14;
+  localparam int FABRIC_SWEEP_FIRST = -8;
+  localparam int FABRIC_SWEEP_LAST = 21;
+
+  // Work without a beat at its end shows DONE within this many core cycles after the first
+  // read that shows BUSY clear
+  localparam int QUIET_END_CYCLES = 23;
+  localparam int QUIET_END_TRIALS = 3;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_CMD = 12'h008;
@@ -47,6 +82,7 @@ module mcd_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4D43_4431;
   localparam logic [31:0] CTRL_DEFAULT = 32'h0100_0200;
+  localparam logic [31:0] STATUS_DONE = 32'h10;
   localparam logic [31:0] STATUS_BUSY = 32'h100;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h200;
   localparam logic [31:0] STATUS_PENDING = 32'h400;
@@ -218,6 +254,34 @@ module mcd_tb;
   longint first_accept;
   longint last_progress;
 
+  // Beats held until the work before them has drained, then offered after a gap
+  bit beat_held [0:MAX_BEATS - 1];
+  int beat_gap [0:MAX_BEATS - 1];
+  longint gap_released;
+  int gap_achieved;
+
+  // Work at the ports and the end of each closed piece of work
+  bit last_batch_end;
+  realtime outstanding_from;
+  bit end_candidate;
+  longint end_cycle;
+  realtime end_time;
+  realtime last_end_time;
+  longint last_end_cycle;
+  int work_ends;
+  event work_ended;
+
+  // Expected DONE: 0 clear, 1 set, 2 either. A pending end sets it inside its window.
+  bit done_model_on;
+  int done_expect;
+  realtime done_pending;
+  int done_judged;
+  int done_required;
+  bit done_wrap;
+
+  // Trapezoid ready held by the test instead of the pattern
+  bit ready_forced;
+
   // One beat offered outside the case stream
   bit manual_offer;
   logic [127:0] manual_data;
@@ -313,6 +377,8 @@ module mcd_tb;
     abort_beats = 0;
     highest_batch = -1;
     epoch_first_accept = -1;
+    last_batch_end = 0;
+    end_candidate = 0;
   endfunction
 
   // Open or join a batch for the polygon whose first output beat carries key
@@ -462,6 +528,7 @@ module mcd_tb;
     parse_open = 0;
     previous_polygon_end = cycle;
     polygons_parsed++;
+    if (beat[92]) last_batch_end = 1;
     if (parse_count_bad) begin
       count_errors++;
       pending_closed |= beat[92];
@@ -480,6 +547,7 @@ module mcd_tb;
       end
       record.index = accepted_polygons;
       record.batch_end = beat[92];
+      last_batch_end = beat[92];
       record.vlimit = vlimit_now;
       record.batch_rule = RULE_SAME;
       if (pending_closed) record.batch_rule = RULE_NEW;
@@ -503,11 +571,26 @@ module mcd_tb;
     end
   endfunction
 
+  // Work is outstanding from the first beat of a polygon that ingest keeps until its last
+  // output beat has moved
+  function automatic bit work_outstanding();
+    if (!running || !rst_core_n || in_core_reset) return 0;
+    return (parse_open && !parse_count_bad && !parse_frame_bad) || expected.size() > 0
+           || (group_active && !group_complete());
+  endfunction
+
   // Core-side monitor and stream driver
   always @(posedge clk_core) begin
     core_cycles++;
     if (running) begin
       bit resetting;
+      bit accepted_now;
+      bit moved_now;
+      bit outstanding_now;
+      longint edge_cycle;
+      accepted_now = 0;
+      moved_now = 0;
+      edge_cycle = cycle;
       if (!rst_core_n) begin
         edges_low++;
         edges_high = 0;
@@ -549,8 +632,14 @@ module mcd_tb;
       // Input beat accepted
       if (vtx_valid && vtx_ready && !resetting && manual_offer) begin
         manual_offer = 0;
+        accepted_now = 1;
         take_input(vtx_data, cycle);
       end else if (vtx_valid && vtx_ready && !resetting) begin
+        accepted_now = 1;
+        if (gap_released >= 0) begin
+          gap_achieved = int'(cycle - gap_released);
+          gap_released = -1;
+        end
         if (trace_on) begin
           if (accepted_beats >= beat_count) fail("more beats accepted than offered");
           else if (case_accepts[accepted_beats] != cycle[31:0])
@@ -586,12 +675,41 @@ module mcd_tb;
         outputs_seen++;
         last_output = cycle;
         last_progress = cycle;
+        moved_now = 1;
         take_output(trap_data);
+
+        // Offer a held beat once the work before it has drained
+        if (beat_next < beat_count && beat_held[beat_next] && !work_outstanding()) begin
+          beat_held[beat_next] = 0;
+          offer_at = cycle + beat_gap[beat_next];
+          gap_released = cycle;
+        end
+      end
+
+      // Track the work at the ports. A beat accepted in the cycle after the last output of a
+      // closed batch joins the two pieces of work into one.
+      outstanding_now = work_outstanding();
+      if (outstanding_now && outstanding_from < 0) outstanding_from = $realtime;
+      if (!outstanding_now) outstanding_from = -1;
+      if (end_candidate) begin
+        end_candidate = 0;
+        if (!accepted_now) begin
+          work_ends++;
+          if (done_model_on) done_work_end(end_time);
+        end
+      end
+      if (moved_now && !outstanding_now && !accepted_now && last_batch_end && !resetting) begin
+        end_candidate = 1;
+        end_cycle = edge_cycle;
+        end_time = $realtime;
+        last_end_time = $realtime;
+        last_end_cycle = edge_cycle;
+        -> work_ended;
       end
       cycle++;
 
       // Drive the next cycle
-      if (stream_enable && beat_next < beat_count && cycle >= offer_at) begin
+      if (stream_enable && beat_next < beat_count && cycle >= offer_at && !beat_held[beat_next]) begin
         if (!offering) offer_began = cycle;
         offering = 1;
         vtx_valid <= 1;
@@ -602,18 +720,25 @@ module mcd_tb;
       end else begin
         vtx_valid <= 0;
       end
-      trap_ready <= case_ready[cycle % ready_length][0];
+      if (!ready_forced) trap_ready <= case_ready[cycle % ready_length][0];
     end
   end
 
-  always @(negedge rst_core_n) reset_seen = 1;
+  // A core reset ends the work at once and takes back a notice not yet judged
+  always @(negedge rst_core_n) begin
+    reset_seen = 1;
+    outstanding_from = -1;
+    end_candidate = 0;
+    if (done_model_on) done_core_reset();
+  end
 
   // Fabric-side monitor: the bus stays ready through a fabric reset, and the interrupt
   // stays low while no enable is set
   int fabric_reset_edges;
   bit irq_watch;
   realtime irq_high_at;
-  logic [3:0] irq_enables;
+  logic [4:0] irq_enables;
+  bit irq_must_stay_low;
   longint irq_enables_written;
   always @(posedge clk_fabric) begin
     fabric_cycles++;
@@ -628,19 +753,37 @@ module mcd_tb;
       if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_irq})) fail("AHB outputs unknown out of reset");
       if (irq_enables == 0 && fabric_cycles - irq_enables_written > 2 && ahb_irq !== 0)
         fail("ahb_irq set while IRQ_EN is zero");
+      if (irq_must_stay_low && ahb_irq !== 0) fail("ahb_irq set by DONE with the enables of release 1.0");
     end
     if (irq_watch && ahb_irq === 1 && irq_high_at < 0) irq_high_at = $realtime;
     if (scan_out !== 0) fail($sformatf("scan_out %h while test_mode is low", scan_out));
   end
 
-  // AHB-Lite master, which keeps the time of the edge that ends each data phase
+  // AHB-Lite master, which keeps the time of the edges that end each address and data phase.
+  // The test and the background reader of STATUS share it, and the test goes first.
   realtime data_phase_end;
+  realtime address_phase_end;
+  bit bus_taken;
+  int monitor_allowed;
+  bit monitor_hold;
+  int fabric_resets;
+  realtime fabric_release_at;
+  int busy_reads;
+  int busy_inside;
+  int monitor_reads;
+  logic [4:0] last_masked;
+  realtime last_masked_at;
 
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input logic [2:0] size, output logic [31:0] read_data, output bit error,
                             input bit aligned = 0);
     int waits = 0;
+    int resets_before;
+    realtime since;
     if (!aligned) @(posedge clk_fabric);
+    while (bus_taken) @(posedge clk_fabric);
+    bus_taken = 1;
+    resets_before = fabric_resets;
     // Drive 100 ps after the edge. Verilator let the register bank miss a write phase driven
     // at the edge itself, which the other simulator took.
     #0.1;
@@ -650,6 +793,8 @@ module mcd_tb;
     ahb_hwrite <= write;
     ahb_hsize <= size;
     @(posedge clk_fabric);
+    address_phase_end = $realtime;
+    since = outstanding_from;
     if (!ahb_hreadyout) fail("address phase taken while hreadyout is low");
     #0.1;
     ahb_hsel <= 0;
@@ -668,10 +813,118 @@ module mcd_tb;
     end
     read_data = ahb_hrdata;
     if (write && !error && size == 3'd2 && address[11:2] == REG_IRQ_EN[11:2]) begin
-      irq_enables = data[3:0];
+      irq_enables = data[4:0];
       irq_enables_written = fabric_cycles;
     end
+    if (!error && size == 3'd2 && address[11:2] == REG_STATUS[11:2] && fabric_resets == resets_before && ahb_hresetn) begin
+      if (write && data[4] && done_model_on) done_cleared(data_phase_end);
+      if (!write) judge_status(read_data, since);
+    end
+    bus_taken = 0;
   endtask
+
+  // BUSY must read 1 when work has been outstanding since before the margin and still is
+  task automatic judge_status(input logic [31:0] status, input realtime since);
+    realtime margin = BUSY_RISE_CORE_CYCLES * core_period + BUSY_RISE_FABRIC_CYCLES * fabric_period;
+    logic [4:0] masked = status[4:0] & irq_enables;
+    busy_reads++;
+    if (since >= 0 && outstanding_from == since && address_phase_end - since >= margin
+        && address_phase_end - fabric_release_at >= BUSY_FABRIC_RESET_CYCLES * fabric_period) begin
+      busy_inside++;
+      if (!status[8])
+        fail($sformatf("STATUS %08h: BUSY clear with work outstanding since %0.3f ns (%0d polygons waiting, %0d outputs)",
+                       status, since, expected.size(), outputs_seen));
+    end
+    if (!done_model_on) return;
+    judge_done(status[4]);
+
+    // The interrupt follows the enabled bits of two reads in a row that agree
+    if (masked == last_masked && address_phase_end - last_masked_at <= 4 * fabric_period
+        && fabric_cycles - irq_enables_written > 4 && ahb_irq !== |masked)
+      fail($sformatf("ahb_irq %b with STATUS %08h and IRQ_EN %02h", ahb_irq, status, irq_enables));
+    last_masked = masked;
+    last_masked_at = data_phase_end;
+  endtask
+
+  // Judge DONE in a read against the ends of work seen at the ports
+  function automatic void judge_done(bit shown);
+    realtime latest = (DONE_LATEST_CYCLES + (done_wrap ? DONE_WRAP_CYCLES : 0)) * core_period;
+    done_judged++;
+    if (done_pending >= 0 && address_phase_end - done_pending > latest) begin
+      done_expect = 1;
+      done_pending = -1;
+    end
+    if (shown && done_expect != 2) done_required++;
+    if (done_expect == 1 && !shown)
+      fail($sformatf("DONE clear in a read %0.3f ns after the end of work", address_phase_end - last_end_time));
+    if (done_expect == 0 && shown) begin
+      if (done_pending < 0)
+        fail("DONE set with no end of work since it was cleared");
+      else if (address_phase_end - done_pending <= DONE_EARLIEST_CYCLES * core_period)
+        fail($sformatf("DONE set in a read %0.3f ns after the end of work, within %0d core cycles",
+                       address_phase_end - done_pending, DONE_EARLIEST_CYCLES));
+      else begin
+        done_expect = 1;
+        done_pending = -1;
+      end
+    end
+  endfunction
+
+  function automatic void done_work_end(realtime at);
+    if (done_pending < 0 && done_expect != 1) done_pending = at;
+  endfunction
+
+  // A write of 1 clears DONE. One near the set window may meet the set, so either is allowed.
+  function automatic void done_cleared(realtime at);
+    if (done_pending < 0) done_expect = 0;
+    else if (at < done_pending + DONE_EARLIEST_CYCLES * core_period - 2 * fabric_period) done_expect = 0;
+    else if (at > done_pending + (DONE_LATEST_CYCLES + DONE_WRAP_CYCLES) * core_period + 2 * fabric_period) begin
+      done_expect = 0;
+      done_pending = -1;
+    end else begin
+      done_expect = 2;
+      done_pending = -1;
+    end
+  endfunction
+
+  function automatic void done_core_reset();
+    if (done_pending >= 0 && done_expect != 1) done_expect = 2;
+    done_pending = -1;
+  endfunction
+
+  // Read STATUS in each free bus cycle while the test allows it
+  initial begin : status_reader
+    logic [31:0] data;
+    bit error;
+    forever begin
+      @(posedge clk_fabric);
+      #0.05;
+      if (monitor_allowed > 0 && !monitor_hold && !bus_taken && ahb_hresetn) begin
+        monitor_reads++;
+        ahb_access(0, REG_STATUS, 0, 3'd2, data, error, 1);
+      end
+    end
+  end
+
+  always @(negedge ahb_hresetn) begin
+    fabric_resets++;
+    if (done_model_on) begin
+      done_expect = 2;
+      done_pending = -1;
+    end
+  end
+  always @(posedge ahb_hresetn) fabric_release_at = $realtime;
+
+  // First fabric edge that sees ahb_hresetn high after a reset
+  realtime fabric_high_edge;
+  bit fabric_seen_low;
+  always @(posedge clk_fabric) begin
+    if (ahb_hresetn !== 1) fabric_seen_low = 1;
+    else if (fabric_seen_low) begin
+      fabric_seen_low = 0;
+      fabric_high_edge = $realtime;
+    end
+  end
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] ignored;
@@ -707,7 +960,9 @@ module mcd_tb;
   endtask
 
   task automatic core_wait(input int count);
+    monitor_allowed++;
     repeat (count) @(posedge clk_core);
+    monitor_allowed--;
   endtask
 
   // Pulse rst_core_n for its minimum length, out of step with both clocks
@@ -746,6 +1001,7 @@ module mcd_tb;
     running = 0;
     stream_enable = 0;
     rst_core_n = 0;
+    outstanding_from = -1;
     ahb_hresetn = 0;
     vtx_valid = 0;
     trap_ready = 0;
@@ -790,12 +1046,14 @@ module mcd_tb;
   // Wait for every beat and every trapezoid, then for a quiet spell
   task automatic drain(input string what);
     longint quiet_from;
+    monitor_allowed++;
     forever begin
       @(posedge clk_core);
       if (cycle - last_progress > STALL_LIMIT) begin
         fail($sformatf("%s: no progress for %0d cycles (%0d of %0d beats accepted, %0d outputs, %0d polygons waiting)",
                        what, STALL_LIMIT, accepted_beats, beat_count, outputs_seen, expected.size()));
-        break;
+        monitor_allowed--;
+        return;
       end
       if (trace_on) begin
         if (beat_next >= beat_count && outputs_seen >= output_count) break;
@@ -806,6 +1064,7 @@ module mcd_tb;
     end
     quiet_from = cycle;
     core_wait(QUIET_CYCLES);
+    monitor_allowed--;
     if (last_output >= quiet_from) fail($sformatf("%s: output after the last expected beat", what));
     if (group_active) finish_group(0);
   endtask
@@ -974,7 +1233,7 @@ module mcd_tb;
     pulse_fabric_reset(0, REG_ID, 0, data);
     if (data !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after reset", data));
     repeat (20) @(posedge clk_fabric);
-    expect_register(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET | 32'h0F, "STATUS while the core is in reset");
+    expect_register(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET | 32'h1F, "STATUS while the core is in reset");
     rst_core_n = 1;
     core_wait(SETTLE_CYCLES);
     expect_register(REG_ID, ID_VALUE, '1, "ID");
@@ -1025,7 +1284,7 @@ module mcd_tb;
     write_register(REG_CTRL, CTRL_DEFAULT);
     read_register(REG_STATUS, data);
     write_register(REG_IRQ_EN, 32'hFFFF_FFFF);
-    expect_register(REG_IRQ_EN, 32'hF, 32'hF, "IRQ_EN enables");
+    expect_register(REG_IRQ_EN, 32'h1F, '1, "IRQ_EN enables, bits 31:5 zero");
     write_register(REG_IRQ_EN, 0);
     wait_control_settled("CTRL restored");
 
@@ -1048,7 +1307,7 @@ module mcd_tb;
     expect_register(REG_FRAME_ERRORS, frame_errors, '1, "FRAME_ERRORS");
     expect_register(REG_HEADS_ERRORS, heads_errors, '1, "HEADS_ERRORS");
     expect_register(REG_TABLE_ERRORS, abort_beats, '1, "TABLE_ERRORS");
-    expect_register(REG_STATUS, 32'hF, 32'h1FF, "STATUS after every error");
+    expect_register(REG_STATUS, 32'h1F, 32'h1FF, "STATUS after every error, DONE at the end of the work");
     if (ahb_irq !== 0) fail("ahb_irq set with no enable");
 
     // Interrupt follows the enabled sticky bits
@@ -1062,7 +1321,7 @@ module mcd_tb;
     write_register(REG_STATUS, 32'h4);
     repeat (2) @(posedge clk_fabric);
     if (ahb_irq !== 0) fail("ahb_irq stays set after HEADS_ERR was cleared");
-    expect_register(REG_STATUS, 0, 32'hF, "STATUS after clearing");
+    expect_register(REG_STATUS, STATUS_DONE, 32'h1F, "STATUS after clearing the error bits");
     write_register(REG_IRQ_EN, 0);
 
     // CLEAR sets every counter to zero
@@ -1088,6 +1347,9 @@ module mcd_tb;
     expect_register(REG_CTRL, CTRL_DEFAULT, '1, "CTRL kept over a core reset");
     foreach (counters[k]) expect_register(counters[k], 0, '1, "counter after a core reset");
     expect_register(REG_STATUS, 0, STATUS_BUSY | STATUS_CORE_RESET, "STATUS after a core reset");
+    expect_register(REG_STATUS, STATUS_DONE, STATUS_DONE, "DONE kept over a core reset");
+    write_register(REG_STATUS, STATUS_DONE);
+    expect_register(REG_STATUS, 0, STATUS_DONE, "DONE after clearing it");
 
     check_status_race();
     check_clear_race();
@@ -1217,6 +1479,818 @@ module mcd_tb;
     if (races == 0) fail("no CLEAR met a counting counter");
   endtask
 
+  // Generated streams
+  function automatic void new_stream();
+    beat_count = 0;
+    output_count = 0;
+    trace_on = 0;
+    case_name = "generated";
+    ready_length = 1;
+    case_ready[0] = 1;
+  endfunction
+
+  function automatic void add_polygon(int xs[$], int ys[$], bit batch_end, int idle = 0, int gap = -1, int count = -1);
+    int n = xs.size();
+    int beats = (n + 1) / 2;
+    for (int k = 0; k < beats; k++) begin
+      logic [135:0] beat = '0;
+      beat[19:0] = 20'(xs[2 * k]);
+      beat[39:20] = 20'(ys[2 * k]);
+      if (2 * k + 1 < n) begin
+        beat[59:40] = 20'(xs[2 * k + 1]);
+        beat[79:60] = 20'(ys[2 * k + 1]);
+      end
+      beat[90:80] = 11'(count < 0 ? n : count);
+      beat[91] = k == beats - 1;
+      beat[92] = batch_end && k == beats - 1;
+      beat[135:128] = k == 0 ? 8'(idle) : 8'd0;
+      beat_held[beat_count] = k == 0 && gap >= 0;
+      beat_gap[beat_count] = gap;
+      case_beats[beat_count] = beat;
+      beat_count++;
+    end
+  endfunction
+
+  function automatic void add_rectangle(int x, int y, int width, int height, bit batch_end, int idle = 0, int gap = -1);
+    add_polygon('{x, x + width, x + width, x}, '{y, y, y + height, y + height}, batch_end, idle, gap);
+  endfunction
+
+  function automatic void add_step(int x, int y, int size, bit batch_end, int idle = 0, int gap = -1);
+    add_polygon('{x, x + 2 * size, x + 2 * size, x + size, x + size, x},
+                '{y, y, y + size, y + size, y + 2 * size, y + 2 * size}, batch_end, idle, gap);
+  endfunction
+
+  function automatic void add_triangle(int x, int y, int size, bit batch_end, int idle = 0, int gap = -1);
+    add_polygon('{x, x + size, x + size}, '{y, y, y + size}, batch_end, idle, gap);
+  endfunction
+
+  // Comb of horizontal teeth. Every tooth puts two edges in the slabs right of the spine, so
+  // more than 16 teeth overflow the 32-entry table and the sweep abandons the polygon.
+  function automatic void add_comb(int x, int y, int teeth, bit batch_end, int idle = 0, int gap = -1);
+    int xs[$];
+    int ys[$];
+    xs.push_back(x);
+    ys.push_back(y);
+    for (int i = 0; i < teeth; i++) begin
+      xs.push_back(x + 100);
+      ys.push_back(y + 20 * i);
+      xs.push_back(x + 100);
+      ys.push_back(y + 20 * i + 10);
+      if (i < teeth - 1) begin
+        xs.push_back(x + 10);
+        ys.push_back(y + 20 * i + 10);
+        xs.push_back(x + 10);
+        ys.push_back(y + 20 * i + 20);
+      end
+    end
+    xs.push_back(x);
+    ys.push_back(y + 20 * (teeth - 1) + 10);
+    add_polygon(xs, ys, batch_end, idle, gap);
+  endfunction
+
+  // Rejected polygons: a count below 3, and a last flag one beat early
+  function automatic void add_count_error(int x, int y);
+    add_polygon('{x, x + 5}, '{y, y}, 0, 0, -1, 2);
+  endfunction
+
+  function automatic void add_frame_error(int x, int y);
+    add_polygon('{x, x + 8, x + 8, x}, '{y, y, y + 8, y + 8}, 0, 0, -1, 6);
+  endfunction
+
+  // A batch of small polygons, ending with a comb that is abandoned when asked
+  function automatic void add_batch(int x, int polygons, bit abandon, int gap = -1, bit errors = 0);
+    for (int i = 0; i < polygons; i++) begin
+      bit closes = i == polygons - 1 && !abandon;
+      int held = i == 0 ? gap : -1;
+      case (i % 3)
+        0: add_rectangle(x + 40 * i, 1000, 20 + i, 30, closes, 0, held);
+        1: add_step(x + 40 * i, 2000, 12, closes, 0, held);
+        default: add_triangle(x + 40 * i, 3000, 25, closes, 0, held);
+      endcase
+      if (errors && i == 0) begin
+        add_count_error(x, 5000);
+        add_frame_error(x, 6000);
+      end
+    end
+    if (abandon) add_comb(x, 8000, 18, 1);
+  endfunction
+
+  // Play the stream from its first beat
+  task automatic play_stream(string what);
+    @(negedge clk_core);
+    beat_held[0] = 0;
+    beat_next = 0;
+    offer_at = cycle + 1 + case_beats[0][135:128];
+    offering = 0;
+    gap_released = -1;
+    gap_achieved = -1;
+    stream_enable = 1;
+    drain(what);
+    stream_enable = 0;
+  endtask
+
+  // Counters of the epoch in register order, and the error bits since the last clear
+  int errors_cleared [4];
+
+  function automatic logic [31:0] expected_count(int index);
+    case (index)
+      0: return accepted_polygons;
+      1: return accepted_vertices[31:0];
+      2: return trapezoid_beats;
+      3: return highest_batch + 1;
+      4: return count_errors;
+      5: return frame_errors;
+      6: return heads_errors;
+      default: return abort_beats;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] expected_error_bits();
+    return {abort_beats > errors_cleared[3], heads_errors > errors_cleared[2], frame_errors > errors_cleared[1],
+            count_errors > errors_cleared[0]};
+  endfunction
+
+  task automatic clear_status();
+    write_register(REG_STATUS, 32'h1F);
+    errors_cleared = '{count_errors, frame_errors, heads_errors, abort_beats};
+    expect_register(REG_STATUS, 0, 32'h1F, "STATUS after clearing every sticky bit");
+  endtask
+
+  // Read back to back, each address phase in the cycle after the last data phase
+  task automatic read_next(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_access(0, address, 0, 3'd2, data, error, 1);
+    if (error) fail($sformatf("read of %03h got ERROR", address));
+  endtask
+
+  // Poll STATUS from an offset after the end of the work, and when DONE shows, read every
+  // counter at once. The last events are read first, so that a copy that follows DONE is caught.
+  realtime done_first_min;
+  realtime done_first_max;
+
+  task automatic read_at_done(string what, int offset);
+    int order[8] = '{2, 7, 0, 1, 3, 4, 5, 6};
+    logic [31:0] status;
+    logic [31:0] data;
+    realtime shown_after;
+    int polls = 0;
+    @(work_ended);
+    monitor_hold = 1;
+    repeat (offset) @(posedge clk_fabric);
+    read_register(REG_STATUS, status);
+    while (!status[4] && polls < 40) begin
+      read_next(REG_STATUS, status);
+      polls++;
+    end
+    shown_after = address_phase_end - last_end_time;
+    foreach (order[k]) begin
+      read_next(REG_POLYGONS + 12'(4 * order[k]), data);
+      if (data !== expected_count(order[k]))
+        fail($sformatf("%s: counter %03h reads %0d in the read after DONE, expected %0d", what,
+                       REG_POLYGONS + 12'(4 * order[k]), data, expected_count(order[k])));
+    end
+    monitor_hold = 0;
+    if (!status[4]) begin
+      fail($sformatf("%s: DONE not set %0.3f ns after the end of work", what, shown_after));
+      return;
+    end
+    if (status[3:0] !== expected_error_bits())
+      fail($sformatf("%s: error bits %b in the read that shows DONE, expected %b", what, status[3:0],
+                     expected_error_bits()));
+    if (shown_after < done_first_min) done_first_min = shown_after;
+    if (shown_after > done_first_max) done_first_max = shown_after;
+    repeat (2) @(posedge clk_fabric);
+    if (ahb_irq !== (irq_enables[4] || |(status[3:0] & irq_enables[3:0])))
+      fail($sformatf("%s: ahb_irq %b with DONE set and IRQ_EN %02h", what, ahb_irq, irq_enables));
+  endtask
+
+  // DONE, counters and the interrupt at the ends of work
+  task automatic run_idle();
+    logic [31:0] data;
+    int batches_before;
+    int ends_before;
+    int gaps[8] = '{1, 2, 1, 2, 3, 1, 2, 6};
+    int gap_seen[8];
+    reset_both(32'h0000_0400);
+    new_stream();
+    start_traffic(0);
+    done_model_on = 1;
+    done_expect = 0;
+    expect_register(REG_STATUS, 0, 32'h1F, "STATUS before any work");
+
+    // Sustained traffic over six batches, with a long stall of trap_ready in the middle
+    write_register(REG_IRQ_EN, STATUS_DONE);
+    clear_status();
+    for (int b = 0; b < 6; b++) add_batch(10000 * b, 8, b == 3);
+    ready_length = 400;
+    for (int c = 0; c < ready_length; c++) case_ready[c] = c < 200 || c >= 260;
+    ends_before = work_ends;
+    batches_before = highest_batch;
+    play_stream("sustained traffic");
+    if (work_ends - ends_before != 1)
+      fail($sformatf("sustained traffic went idle %0d times at the ports, expected once at its end", work_ends - ends_before));
+    if (highest_batch - batches_before < 6) fail($sformatf("sustained traffic closed only %0d batches", highest_batch - batches_before));
+    if (done_required == 0) fail("no read after the end of the sustained traffic was judged");
+    read_register(REG_STATUS, data);
+    if (!data[4]) fail("DONE clear after sustained traffic");
+    for (int k = 0; k < 8; k++) expect_register(REG_POLYGONS + 12'(4 * k), expected_count(k), '1, "counter after sustained traffic");
+    if (ahb_irq !== 1) fail("ahb_irq clear with DONE set and enabled");
+    $display("idle: sustained traffic of %0d batches ended once, DONE judged in %0d reads", highest_batch - batches_before,
+             done_judged);
+
+    // Batches with idle gaps, with and without the interrupt, some ending with an abandoned polygon
+    done_first_min = 1.0e9;
+    done_first_max = 0;
+    ready_length = 1;
+    case_ready[0] = 1;
+    for (int trial = 0; trial < 12; trial++) begin
+      write_register(REG_IRQ_EN, trial % 2 == 0 ? STATUS_DONE : 0);
+      clear_status();
+      new_stream();
+      add_batch(20000 + 3000 * trial, 2 + trial % 4, trial % 3 != 1, -1, trial % 4 == 2);
+      fork
+        play_stream($sformatf("batch %0d before a gap", trial));
+        read_at_done($sformatf("batch %0d", trial), trial % 6);
+      join
+    end
+    $display("idle: the first read that showed DONE ended its address phase %0.1f to %0.1f ns after the last beat",
+             done_first_min, done_first_max);
+    write_register(REG_IRQ_EN, 0);
+
+    // Gaps of one cycle and more between a closed batch and the next polygon
+    foreach (gaps[trial]) begin
+      realtime first_end;
+      clear_status();
+      new_stream();
+      add_batch(40000, 3, 0);
+      add_batch(50000, 7, trial % 2, gaps[trial]);
+      fork
+        play_stream($sformatf("gap of %0d cycles", gaps[trial]));
+        begin
+          @(work_ended);
+          first_end = last_end_time;
+          wait (gap_achieved >= 0);
+          gap_seen[trial] = gap_achieved;
+          #(first_end + (DONE_LATEST_CYCLES + 4) * core_period - $realtime);
+          monitor_hold = 1;
+          read_register(REG_STATUS, data);
+          monitor_hold = 0;
+          if (work_ends > 0 && last_end_time != first_end)
+            fail($sformatf("gap trial %0d: the second batch ended before the read", trial));
+          if (data[4] !== (gap_achieved >= GAP_SHORTEST))
+            fail($sformatf("gap trial %0d: next beat %0d cycles after the last output, DONE reads %b", trial,
+                           gap_achieved, data[4]));
+        end
+      join
+      expect_register(REG_STATUS, STATUS_DONE, STATUS_DONE, "DONE after the second batch");
+    end
+    $display("idle: gaps reached %p cycles", gap_seen);
+    if (!(1 inside {gap_seen}) || !(GAP_SHORTEST inside {gap_seen}))
+      fail("the gap trials did not reach both sides of the shortest gap");
+
+    // A batch left open keeps BUSY and makes no notice until FLUSH closes it
+    clear_status();
+    new_stream();
+    add_rectangle(60000, 100, 30, 30, 0);
+    add_step(60100, 100, 20, 0);
+    fork
+      play_stream("open batch");
+      begin
+        wait (beat_next >= beat_count);
+        core_wait(QUIET_CYCLES);
+        read_register(REG_STATUS, data);
+        if (data[4] || !data[8]) fail($sformatf("STATUS %08h with a batch left open, expected BUSY and no DONE", data));
+        write_register(REG_CMD, 32'h1);
+        last_batch_end = 1;
+        poll_quiet_end("batch closed by FLUSH after its last beat", data_phase_end);
+      end
+    join
+    batch_closing = 1;
+    repeat (60) @(posedge clk_fabric);
+    read_register(REG_STATUS, data);
+    if (!data[4] || data[8]) fail($sformatf("STATUS %08h after FLUSH closed the last batch", data));
+    for (int k = 0; k < 8; k++) expect_register(REG_POLYGONS + 12'(4 * k), expected_count(k), '1, "counter after FLUSH");
+
+    check_ends_without_beat();
+
+    // Enables of release 1.0 leave the interrupt to the error bits
+    write_register(REG_IRQ_EN, 32'hF);
+    clear_status();
+    repeat (4) @(posedge clk_fabric);
+    irq_must_stay_low = 1;
+    new_stream();
+    add_batch(70000, 4, 0);
+    play_stream("enables of release 1.0");
+    irq_must_stay_low = 0;
+    expect_register(REG_STATUS, STATUS_DONE, 32'h1F, "DONE alone after work with enables 0xF");
+    new_stream();
+    add_batch(71000, 3, 0, -1, 1);
+    play_stream("errors with enables of release 1.0");
+    repeat (2) @(posedge clk_fabric);
+    if (ahb_irq !== 1) fail("ahb_irq clear with COUNT_ERR set and enables 0xF");
+    write_register(REG_STATUS, 32'hF);
+    repeat (2) @(posedge clk_fabric);
+    if (ahb_irq !== 0) fail("ahb_irq set by DONE alone with enables 0xF");
+    expect_register(REG_STATUS, STATUS_DONE, 32'h1F, "DONE kept after the error bits were cleared");
+    write_register(REG_IRQ_EN, 32'h1F);
+    repeat (2) @(posedge clk_fabric);
+    if (ahb_irq !== 1) fail("ahb_irq clear with DONE set and enabled");
+    write_register(REG_STATUS, STATUS_DONE);
+    repeat (2) @(posedge clk_fabric);
+    if (ahb_irq !== 0) fail("ahb_irq stays set after DONE was cleared");
+    write_register(REG_IRQ_EN, 0);
+
+    check_done_race();
+  endtask
+
+  // Poll STATUS back to back until DONE shows, from the first read that shows BUSY clear. A
+  // read that shows BUSY clear before the work could have raised it is not counted.
+  realtime quiet_min;
+  realtime quiet_max;
+  int quiet_ends;
+
+  task automatic poll_quiet_end(input string what, input realtime work_from);
+    int order[8] = '{2, 7, 0, 1, 3, 4, 5, 6};
+    realtime margin = BUSY_RISE_CORE_CYCLES * core_period + BUSY_RISE_FABRIC_CYCLES * fabric_period;
+    realtime limit = QUIET_END_CYCLES * core_period;
+    realtime clear_at = -1;
+    realtime shown_after;
+    logic [31:0] status;
+    logic [31:0] data;
+    bit busy_seen = 0;
+    int polls = 0;
+    monitor_hold = 1;
+    read_register(REG_STATUS, status);
+    forever begin
+      if (status[8]) busy_seen = 1;
+      else if (clear_at < 0 && (busy_seen || address_phase_end - work_from >= margin)) clear_at = address_phase_end;
+      if (clear_at >= 0 && (status[4] || address_phase_end - clear_at > limit)) break;
+      if (polls++ > 2000) break;
+      read_next(REG_STATUS, status);
+    end
+
+    // Judge the read that ends the poll, then read every counter at once
+    if (clear_at < 0) begin
+      fail($sformatf("%s: BUSY never read clear in %0d reads", what, polls));
+      monitor_hold = 0;
+      return;
+    end
+    shown_after = address_phase_end - clear_at;
+    if (!status[4]) begin
+      fail($sformatf("%s: DONE clear in a read %0.3f ns (%0.1f core cycles) after the first read with BUSY clear",
+                     what, shown_after, shown_after / core_period));
+      monitor_hold = 0;
+      return;
+    end
+    if (status[3:0] !== expected_error_bits())
+      fail($sformatf("%s: error bits %b in the read that shows DONE, expected %b", what, status[3:0],
+                     expected_error_bits()));
+    foreach (order[k]) begin
+      read_next(REG_POLYGONS + 12'(4 * order[k]), data);
+      if (data !== expected_count(order[k]))
+        fail($sformatf("%s: counter %03h reads %0d in the read after DONE, expected %0d", what,
+                       REG_POLYGONS + 12'(4 * order[k]), data, expected_count(order[k])));
+    end
+    monitor_hold = 0;
+    quiet_ends++;
+    if (shown_after < quiet_min) quiet_min = shown_after;
+    if (shown_after > quiet_max) quiet_max = shown_after;
+    $display("idle: %s, DONE shown %0.1f core cycles after the first read with BUSY clear, BUSY read set before: %s",
+             what, shown_after / core_period, busy_seen ? "yes" : "no");
+  endtask
+
+  // Work that ends with no trapezoid or abort beat: rejected polygons alone, and batches of
+  // rejected polygons that FLUSH or the idle timeout closes after the last beat has moved
+  task automatic check_ends_without_beat();
+    logic [31:0] data;
+    for (int trial = 0; trial < QUIET_END_TRIALS; trial++) begin
+      realtime accepted_at;
+
+      // Count error alone
+      clear_status();
+      done_expect = 2;
+      new_stream();
+      add_count_error(90000 + 100 * trial, 100);
+      beat_next = 0;
+      fork
+        play_stream("count error alone");
+        begin
+          wait (beat_next >= beat_count);
+          accepted_at = $realtime;
+          repeat (trial) @(posedge clk_fabric);
+          poll_quiet_end($sformatf("count error alone, trial %0d", trial), accepted_at);
+        end
+      join
+      done_expect = 1;
+
+      // Frame error whose batch_end closes its batch
+      clear_status();
+      done_expect = 2;
+      new_stream();
+      add_polygon('{91000 + 100 * trial, 91008 + 100 * trial, 91008 + 100 * trial, 91000 + 100 * trial},
+                  '{100, 100, 108, 108}, 1, trial, -1, 6);
+      beat_next = 0;
+      fork
+        play_stream("frame error with batch_end");
+        begin
+          wait (beat_next >= beat_count);
+          accepted_at = $realtime;
+          poll_quiet_end($sformatf("frame error with batch_end, trial %0d", trial), accepted_at);
+        end
+      join
+      done_expect = 1;
+
+      // Frame error left open after a closed batch, then FLUSH after the last beat has moved
+      new_stream();
+      add_triangle(92000 + 100 * trial, 100, 30, 1);
+      play_stream("batch before a rejected polygon");
+      clear_status();
+      new_stream();
+      add_frame_error(92500 + 100 * trial, 100);
+      play_stream("rejected polygon left open");
+      read_register(REG_STATUS, data);
+      if (data[4] || !data[8])
+        fail($sformatf("STATUS %08h with only a rejected polygon in the open batch, expected BUSY and no DONE", data));
+      core_wait(trial * 3);
+      done_expect = 2;
+      write_register(REG_CMD, 32'h1);
+      poll_quiet_end($sformatf("rejected polygon closed by FLUSH, trial %0d", trial), data_phase_end);
+      done_expect = 1;
+    end
+
+    // Frame error left open until the idle timeout closes its batch
+    write_register(REG_CTRL, 32'h0040_0400);
+    wait_control_settled("CTRL with an idle timeout");
+    timeout_now = 64;
+    for (int trial = 0; trial < QUIET_END_TRIALS; trial++) begin
+      realtime accepted_at;
+      clear_status();
+      done_expect = 2;
+      new_stream();
+      add_frame_error(93000 + 100 * trial, 100);
+      beat_next = 0;
+      fork
+        play_stream("rejected polygon closed by the timeout");
+        begin
+          wait (beat_next >= beat_count);
+          accepted_at = $realtime;
+          poll_quiet_end($sformatf("rejected polygon closed by the timeout, trial %0d", trial), accepted_at);
+        end
+      join
+      done_expect = 1;
+    end
+    write_register(REG_CTRL, 32'h0000_0400);
+    wait_control_settled("CTRL without an idle timeout");
+    timeout_now = 0;
+
+    if (quiet_ends < 4 * QUIET_END_TRIALS + 1)
+      fail($sformatf("only %0d of %0d ends of work without a closing beat showed DONE", quiet_ends, 4 * QUIET_END_TRIALS + 1));
+    else
+      $display("idle: %0d ends without a closing beat showed DONE %0.1f to %0.1f core cycles after BUSY read clear",
+               quiet_ends, quiet_min / core_period, quiet_max / core_period);
+  endtask
+
+  // Sweep a clearing write of DONE across the cycle in which the end of a batch sets it, judged
+  // by the interrupt as for the error bits
+  task automatic check_done_race();
+    int same_cycle = 0;
+    int kept = 0;
+    int cleared = 0;
+    done_model_on = 0;
+    write_register(REG_IRQ_EN, STATUS_DONE);
+    for (int trial = 0; trial < DONE_TRIALS; trial++) begin
+      logic [31:0] data;
+      realtime write_at;
+      int offset = 3 + trial % 12;
+      int lead;
+      clear_status();
+      new_stream();
+      add_rectangle(80000 + 50 * trial, 100, 20 + trial % 5, 40, 1, trial / 12);
+      irq_high_at = -1;
+      irq_watch = 1;
+      fork
+        play_stream($sformatf("DONE race trial %0d", trial));
+        begin
+          @(work_ended);
+          monitor_hold = 1;
+          repeat (offset) @(posedge clk_fabric);
+          write_register(REG_STATUS, STATUS_DONE);
+          write_at = data_phase_end;
+          repeat (40) @(posedge clk_fabric);
+          irq_watch = 0;
+          read_register(REG_STATUS, data);
+          monitor_hold = 0;
+        end
+      join
+      if (irq_high_at < 0) begin
+        if (!data[4]) fail($sformatf("DONE race trial %0d: the end of the batch never set DONE", trial));
+        kept++;
+        continue;
+      end
+      lead = int'((irq_high_at - 2 * fabric_period - write_at) / fabric_period);
+      if (lead < 0) begin
+        if (data[4]) fail($sformatf("DONE race trial %0d: DONE set %0d cycles before a write of 1 stays set", trial, -lead));
+        cleared++;
+      end else begin
+        if (!data[4]) fail($sformatf("DONE race trial %0d: DONE set %0d cycles after a write of 1 reads clear", trial, lead));
+        if (lead == 0) same_cycle++;
+        kept++;
+      end
+    end
+    write_register(REG_STATUS, 32'h1F);
+    write_register(REG_IRQ_EN, 0);
+    $display("done race: %0d writes met the set cycle, %0d kept, %0d cleared", same_cycle, kept, cleared);
+    if (same_cycle == 0 || cleared == 0 || kept == 0) fail("the DONE sweep did not reach both sides of the set cycle");
+  endtask
+
+  // Pulse rst_core_n for its minimum length, then read STATUS in the first fabric cycle after it
+  task automatic pulse_core_reset_read(output logic [31:0] status);
+    bit error;
+    pulse_core_reset();
+    ahb_access(0, REG_STATUS, 0, 3'd2, status, error, 1);
+    if (error) fail("ERROR response to STATUS in the first cycle after a core reset");
+  endtask
+
+  // Core and fabric resets against the end of work
+  task automatic run_idle_resets();
+    logic [31:0] data;
+    logic [31:0] first;
+    int undecided[2];
+    reset_both(32'h0000_0400);
+    new_stream();
+    start_traffic(0);
+
+    // A core reset alone while busy makes no notice, and the first access after it is taken
+    clear_status();
+    new_stream();
+    for (int b = 0; b < 3; b++) add_batch(10000 * b, 6, b == 1);
+    fork
+      play_stream("core reset while busy");
+      begin
+        wait (outputs_seen >= 12);
+        #($urandom_range(0, 999) * core_period / 1000.0);
+        beat_next = beat_count;
+        monitor_hold = 1;
+        pulse_core_reset_read(first);
+        monitor_hold = 0;
+      end
+    join
+    if (first[4]) fail($sformatf("STATUS %08h in the first cycle after a core reset that cut the work", first));
+    wait_control_settled("core reset while busy");
+    repeat (60) @(posedge clk_fabric);
+    expect_register(REG_STATUS, 0, 32'h11F, "STATUS after a core reset cut the work");
+
+    // With no work, a core reset keeps DONE as it is
+    monitor_hold = 1;
+    pulse_core_reset_read(first);
+    monitor_hold = 0;
+    if (first[4]) fail("DONE set in the first cycle after a core reset with no work");
+    wait_control_settled("core reset with no work");
+    repeat (60) @(posedge clk_fabric);
+    expect_register(REG_STATUS, 0, STATUS_DONE, "DONE after a core reset with no work");
+    new_stream();
+    add_batch(40000, 3, 0);
+    play_stream("work after the core reset");
+    expect_register(REG_STATUS, STATUS_DONE, STATUS_DONE, "DONE after work that follows a core reset");
+    monitor_hold = 1;
+    pulse_core_reset_read(first);
+    monitor_hold = 0;
+    if (!first[4]) fail("DONE clear in the first cycle after a core reset");
+    wait_control_settled("core reset with DONE set");
+    expect_register(REG_STATUS, STATUS_DONE, STATUS_DONE, "DONE kept over a core reset");
+
+    // Core reset of minimum length with its first low edge S around the last beat E
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = -4; k <= RESET_KEEPS_FIRST + 3; k++) begin
+        longint last_edge;
+        longint low_edge;
+        bit moved;
+        int step;
+        if (k > 8 && k < RESET_KEEPS_FIRST) continue;
+        clear_status();
+        new_stream();
+        add_rectangle(50000 + 100 * k, 200 + 300 * pass, 20, 20, 1);
+        ready_forced = 1;
+        trap_ready = 0;
+        monitor_hold = 1;
+        fork
+          play_stream($sformatf("core reset %0d cycles after the last beat", k));
+          begin
+            do @(negedge clk_core); while (!trap_valid);
+            last_edge = cycle + 10;
+            fork
+              begin
+                repeat (10) @(negedge clk_core);
+                trap_ready = 1;
+              end
+              begin
+                repeat (9 + k) @(negedge clk_core);
+                #((0.6 + 0.8 * $urandom_range(0, 999) / 1000.0) * core_period);
+                low_edge = cycle;
+                pulse_core_reset_read(first);
+              end
+            join
+          end
+        join
+        ready_forced = 0;
+        moved = outputs_seen > 0 && last_output == last_edge;
+        step = int'(low_edge - last_edge);
+        if (step != k) fail($sformatf("core reset trial %0d: first low edge %0d cycles after E", k, step));
+        if (!moved && k > RESET_KILLS_LAST + 1) fail($sformatf("core reset trial %0d: the last beat did not move at E", k));
+        wait_control_settled("core reset near the end of work");
+        repeat (60) @(posedge clk_fabric);
+        read_register(REG_STATUS, data);
+        monitor_hold = 0;
+        if (k <= RESET_KILLS_LAST && (first[4] || data[4]))
+          fail($sformatf("core reset %0d cycles after the last beat (moved %b): DONE reads %b, then %b", k, moved,
+                         first[4], data[4]));
+        if (k >= RESET_KEEPS_FIRST && (!first[4] || !data[4]))
+          fail($sformatf("core reset %0d cycles after the last beat: DONE reads %b, then %b", k, first[4], data[4]));
+        if (first[4] && !data[4]) fail($sformatf("core reset trial %0d: DONE fell after the reset", k));
+        if (k > RESET_KILLS_LAST && k < RESET_KEEPS_FIRST) undecided[data[4]]++;
+      end
+    end
+    $display("idle resets: resets between the bounds left DONE clear %0d times and set %0d times", undecided[0],
+             undecided[1]);
+
+    // A fabric reset clears DONE, and the first access after it is taken
+    new_stream();
+    add_batch(60000, 3, 0);
+    play_stream("work before a fabric reset");
+    expect_register(REG_STATUS, STATUS_DONE, STATUS_DONE, "DONE before the fabric reset");
+    write_register(REG_IRQ_EN, 32'h1F);
+    pulse_fabric_reset(0, REG_STATUS, 0, data);
+    if (data[4:0] !== 0) fail($sformatf("STATUS %08h in the first cycle after a fabric reset", data));
+    expect_register(REG_IRQ_EN, 0, '1, "IRQ_EN after a fabric reset");
+    pulse_fabric_reset(1, REG_IRQ_EN, STATUS_DONE, data);
+    reset_end_fabric = fabric_cycles;
+    expect_register(REG_IRQ_EN, STATUS_DONE, '1, "IRQ_EN written in the first cycle after a fabric reset");
+    wait_control_settled("fabric reset");
+    new_stream();
+    add_batch(65000, 3, 1);
+    play_stream("work after a fabric reset");
+    expect_register(REG_STATUS, STATUS_DONE, STATUS_DONE, "DONE at the end of work after a fabric reset");
+    if (ahb_irq !== 1) fail("ahb_irq clear with DONE enabled in the first cycle after the fabric reset");
+
+    // Work that ends while ahb_hresetn is asserted makes no notice
+    for (int trial = 0; trial < 6; trial++) begin
+      clear_status();
+      new_stream();
+      add_rectangle(70000 + 100 * trial, 100, 20, 20, 1);
+      ready_forced = 1;
+      trap_ready = 0;
+      monitor_hold = 1;
+      fork
+        play_stream($sformatf("end of work in fabric reset %0d", trial));
+        begin
+          bit error;
+          do @(negedge clk_core); while (!trap_valid);
+          #($urandom_range(0, 999) * core_period / 1000.0);
+          ahb_hresetn = 0;
+          repeat (2 + 2 * trial) @(posedge clk_fabric);
+          @(negedge clk_core);
+          trap_ready = 1;
+          core_wait(DONE_LATEST_CYCLES + 4);
+          @(posedge clk_fabric);
+          ahb_hresetn <= 1;
+          ahb_access(0, REG_STATUS, 0, 3'd2, data, error, 1);
+          reset_end_fabric = fabric_cycles;
+          if (data[4:0] !== 0) fail($sformatf("STATUS %08h in the first cycle after the fabric reset", data));
+          for (int poll = 0; poll < 30 && !data[4]; poll++) read_next(REG_STATUS, data);
+          if (data[4])
+            fail($sformatf("fabric reset trial %0d: DONE set %0d fabric cycles after the release, for work that ended %0.1f ns before it",
+                           trial, fabric_cycles - reset_end_fabric, fabric_release_at - last_end_time));
+        end
+      join
+      ready_forced = 0;
+      repeat (60) @(posedge clk_fabric);
+      read_register(REG_STATUS, data);
+      monitor_hold = 0;
+      if (data[4]) fail($sformatf("fabric reset trial %0d: DONE set for work that ended in the reset", trial));
+      wait_control_settled("fabric reset over the end of work");
+    end
+    new_stream();
+    add_batch(75000, 3, 1);
+    play_stream("work after fabric resets");
+    expect_register(REG_STATUS, STATUS_DONE, STATUS_DONE, "DONE at the next end of work");
+
+    // A fabric reset in the middle of work leaves the counts and the notice of its end
+    clear_status();
+    new_stream();
+    for (int b = 0; b < 2; b++) add_batch(80000 + 10000 * b, 6, b == 0);
+    fork
+      play_stream("fabric reset while busy");
+      begin
+        wait (outputs_seen >= 10);
+        pulse_fabric_reset(0, REG_ID, 0, data);
+        if (data !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after the fabric reset", data));
+      end
+    join
+    read_register(REG_STATUS, data);
+    if (!data[4]) fail($sformatf("STATUS %08h after work that a fabric reset crossed", data));
+    for (int k = 0; k < 8; k++) expect_register(REG_POLYGONS + 12'(4 * k), expected_count(k), '1, "counter after a fabric reset");
+
+    check_fabric_release_sweep();
+  endtask
+
+  // Sweep the release of a fabric reset of minimum length over the last beat of a batch, in
+  // steps of one core cycle. The offset of E from H is measured at the ports and judged alone.
+  task automatic check_fabric_release_sweep();
+    int zone_count[3];
+    int middle_set = 0;
+    realtime lowest = 1.0e9;
+    realtime highest = -1.0e9;
+    realtime latest_clear = -1.0e9;
+    realtime earliest_set = 1.0e9;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = FABRIC_SWEEP_FIRST; k <= FABRIC_SWEEP_LAST; k++) begin
+        logic [31:0] first;
+        logic [31:0] data;
+        realtime release_edge;
+        realtime offset;
+        int ends_before;
+        int zone;
+        clear_status();
+        new_stream();
+        add_rectangle(95000 + 100 * k, 200 + 300 * pass, 20, 20, 1);
+        ready_forced = 1;
+        trap_ready = 0;
+        monitor_hold = 1;
+        ends_before = work_ends;
+        fork
+          play_stream($sformatf("fabric release %0d cycles before the last beat", k));
+          begin
+            realtime planned;
+            do @(negedge clk_core); while (!trap_valid);
+            // Drive the reset 100 ps after the fabric edge. Driven at the edge itself, the
+            // release was seen one edge earlier by Verilator than by the other simulator.
+            repeat (1 + (k + 2 * pass) % 3) @(posedge clk_fabric);
+            #0.1;
+            ahb_hresetn = 0;
+            planned = $realtime - 0.1 + (RESET_FABRIC_CYCLES + 1) * fabric_period;
+            fork
+              begin
+                bit error;
+                repeat (RESET_FABRIC_CYCLES) @(posedge clk_fabric);
+                #0.1;
+                ahb_hresetn = 1;
+                ahb_access(0, REG_STATUS, 0, 3'd2, first, error, 1);
+                release_edge = address_phase_end;
+                reset_end_fabric = fabric_cycles;
+                if (error) fail("ERROR response to STATUS in the first cycle after the fabric reset");
+              end
+              begin
+                #(planned + (k - 1) * core_period - $realtime);
+                @(negedge clk_core);
+                trap_ready = 1;
+              end
+            join
+          end
+        join
+        ready_forced = 0;
+        repeat (8) @(posedge clk_fabric);
+        read_register(REG_STATUS, data);
+        monitor_hold = 0;
+
+        // Judge the trial by the measured offset alone
+        if (work_ends != ends_before + 1) begin
+          fail($sformatf("fabric release trial %0d: %0d ends of work seen, expected one", k, work_ends - ends_before));
+          continue;
+        end
+        if (fabric_high_edge != release_edge)
+          fail($sformatf("fabric release trial %0d: first edge with ahb_hresetn high at %0.3f ns, the first access ended at %0.3f ns",
+                         k, fabric_high_edge, release_edge));
+        offset = last_end_time - fabric_high_edge;
+        if (offset < lowest) lowest = offset;
+        if (offset > highest) highest = offset;
+        zone = offset <= FABRIC_DROPS_LAST * core_period ? 0 : (offset >= FABRIC_KEEPS_FIRST * core_period ? 2 : 1);
+        zone_count[zone]++;
+        if (first[4:0] !== 0) fail($sformatf("STATUS %08h in the first cycle after the fabric reset", first));
+        if (zone == 0 && data[4])
+          fail($sformatf("fabric release trial %0d: DONE set for a last beat %0.1f core cycles after H", k,
+                         offset / core_period));
+        if (zone == 2 && !data[4])
+          fail($sformatf("fabric release trial %0d: DONE clear for a last beat %0.1f core cycles after H", k,
+                         offset / core_period));
+        if (zone == 1) middle_set += data[4];
+        if (offset > (FABRIC_DROPS_LAST - 4) * core_period && offset < (FABRIC_KEEPS_FIRST + 2) * core_period)
+          $display("idle resets: fabric release trial %0d, last beat %0.2f core cycles after H, DONE %b", k,
+                   offset / core_period, data[4]);
+        if (data[4] && offset < earliest_set) earliest_set = offset;
+        if (!data[4] && offset > latest_clear) latest_clear = offset;
+        wait_control_settled("fabric release near the end of work");
+      end
+    end
+    $display("idle resets: fabric release sweep, last beat %0.1f to %0.1f core cycles after H", lowest / core_period,
+             highest / core_period);
+    $display("idle resets: %0d trials up to H + %0d, %0d between, %0d from H + %0d (DONE set in %0d of those between)",
+             zone_count[0], FABRIC_DROPS_LAST, zone_count[1], zone_count[2], FABRIC_KEEPS_FIRST, middle_set);
+    $display("idle resets: DONE clear up to %0.2f and set from %0.2f core cycles after H", latest_clear / core_period,
+             earliest_set / core_period);
+    if (zone_count[0] == 0 || zone_count[1] == 0 || zone_count[2] == 0)
+      fail("the fabric release sweep did not reach all three zones");
+  endtask
+
   // Watchdog on simulated time
   initial begin
     #(500_000.0);
@@ -1274,8 +2348,38 @@ module mcd_tb;
     manual_offer = 0;
     irq_watch = 0;
     irq_high_at = -1;
+    irq_must_stay_low = 0;
     polygons_parsed = 0;
+    gap_released = -1;
+    gap_achieved = -1;
+    outstanding_from = -1;
+    end_candidate = 0;
+    last_end_time = -1;
+    work_ends = 0;
+    ready_forced = 0;
+    done_model_on = 0;
+    done_expect = 0;
+    done_pending = -1;
+    done_judged = 0;
+    done_required = 0;
+    done_wrap = 0;
+    bus_taken = 0;
+    monitor_allowed = 0;
+    monitor_hold = 0;
+    fabric_resets = 0;
+    fabric_release_at = 0;
+    fabric_high_edge = -1;
+    fabric_seen_low = 0;
+    busy_reads = 0;
+    busy_inside = 0;
+    monitor_reads = 0;
+    last_masked = 0;
+    last_masked_at = -1000;
+    last_batch_end = 0;
     core_resets = 0;
+    quiet_min = 1.0e9;
+    quiet_max = 0;
+    quiet_ends = 0;
     geometry = new;
 
     fork
@@ -1300,8 +2404,15 @@ module mcd_tb;
       "resets": run_resets();
       "crossing": run_crossing();
       "registers": run_registers();
+      "idle": run_idle();
+      "idle_resets": run_idle_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Show that the BUSY check ran on reads inside work
+    $display("busy check: %0d STATUS reads (%0d in the background), %0d inside work", busy_reads, monitor_reads,
+             busy_inside);
+    if (busy_inside == 0) fail("no read of STATUS fell inside work, so BUSY went unchecked");
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d mismatches", errors);
