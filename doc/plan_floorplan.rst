@@ -293,24 +293,15 @@ so each link inverts.
    * - Chains
      - Clock
      - Flops
-   * - 0 to 3
+   * - 0 to 5
      - ``clk_core``
-     - 1,584 each
-   * - 4
-     - ``clk_core``
-     - 1,585
-   * - 5
-     - ``clk_core``
-     - 1,586
+     - 1,585 each
    * - 6
      - ``clk_core``
-     - 1,583
+     - 1,580
    * - 7
      - ``clk_fabric``
      - 381
-
-ECO 1 put its seven new flops on the chains of their clocks, each ahead of the nearest chained
-flop, so chains 4, 5 and 7 are longer than the stitch after global placement made them.
 
 Each chain leaves through an AND cell with ``test_mode``, so ``scan_out`` is low in the
 functional mode. No chain crosses a clock.
