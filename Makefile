@@ -17,15 +17,16 @@ cases:
 -include tests/bench.mk
 -include flow/flow.mk
 -include flow/extraction.mk
+-include flow/grade.mk
 -include tests/scan.mk
 
 # Checks of every landing, in two sequences that share no files and run side by side: the
 # function checks, and the flow through placement with its checks and the ECO stage
-CHECKS_FUNCTION = check-models check-cases check-function
+CHECKS_FUNCTION = check-models check-cases check-function check-function-1g
 CHECKS_FLOW = macro-set-test flow-ci flow-ci-test flow-check-test equivalence-place equivalence-test dft-checks flow-early eco-test
 CHECKS = $(CHECKS_FUNCTION) $(CHECKS_FLOW)
 
-.PHONY: check check-models check-cases check-function
+.PHONY: check check-models check-cases check-function check-function-1g
 
 check:
 	@MAKE="$(MAKE)" bash tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_FLOW)"
@@ -45,6 +46,12 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 check-function:
 	signoff run signoff/mcd.toml --only $(FUNCTION_CHECKS) --out build/ci/function -j 8
+
+# Testbench at the 1 GHz grade's core period
+FUNCTION_CHECKS_1G ?= lock,design,bench
+
+check-function-1g:
+	signoff run signoff/mcd_1g.toml --only $(FUNCTION_CHECKS_1G) --out build/ci/function-1g -j 8
 
 # Continuous integration
 ci:
