@@ -16,7 +16,10 @@ FLOW_SYNCHRONIZERS ?= *u_reset_sync.* *sync*.stage*
 
 export FLOW_PLATFORM FLOW_OUT FLOW_SETTINGS FLOW_SDC FLOW_CORE_SIZE FLOW_SYNCHRONIZERS
 
-FLOW_SCRIPTS = flow/platform.tcl flow/timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+# Bodies that a constraint file sources from the project, which count among its stage's inputs
+sdc_bodies = $(shell sed -n 's|^source \([^/ ][^ ]*\)$$|\1|p' $(1))
+
+FLOW_SCRIPTS = flow/platform.tcl flow/timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(call sdc_bodies,$(FLOW_SDC))
 
 # Rewrite a stamp only when the checksums of its inputs change, so that a stage runs again
 # after a change of content and not after a mere touch
@@ -40,7 +43,7 @@ $(FLOW_PLATFORM)/macros.txt: $(FLOW_DIR)/stamps/platform
 macro-set: $(FLOW_PLATFORM)/macros.txt
 
 # Synthesis
-$(FLOW_DIR)/stamps/synth: $(FLOW_RTL) tools/synth.tcl tools/synth_setup.tcl $(FLOW_SDC) $(FLOW_PLATFORM)/macros.txt FORCE
+$(FLOW_DIR)/stamps/synth: $(FLOW_RTL) tools/synth.tcl tools/synth_setup.tcl $(FLOW_SDC) $(call sdc_bodies,$(FLOW_SDC)) $(FLOW_PLATFORM)/macros.txt FORCE
 	$(content_stamp)
 
 $(FLOW_SYNTH)/mcd.v: $(FLOW_DIR)/stamps/synth
@@ -139,7 +142,9 @@ flow-ci-test: $(FLOW_OUT)/3_global_place.odb
 	rm -rf $(CI_TEST) && mkdir -p $(CI_TEST)
 	FLOW_CHECK_DB=$(FLOW_OUT)/3_global_place.odb FLOW_FAULT_DB=$(CI_TEST)/fault.odb \
 	    $(LAYOUT) -log $(CI_TEST)/fault.log flow/ci_checks_fault.tcl
-	grep -v 'vtx_ready' constraints/func.sdc > $(CI_TEST)/func.sdc
+	python3 flow/sdc_inline.py constraints/func.sdc $(CI_TEST)/func_source.sdc
+	grep -v 'vtx_ready' $(CI_TEST)/func_source.sdc > $(CI_TEST)/func.sdc
+	! cmp -s $(CI_TEST)/func_source.sdc $(CI_TEST)/func.sdc
 	echo 'set_false_path -from [get_ports no_such_port]' >> $(CI_TEST)/func.sdc
 	if FLOW_CHECK_DB=$(CI_TEST)/fault.odb FLOW_SDC=$(CI_TEST)/func.sdc \
 	    $(LAYOUT) -log $(CI_TEST)/ci.log flow/ci_checks.tcl; then \
@@ -172,7 +177,7 @@ equivalence-test: $(FLOW_OUT)/3_global_place.odb
 	@echo "equivalence-test: the proof failed on the netlist with a wrong gate, as it must"
 
 # Clock tree and repair at both corners
-$(FLOW_DIR)/stamps/cts: $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/hold_shift.tcl constraints/shift.sdc $(FLOW_SCRIPTS) FORCE
+$(FLOW_DIR)/stamps/cts: $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/hold_shift.tcl constraints/shift.sdc $(call sdc_bodies,constraints/shift.sdc) $(FLOW_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/5_cts.odb: $(FLOW_DIR)/stamps/cts
@@ -203,7 +208,7 @@ route: $(FLOW_OUT)/7_route.odb
 ECO_SHIFT_SDC ?= constraints/shift.sdc
 export ECO_SHIFT_SDC
 
-$(FLOW_DIR)/stamps/eco: $(FLOW_OUT)/7_route.odb flow/eco.tcl $(ECO_SHIFT_SDC) $(FLOW_SCRIPTS) FORCE
+$(FLOW_DIR)/stamps/eco: $(FLOW_OUT)/7_route.odb flow/eco.tcl $(ECO_SHIFT_SDC) $(call sdc_bodies,$(ECO_SHIFT_SDC)) $(FLOW_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/7_eco.odb: $(FLOW_DIR)/stamps/eco
@@ -214,18 +219,21 @@ eco: $(FLOW_OUT)/7_eco.odb
 # Plant a setup miss in the functional mode (clk_core 120 ps shorter) and a hold miss in scan
 # shift (16 ps more hold uncertainty on clk_core) on a copy of the routed database, and expect
 # the stage to change the layout, route it clean, leave no miss and keep the netlist equal to
-# the RTL
+# the RTL. The misses go into copies with the bodies in place, where only the clock line
+# changes, so that the bounds and budgets that follow from the period keep their values.
 ECO_TEST_DIR ?= $(FLOW_DIR)/eco_test
 
 eco-test: $(FLOW_OUT)/7_route.odb
 	rm -rf $(ECO_TEST_DIR) && mkdir -p $(ECO_TEST_DIR)/reports
 	cp $(FLOW_OUT)/7_route.odb $(ECO_TEST_DIR)/7_route.odb
-	sed 's/^create_clock -name clk_core -period 1176.5 /create_clock -name clk_core -period 1056.5 /' \
-	    $(FLOW_SDC) > $(ECO_TEST_DIR)/func.sdc
+	python3 flow/sdc_inline.py $(FLOW_SDC) $(ECO_TEST_DIR)/func_source.sdc
+	python3 flow/sdc_inline.py $(ECO_SHIFT_SDC) $(ECO_TEST_DIR)/shift_source.sdc
+	sed 's/^create_clock -name clk_core -period \$$core_period /create_clock -name clk_core -period [expr {$$core_period - 120}] /' \
+	    $(ECO_TEST_DIR)/func_source.sdc > $(ECO_TEST_DIR)/func.sdc
 	sed 's/^set_clock_uncertainty -hold 8 \[get_clocks clk_core\]/set_clock_uncertainty -hold 24 [get_clocks clk_core]/' \
-	    $(ECO_SHIFT_SDC) > $(ECO_TEST_DIR)/shift.sdc
-	! cmp -s $(FLOW_SDC) $(ECO_TEST_DIR)/func.sdc
-	! cmp -s $(ECO_SHIFT_SDC) $(ECO_TEST_DIR)/shift.sdc
+	    $(ECO_TEST_DIR)/shift_source.sdc > $(ECO_TEST_DIR)/shift.sdc
+	! cmp -s $(ECO_TEST_DIR)/func_source.sdc $(ECO_TEST_DIR)/func.sdc
+	! cmp -s $(ECO_TEST_DIR)/shift_source.sdc $(ECO_TEST_DIR)/shift.sdc
 	FLOW_OUT=$(ECO_TEST_DIR) FLOW_SDC=$(ECO_TEST_DIR)/func.sdc ECO_SHIFT_SDC=$(ECO_TEST_DIR)/shift.sdc \
 	    $(LAYOUT) -log $(ECO_TEST_DIR)/7_eco.log flow/eco.tcl
 	grep -q "^func slow setup WNS  *-" $(ECO_TEST_DIR)/reports/7_eco.txt

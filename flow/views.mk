@@ -9,12 +9,20 @@ export FLOW_VIEWS
 
 # Timing views, abstract and hand-off constraints, each corner in sessions of its own, then the
 # layout, netlist, parasitics and clock balance figures
+# The scripts take copies of the constraints with the bodies in place, because the model drops
+# the drivers from the file's text and the hand-off replay follows no source but the port
+# budget helper.
 views: $(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.gds
 	rm -rf $(FLOW_VIEWS) && mkdir -p $(FLOW_VIEWS)/logs
+	python3 flow/sdc_inline.py $(FLOW_SDC) $(FLOW_VIEWS)/logs/model_source.sdc
+	for mode in $(VIEWS_MODES); do \
+	    python3 flow/sdc_inline.py constraints/$$mode.sdc $(FLOW_VIEWS)/logs/$$mode.sdc || exit 1; \
+	done
 	for corner in $(VIEWS_CORNERS); do \
-	    VIEW_CORNER=$$corner $(LAYOUT) -log $(FLOW_VIEWS)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	    FLOW_SDC=$(FLOW_VIEWS)/logs/model_source.sdc VIEW_CORNER=$$corner \
+	        $(LAYOUT) -log $(FLOW_VIEWS)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	    for mode in $(VIEWS_MODES); do \
-	        VIEW_CORNER=$$corner VIEW_SDC=constraints/$$mode.sdc \
+	        VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_VIEWS)/logs/$$mode.sdc \
 	            $(LAYOUT) -log $(FLOW_VIEWS)/logs/handoff_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; \
 	    done; \
 	done
@@ -87,7 +95,7 @@ views-check-test-line:
 
 views-check-test-source:
 	$(call views_copy,source,mcd_func_slow.sdc)
-	cp constraints/func.sdc $(VIEWS_TEST)/source/views/mcd_func_slow.sdc
+	python3 flow/sdc_inline.py constraints/func.sdc $(VIEWS_TEST)/source/views/mcd_func_slow.sdc
 	$(call views_expect_failure,source,the source constraints,"the constraints source")
 
 views-check-test-net:
