@@ -64,6 +64,12 @@ reason = "the core holds the error snapshot while its toggle crosses, and the fa
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_cdc.snapshot_idle"]
+to = ["u_cdc.idle_event"]
+reason = "the core holds the idle flag with the counter snapshot while its toggle crosses, and the fabric loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_cdc.control_hold"]
 to = ["u_cdc.clear_counters", "u_cdc.cmd_flush", "u_cdc.ctrl_timeout", "u_cdc.ctrl_vlimit"]
 reason = "the fabric holds the control word while its request crosses, and the core captures it on the synchronized request"
