@@ -255,7 +255,9 @@ Post-route ECO
 times the functional and shift constraints at the slow and fast corners. Only when a slack
 misses or a pin breaks a slew or capacitance limit does it repair, legalize the new and
 resized cells with every other cell locked, route the changed nets again and extract once
-more. It stops if the router leaves a violation or a figure ends worse than it started. On
+more. Setup is repaired to a margin of 10 ps, because the new routes come out a little
+longer than the estimates that repair works from. On the folded design's routed layout a
+planted miss of 44 ps ended at -0.2 ps with no margin, and at +10.0 ps with it. It stops if the router leaves a violation or a figure ends worse than it started. On
 the signed-off layout it has nothing to repair and passes the routed database on unchanged.
 ``make eco-test`` plants a setup miss and a shift hold miss on a copy to show it at work.
 

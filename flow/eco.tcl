@@ -171,7 +171,7 @@ if {$repair_design} {
     repair_design
 }
 if {$repair_setup} {
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $eco_setup_margin
 }
 
 # Repair hold in both modes to the functional margin

@@ -40,6 +40,10 @@ set clock_trunk_buffers 0
 # the die-level analysis.
 set setup_margin 60
 
+# The post-route ECO repairs setup to a small margin on the extracted wires, because the new
+# routes of the changed nets come out a little longer than the estimates that repair sees
+set eco_setup_margin 10
+
 # Scan shift gets a wider hold margin, because its 10 ns period leaves the room and the routed
 # wires must not take the margin away
 set hold_margin 5
