@@ -41,7 +41,9 @@ if [ "$1" = synth ]; then
         fi
     fi
     parameters=
-    sdc=$repo/constraints/func.sdc
+    # Give synthesis the constraints with their bodies in place, since it runs in the copy
+    sdc=$(realpath -m "$out/func.sdc")
+    (cd "$repo" && python3 flow/sdc_inline.py constraints/func.sdc "$sdc") || exit 1
     if [ "$top" = mcd_merge_sorter ]; then
         parameters="MERGE_WAYS=4"
         sdc=-
