@@ -22,7 +22,7 @@ views: $(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.gds
 	    FLOW_SDC=$(FLOW_VIEWS)/logs/model_source.sdc VIEW_CORNER=$$corner \
 	        $(LAYOUT) -log $(FLOW_VIEWS)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	    for mode in $(VIEWS_MODES); do \
-	        VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_VIEWS)/logs/$$mode.sdc \
+	        VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_VIEWS)/logs/$$mode.sdc VIEW_SDC_SOURCE=constraints/$$mode.sdc \
 	            $(LAYOUT) -log $(FLOW_VIEWS)/logs/handoff_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; \
 	    done; \
 	done
