@@ -70,8 +70,11 @@ layout-checks:
 	$(MAKE) --no-print-directory dft-checks SCAN_STAGE=8_final
 
 # Full sign-off from a clean checkout, then the worst setup groups and each clock's slack
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: layout-checks
-	signoff run signoff/mcd.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	signoff run signoff/mcd.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory path-report clock-slack
 
 # Further draws of the sign-off's DRC windows on the final layout after make signoff, with
