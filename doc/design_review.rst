@@ -4,8 +4,8 @@ Design review
 The plan of ``mcd`` was reviewed twice before design work, by reading only. Each review
 worked concrete cases through the plan and reported the faults that it could show. Every
 fault below was fixed in the plan or in the specification, and each one has a test or a run
-that covers it. A third review read the signed-off block and its records, and its findings
-close this page. Bench runs are named as in the design description (``+test=NAME``).
+that covers it, or is marked open. A third review read the signed-off block and its records.
+Reviews of the idle notice, of its specification and of the plan for a 1 GHz grade follow. Bench runs are named as in the design description (``+test=NAME``).
 
 First review
 ------------
@@ -400,3 +400,90 @@ and one more fault, found by the testbench before that review, heads the table.
      - minor
      - The check window is given as ``2 Tc + 4 Tf`` after the first beat until the last beat.
      - The ``BUSY`` check of every run.
+
+Review of the plan for a 1 GHz speed grade
+------------------------------------------
+
+The plan for a 1 GHz grade of the block (the same pins, outline and stream cycles, the idle
+notice folded into the sources, and a testbench locked before the speed work starts) was
+reviewed by reading only, by one reviewer who had no part in it, against the requirements,
+the architecture plan, the grade's draft limits and the specification, constraints and run
+records of release 1.1. The plan was then split in two. The sources, specification and
+testbench are first made to hold at both core clocks, and the speed work follows with the
+testbench locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The windows of the idle notice were derived with the fabric period at twice the core
+       period and written in core cycles. At 1.0 ns against 2.353 ns two copies can load
+       13.4 ns apart, ``DONE`` can first be read about 30 core cycles after the end of work
+       rather than 26, and a testbench that counts 26, 23, ``E + 21`` and ``H + 14`` fails
+       (``idle_resets``: a last beat 14.1 core cycles after ``H`` left ``DONE`` clear).
+     - serious
+     - The specification states every window and each reset's minimum length as a function
+       of both periods, with a table at 850 MHz and at 1 GHz, and the testbench computes
+       them from the core period that it is given and the fabric period.
+     - The twelve runs at both core periods: ``make check-function`` (850 MHz) and
+       ``make check-function-1g`` (1 GHz) in every landing.
+   * - G2
+     - With the grade's limits in the lock, ``lock`` fails at the commits of releases 1.0
+       and 1.1, which hold neither file, so their rebuild beside the lock fails.
+     - serious
+     - Each release is rebuilt from a clean checkout of its own commit, and the README gives
+       each release's commit, command and last rebuild run.
+     - The table of releases in the README.
+   * - G3
+     - The core is 28,889 um2 and the design fills 53.3% of it at the floorplan against the
+       54% starting utilization, which leaves 204 um2. A faster comparator with 40% more
+       cells would take all of it.
+     - moderate
+     - The speed work prefers threshold swaps, which keep the footprint, to restructuring
+       and upsizing, and reports the starting utilization of every attempt.
+     - Open until the speed work: the floorplan check of utilization in each run of the
+       grade.
+   * - G4
+     - At 1 GHz every power term grows by 1000/850, so 54.5 mW becomes about 64 mW and the
+       drop about 1.82% of the 2% limit.
+     - moderate
+     - None. The requirements give 2% for each rail to this flat block, the die's share
+       stays an open item, and the grade's limits scale the assumed SRAM power to 3.53 mW.
+     - Open until the speed work: the sign-off ``ir`` check on the grade's layout.
+   * - G5
+     - After the fold the bench has twelve runs, the sign-off maximum, so the open tests of
+       release 1.1 cannot be added as runs, and mutants redrawn by a later RTL change could
+       not get better tests under a locked testbench.
+     - moderate
+     - The open tests are added inside the twelve runs before the testbench is locked, and
+       CI keeps coverage and mutants.
+     - ``make check-function`` runs coverage and mutants in every landing.
+   * - G6
+     - The post-route ECO stage's test plants its miss by editing the literal period 1176.5
+       and is sized for +114 ps of slack, which matches neither the grade's constraints nor
+       its slack.
+     - minor
+     - The speed work derives the plant from the grade's period and slack. The test now
+       plants its miss as the core period less 120 ps in a copy of the constraints, and the
+       stage repairs to a 10 ps margin, which closes the 44 ps miss that this plant gives on
+       the folded design.
+     - ``make eco-test`` in every landing at 850 MHz. At 1 GHz open until the speed work.
+   * - G7
+     - A difference of pins or pin order in the grade's abstract against release 1.0's would
+       only be listed, though the grade must drop into the same slot.
+     - minor
+     - A pin or outline difference fails the speed work.
+     - The comparison of the head's abstract with release 1.0's in the run record of the
+       head's sign-off, and the same comparison in the speed work.
+   * - G8
+     - ``cells = 100000`` can be read as the planned size, with a bar of 1.5 times it.
+     - minor
+     - None. The grade's limits keep the released setting, twice the first estimate of
+       50,000 cells.
+     - Sign-off's ``size`` check.
