@@ -93,7 +93,13 @@ placer leaves out of rows under 14 um.
 Pins
 ^^^^
 
-Pins are placed on M4 (west and east edges) and M5 (north and south edges).
+Pins are placed on M4 (west and east edges) and M5 (north and south edges). Release 1.0
+placed them within the spans below. Since then every layout puts each pin exactly where
+release 1.0 has it, so that a later layout and a speed grade fit the same slot of the die.
+The floorplan reads the places from a pin table (``flow/pins.tsv``), which
+``make pin-table`` writes from release 1.0's abstract, and stops on a port that the table
+leaves out or a row that names no port. The abstract of a layout built so equals release
+1.0's byte for byte.
 
 .. list-table::
    :header-rows: 1

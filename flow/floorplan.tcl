@@ -123,29 +123,47 @@ tapcell -distance $tap_distance \
     -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo
 
-# Pins by side
-# The vertex stream enters on the west edge above the sort buffer cluster, and the clock
-# and reset at the middle of that edge. Scan and test pins leave by the south edge
-# between the clusters, where no SRAM blocks their wires.
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
-        }
-    }
-    return $names
+# Pins at the places of release 1.0
+# Release 1.0 placed the pins by side from the data flow: the vertex stream on the west edge
+# above the sort buffer cluster, clock and reset at the middle of that edge, trapezoids east,
+# AHB-Lite north, and scan and test pins south between the clusters. Every later layout keeps
+# those places, so that it drops into the same slot of the die.
+set pin_path $flow_dir/pins.tsv
+if {[info exists ::env(FLOW_PINS)]} {
+    set pin_path $::env(FLOW_PINS)
 }
-set middle [expr {$die_height / 2}]
-set cluster_top [expr {$margin + 2 * $sram_height + $sram_row_gap + $halo}]
-set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n}] \
-    -region left:[expr {$middle - 2}]-[expr {$middle + 2}]
-set_io_pin_constraint -pin_names [port_names {vtx_*}] -region left:[expr {$cluster_top + 2}]-[expr {$die_height - 2}]
-set_io_pin_constraint -pin_names [port_names {trap_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {ahb_* clk_fabric}] -region top:*
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] \
-    -region bottom:[expr {$sort_left + $cluster_width + $halo}]-[expr {$chain_left - $halo}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+set pin_file [open $pin_path]
+set pin_rows [split [string trim [read $pin_file]] "\n"]
+close $pin_file
+set placed_pins {}
+foreach row $pin_rows {
+    if {[regexp {^# Die (\S+) x (\S+) um} $row -> width height]} {
+        if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+            error "floorplan: the pin table is for a die of $width x $height um, not $die_width x $die_height"
+        }
+        continue
+    }
+    if {[string match "#*" $row]} {
+        continue
+    }
+    lassign [split $row "\t"] name layer x y width height
+    if {[get_ports -quiet $name] eq ""} {
+        error "floorplan: the pin table names $name, which is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set placed_pins $name 1
+}
+
+# Stop on a signal port that the table leaves out
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $placed_pins [$bterm getName]]} {
+        error "floorplan: the pin table has no place for port [$bterm getName]"
+    }
+}
+puts "floorplan: [dict size $placed_pins] pins placed from the pin table"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/pdn.tcl

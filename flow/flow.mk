@@ -54,7 +54,7 @@ $(FLOW_SYNTH)/mcd.v: $(FLOW_DIR)/stamps/synth
 synth: $(FLOW_SYNTH)/mcd.v
 
 # Floorplan, power grid and scan swap
-$(FLOW_DIR)/stamps/floorplan: $(FLOW_SYNTH)/mcd.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
+$(FLOW_DIR)/stamps/floorplan: $(FLOW_SYNTH)/mcd.v flow/floorplan.tcl flow/pins.tsv flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan
@@ -312,3 +312,13 @@ path-report: $(FLOW_OUT)/8_final.odb
 
 include flow/views.mk
 include flow/picture.mk
+
+# Pin table of the floorplan, from a released abstract: make pin-table PIN_TABLE_LEF=.../mcd.lef
+PIN_TABLE_LEF ?=
+PIN_TABLE_RELEASE ?= 1.0
+
+.PHONY: pin-table
+
+pin-table:
+	test -s "$(PIN_TABLE_LEF)"
+	python3 flow/pin_table.py --lef $(PIN_TABLE_LEF) --release $(PIN_TABLE_RELEASE) --out flow/pins.tsv

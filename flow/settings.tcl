@@ -10,10 +10,6 @@ set sram_row_gap 2.16
 set cluster_gap 20.0
 set tap_distance 25
 
-# Pins
-set pin_layers_horizontal M4
-set pin_layers_vertical M5
-
 # Routing
 set signal_layers M2-M7
 set clock_layers M5-M7
