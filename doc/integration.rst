@@ -10,6 +10,10 @@ sign-off of the frozen RTL with the setup margin and the ECO stage (run 10 in ``
 as release run 10r). Figures that rest on the SRAM's typical-only timing view or on the
 assumed SRAM power are marked as estimates.
 
+These notes describe the shipped releases. Each release is built from a clean checkout of its
+own commit with the commands that the README lists for it. The sources after release 1.1 hold
+its function with the idle notice folded into the RTL, and their layout is not released.
+
 Release 1.1
 -----------
 
@@ -49,7 +53,7 @@ Views
 ``make views`` writes the hand-off views of the routed block, and ``make release`` copies
 them, after a sign-off with the release bars, into ``build/release/mcd-1.0-<commit>`` with
 a ``RELEASE`` file (version, commit, sign-off verdict) and their checksums. For release 1.1,
-``make release-eco1`` does the same from the ECO's layout into
+``make release-eco1`` in a checkout of its commit does the same from the ECO's layout into
 ``build/release/mcd-1.1-<commit>``.
 
 .. list-table::
