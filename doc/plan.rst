@@ -5,7 +5,8 @@ The block ``mcd`` is the monotone-chain decomposer of one render channel of a
 mask-inspection renderer. It takes polygons from the pattern decompressor, cuts each one
 into x-monotone chains, sorts the chain heads, sweeps them in x order and sends each closed
 trapezoid to the rasterizer. It is one flat hard block on ASAP7 with a core clock of
-850 MHz, about 62,000 standard cells (see Planned size) and eight ``fakeram_256x64`` macros.
+850 MHz, or 1 GHz in the faster speed grade, about 62,000 standard cells (see Planned size) and
+eight ``fakeram_256x64`` macros.
 The renderer die carries 16 copies, one per channel.
 
 The ports, beat formats and registers are given in the interface description (Interface of

@@ -9,25 +9,36 @@ the synchronizer wrapper (``mcd_sync``) and the reset synchronizer (``mcd_reset_
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 20 50
+   :widths: 16 18 18 48
 
    * - Clock
      - Frequency
      - Reset
      - Registers
    * - ``clk_core``
-     - 850 MHz
+     - 850 MHz, or 1 GHz in the faster grade
      - ``core_reset``
      - Every core unit, the core side of ``mcd_cdc``
    * - ``clk_fabric``
-     - 425 MHz
+     - 425 MHz in both grades
      - ``ahb_hresetn``
      - ``mcd_regs``, the fabric side of ``mcd_cdc``
 
-In the figures below, ``Tc`` is the core period (1.176 ns) and ``Tf`` the fabric period
-(2.353 ns). A two-flop synchronizer passes a level to its output within three periods of its
-own clock: one to the first sampling edge, one more when that stage goes metastable, and one
-for the second stage.
+In the figures below, ``Tc`` is the core period (1.1765 ns at 850 MHz, 1.000 ns at 1 GHz) and
+``Tf`` the fabric period (2.3529 ns). The two grades run the same RTL. The vertex and trapezoid
+streams keep their cycle-by-cycle trace at both grades, because everything between them runs
+on ``clk_core``, and the reference model's port trace counts core cycles, so it is the same at
+any core period. What the register bank shows (``BUSY``, ``DONE``, the counters, the error
+bits, ``PENDING`` and ``CORE_RESET``) crosses into ``clk_fabric`` and is timed in fabric cycles.
+It appears within the windows derived below, which are given as formulas in ``Tc`` and ``Tf``,
+with their values at both grades in Windows at both grades.
+
+A two-flop synchronizer passes a level to its output within three periods of its own clock:
+one to the first sampling edge, one more when that stage goes metastable, and one for the
+second stage. Counting a whole period for the metastable flop also covers the delay of the
+crossing wire, as long as the wire and the flop's aperture stay within one period of the
+receiving clock. The lower bounds assume that a first flop never takes a value before it
+changes.
 
 Core reset synchronizer
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -79,10 +90,14 @@ either reset.
      - Errors of the first counter copy after the reset do not set the sticky bits.
 
 The core has the word that ``CTRL`` holds within 20 fabric cycles after the later of the two
-resets ends, and ``STATUS.PENDING`` clears within 32. At power-up, you assert both resets
-together, each for at least its minimum length.
+resets ends, and ``STATUS.PENDING`` clears within 32 (see Control word for the derivation).
+At power-up, you assert both resets together, each for at least its minimum length.
 
-The minimum lengths follow from what each reset must clear.
+Reset lengths
+"""""""""""""
+
+The minimum lengths follow from what each reset must clear. Each is stated so that it holds
+at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -92,22 +107,30 @@ The minimum lengths follow from what each reset must clear.
      - Minimum low time
      - Derivation
    * - ``rst_core_n``
-     - 16 ``clk_core`` cycles (8 ``clk_fabric`` cycles, 18.8 ns)
-     - The core units need one edge of ``core_reset``. The fabric side must see the reset,
-       which takes ``3 Tf``, and the counter copy handshake must come to rest before the
-       core leaves reset. The copy toggle is cleared on the first edge, the fabric side may
-       take up to two copies within ``4 Tf``, and its last acknowledge reaches the core
-       within ``3 Tc``. That is ``4 Tf + 3 Tc``, or 11 core cycles, plus one edge to apply the
-       reset and one cycle that the synchronizer can lose at each end, so 14. Two cycles are
-       added as margin.
+     - The larger of 16 ``clk_core`` cycles and 8 ``clk_fabric`` cycles, which is 18.8 ns at
+       both grades (16 core cycles at 850 MHz, 19 at 1 GHz)
+     - The counter copy handshake must come to rest before the core leaves reset, so that
+       the core's first copy after the reset never meets an acknowledge still in flight.
+       ``core_reset`` rises at edge ``R`` and clears the copy toggle one edge later. The
+       fabric side sees the toggle settle within ``3 Tf`` and takes at most one more copy at
+       the next fabric edge, so its acknowledge is final by ``R + Tc + 4 Tf``. It reaches the
+       core within ``3 Tc``, so ``core_reset`` must stay high until ``R + 4 Tc + 4 Tf``.
+       ``core_reset`` follows ``rst_core_n`` on the second or third edge at both ends, which
+       can take ``2 Tc`` off its length. ``rst_core_n`` must therefore be low for
+       ``6 Tc + 4 Tf``, which is 16.5 ns (14 core cycles) at 850 MHz and 15.4 ns at 1 GHz.
+       The rule covers ``6 Tc + 4 Tf`` at any ratio of the clocks, because ``16 Tc`` does when
+       ``Tc`` is at least ``0.4 Tf`` and ``8 Tf`` does when ``Tc`` is at most ``2/3 Tf``. It
+       leaves 2.4 ns of margin at 850 MHz and 3.4 ns at 1 GHz, where 16 core cycles alone would
+       leave 0.6 ns. The same length keeps the reset visible at the fabric side until the copy
+       that the reset makes it take again has been taken (see Idle pulse).
    * - ``ahb_hresetn``
-     - 6 ``clk_fabric`` cycles (14.1 ns)
+     - 6 ``clk_fabric`` cycles (14.1 ns) at both grades
      - The fabric registers need one edge. When both resets start together, the core clears
        its acknowledge, copy toggle and busy flag within ``4 Tc`` and the fabric
-       synchronizers show them within a further ``3 Tf``, which is 5 fabric cycles. One
-       cycle is added as margin. Handshakes that a fabric reset cuts short are covered
-       separately by the 7-cycle wait after release (see Control word), so a fabric reset
-       alone would need one cycle.
+       synchronizers show them within a further ``3 Tf``. That is ``4 Tc + 3 Tf``, 5 fabric
+       cycles at 850 MHz and 4.7 at 1 GHz, and one cycle or more is left as margin.
+       Handshakes that a fabric reset cuts short are covered separately by the 7-cycle wait
+       after release (see Control word), so a fabric reset alone would need one cycle.
 
 Control word
 ^^^^^^^^^^^^
@@ -136,14 +159,52 @@ word could reach the core as 1,536. The rules that prevent this are:
 
 * The held word has no reset, so ``ahb_hresetn`` never changes it.
 * After ``ahb_hresetn`` rises, the fabric side starts no handshake for 7 cycles. A request
-  that the reset cut short can still be taken by the core up to ``4 Tc`` after the reset,
-  and its acknowledge shows at the fabric side ``3 Tf`` later. That is ``5 Tf`` at most,
-  which the wait covers even for a one-cycle reset.
+  that the reset cut short can still be taken by the core, whose acknowledge then falls by
+  ``4 Tc`` after the first reset edge and shows at the fabric side ``3 Tf`` later. That is
+  ``4 Tc + 3 Tf``, 5 fabric cycles at 850 MHz and 4.7 at 1 GHz, which the wait covers even
+  for a one-cycle reset.
 * The resend after either reset follows the same four steps, so it too waits until the core
   has lowered its acknowledge.
 * In a core reset the core's acknowledge may fall but not rise. A word that the core took just
   before the reset stays acknowledged, and a word requested during the reset is taken after
   it.
+
+After ``ahb_hresetn``, with the core out of reset, the word is loaded at ``H + 7 Tf``, where
+``H`` is the first fabric edge that sees ``ahb_hresetn`` high. It is requested one cycle later
+and taken within ``4 Tc``, so the core holds it by ``H + 8 Tf + 4 Tc``. ``PENDING`` falls when
+the handshake is back at rest, ``9 Tf + 4 Tc`` after that, and a read shows it one cycle later,
+by ``H + 17 Tf + 8 Tc``. After ``rst_core_n`` the slowest case is a word whose request was under
+way when the reset began. The core takes it on the edge after ``core_reset`` falls, by ``4 Tc``
+after ``rst_core_n`` rises, the handshake ends ``4 Tc + 8 Tf`` later, and the word is then sent
+again as above. The core holds ``CTRL`` by ``12 Tc + 10 Tf`` after ``rst_core_n`` rises, and a
+read shows ``PENDING`` clear by ``16 Tc + 19 Tf``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - After the later reset
+     - Bound
+     - 850 MHz
+     - 1 GHz
+   * - Core holds ``CTRL``, after ``ahb_hresetn``
+     - ``4 Tc + 8 Tf``
+     - 10.0 ``Tf``
+     - 9.7 ``Tf``
+   * - Core holds ``CTRL``, after ``rst_core_n``
+     - ``12 Tc + 10 Tf``
+     - 16.0 ``Tf``
+     - 15.1 ``Tf``
+   * - A read shows ``PENDING`` clear, after ``ahb_hresetn``
+     - ``8 Tc + 17 Tf``
+     - 21.0 ``Tf``
+     - 20.4 ``Tf``
+   * - A read shows ``PENDING`` clear, after ``rst_core_n``
+     - ``16 Tc + 19 Tf``
+     - 27.0 ``Tf``
+     - 25.8 ``Tf``
+
+These are within the 20 and 32 fabric cycles of Resets at both grades.
 
 Commands
 ^^^^^^^^
@@ -167,10 +228,13 @@ four flags that record errors of each kind since the last copy, into a held copy
 and toggles a request. It makes no copy while a carry between the halves is pending. The
 fabric side takes the copy into its shadows when it sees the toggle change, and toggles its
 acknowledge. The core makes the next copy when the acknowledge matches its toggle. The
-handshake runs freely. A counter can change just after a load, the next load follows within
-``4 Tf + 4 Tc`` and is taken ``4 Tf`` after it, so a shadow lags its counter by at most
-``8 Tf + 4 Tc``, or 10 fabric cycles, plus one core cycle for each carry that holds a load
-back, within the 16 that the interface allows. Reads never wait on the core.
+handshake runs freely, and reads never wait on the core.
+
+A counter can change just after a load. The next load follows within ``4 Tf + 4 Tc`` (see
+Copy period), it is taken ``4 Tf`` after that, and a read shows the shadow one fabric cycle
+later. A read therefore shows a counter's value at most ``4 Tc + 9 Tf`` after it changes, which
+is 11.0 fabric cycles at 850 MHz and 10.7 at 1 GHz, plus one core cycle for each carry that
+holds a load back. That is within the 16 fabric cycles that the interface allows.
 
 The copy register has no reset, and the core loads it only when the fabric side has taken the
 previous copy. A core reset clears the toggle and stops the copies until the core leaves
@@ -184,7 +248,9 @@ Idle notice
 The idle notice (``STATUS.DONE``) is made in the core and carried in the counter copy, so
 that it never reaches the fabric side ahead of the counts and error flags of the work that it
 reports. In the figures below, ``E`` is the rising edge of ``clk_core`` at which the last
-trapezoid or abort beat of the work moves.
+trapezoid or abort beat of the work moves, and times are counted from it. A read is placed
+at the fabric edge at which its address phase ends, and it shows the register values of the
+cycle before that edge.
 
 Busy flag
 """""""""
@@ -206,13 +272,18 @@ next one has taken the work:
 * The emitter counts as busy while its FIFO, its output register or its skid buffer holds a
   beat, so the flag stays high while ``trap_ready`` is held low.
 
-Ingest lowers its flag two cycles after the sweep reports the token, and the sweep's flag is
-high in those cycles. A beat taken at edge ``A`` raises ``ingest_busy`` at ``A + 1`` and
-``core_busy`` at ``A + 2``, and after the last beat of the work at ``E``, ``core_busy`` falls at
-``E + 3``. ``STATUS.BUSY`` follows through the fabric synchronizer, within ``3 Tf``, and a read
-shows the value of the cycle in which its address phase ends. The testbench therefore checks in
-every run that a read whose address phase ends more than ``2 Tc + 4 Tf`` after the first beat of
-work, and before its last beat moves, reads ``BUSY`` set.
+A beat taken at edge ``A`` raises ``ingest_busy`` at ``A + 1`` and ``core_busy`` at ``A + 2``.
+After the last beat of the work, the emitter is empty, the sweep lowers its flag at ``E + 1``
+and ``core_busy`` falls at edge ``D``, which is ``E + 2`` or ``E + 3``. Ingest lowers its flag
+two cycles after the sweep reports the end token. When the last beat leaves the emitter as
+soon as it is offered, that is the later flag and ``D`` is ``E + 3``. When the last beat has
+waited in the emitter, because ``trap_ready`` was low or beats were queued ahead of it, ingest
+has already lowered its flag and ``D`` is ``E + 2``.
+
+``STATUS.BUSY`` follows through the fabric synchronizer within ``3 Tf``. A read whose address
+phase ends more than ``2 Tc + 4 Tf`` after the first beat of the work, and before its last beat
+moves, reads ``BUSY`` set. After ``D``, ``BUSY`` reads set up to ``D + 3 Tf`` at the latest and
+clear only in reads that end after ``D + 2 Tf``.
 
 Idle pulse
 """"""""""
@@ -220,55 +291,106 @@ Idle pulse
 A flag ``core_work`` is set while the core is busy. The core is settled in a cycle in which
 ``core_busy`` is low, no event pulse is on its way to the counters and no carry between
 counter halves is pending. The idle pulse is high in a settled cycle with ``core_work`` set,
-which clears ``core_work``. After the last beat of work the pulse falls in the cycle that
-ends at ``E + 4``, or one cycle later when a counter's low half wraps with the last event. It
-is kept in ``idle_seen`` until the next counter copy takes it, as the error flags are. The
-reference model gives the cycle of each pulse (``run`` with a list for ``notices``), which is
-``E + 4`` after the last beat of every trace case that ends in an idle core.
+which clears ``core_work``, and ``idle_seen`` keeps it from the edge ``N`` at which that cycle
+ends until the next counter copy takes it, as the error flags are kept. ``N`` is called the
+notice edge below.
+
+The last trapezoid beat's count event is registered in ``mcd_cdc`` in the cycle from ``E + 1``
+to ``E + 2``, and when the low half of ``TRAPEZOIDS`` wraps with it, its carry is pending from
+``E + 2`` to ``E + 3``. So ``N`` is ``D + 1``, except that the wrap moves it to ``E + 4`` when
+``D`` is ``E + 2``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Busy flag falls at
+     - ``N`` without a wrap
+     - ``N`` with a wrap at the last beat
+   * - ``D = E + 3``
+     - ``E + 4``
+     - ``E + 4``
+   * - ``D = E + 2``
+     - ``E + 3``
+     - ``E + 4``
+
+``N`` therefore lies from ``E + 3`` to ``E + 4``, and a wrap never moves it past ``E + 4``. An abort
+beat brings no count event, and its ``N`` is ``D + 1``. The reference model gives the cycle of
+each pulse (``run`` with a list for ``notices``), which is the cycle that ends at ``N``. It is
+``E + 4`` for every trace case that ends in an idle core, except ``traffic``, whose last beat
+met a queue in the emitter and whose pulse ends at ``E + 3``.
 
 A core reset clears ``core_work`` and ``idle_seen``, so a fall of the busy flag that the reset
 causes makes no pulse. The counter copy register keeps its value over a core reset, and the
 reset clears the copy toggle, so the fabric side may take the last copy again. The fabric
 side therefore ignores the idle flag of any copy that it takes while it sees the core in
 reset. The reset is seen no later than the toggle change that it causes, because both pass
-the same synchronizer and the toggle changes one core cycle after the reset. The minimum
-reset length of 16 core cycles keeps the reset visible until that copy is taken.
+the same synchronizer and the toggle changes one core cycle after the reset. This holds while
+the two wires into ``u_sync_fabric`` differ in delay by less than one core period less the
+flop's aperture (see Crossings). The minimum length of ``rst_core_n`` keeps the reset visible
+until that copy is taken.
 
 Copy period
 """""""""""
 
-After a copy is loaded at edge ``L``, the fabric synchronizer shows the toggle within
-``3 Tf`` and the fabric side takes the copy at the next fabric edge, at most ``L + 4 Tf``
-and more than ``L + 2 Tf``. The acknowledge reaches the core within ``3 Tc``, and the core
-loads the next copy at the next core edge. Once the core is settled, so that no carry holds a
-load back, two loads are therefore at most ``4 Tf + 4 Tc``, or 12 core cycles, apart.
+After a copy is loaded at edge ``L``, the fabric synchronizer shows the toggle within ``3 Tf``
+and the fabric side takes the copy at the next fabric edge ``C``, with
+``L + 2 Tf < C <= L + 4 Tf``. A read whose address phase ends at the fabric edge after ``C``
+is the first to show what the copy brought. The acknowledge reaches the core within ``3 Tc``,
+and the core loads the next copy at the next core edge, more than ``2 Tc`` and at most
+``4 Tc`` after ``C``, unless a carry holds it back by a cycle. Once the core is settled, two
+loads are therefore more than ``2 Tf + 2 Tc`` and at most ``4 Tf + 4 Tc`` apart (6 to 12 core
+cycles at 850 MHz, 6.7 to 13.4 ns at 1 GHz).
 
-The pulse reaches ``idle_seen`` at ``E + 4``, and the first copy that carries it is loaded
-after that, between ``E + 5`` and ``E + 16``. The fabric side takes it between ``E + 9`` and
-``E + 24`` (in core cycles), and ``DONE`` is seen by a read whose address phase ends one
-fabric cycle later. That gives the window of the interface description: ``DONE`` is visible
-to reads that end more than 11 core cycles after ``E``, and to every read that ends more than
-26 cycles after it, one cycle later with a wrap.
+End of work
+"""""""""""
+
+The first copy that carries the notice is loaded at edge ``L1``, after ``N``. The copy before
+it was loaded at ``N`` or earlier, and no carry is pending in the cycle that ends at ``N`` to hold
+a load back, so ``L1`` follows within a copy period and ``L1 <= N + 4 Tc + 4 Tf``. The fabric side takes it more
+than ``2 Tf`` and at most ``4 Tf`` after ``L1``, and the read that ends one fabric cycle later
+shows ``DONE``. With ``N`` from ``E + 3`` to ``E + 4``:
+
+* No read whose address phase ends at or before ``E + 4 Tc + 3 Tf`` shows ``DONE``, because
+  ``L1`` is at least ``E + 4``. With a wrap at the last beat ``N`` is ``E + 4``, and the bound is
+  ``E + 5 Tc + 3 Tf``.
+* Every read whose address phase ends at or after ``E + 8 Tc + 9 Tf`` shows ``DONE``, which is
+  ``N + 4 Tc + 4 Tf`` for the load, ``4 Tf`` for the crossing and ``Tf`` for the read, with
+  ``N`` at ``E + 4``. A wrap does not change this bound.
+
+Between the two, the first read that shows ``DONE`` depends on the phase of the clocks, on
+the copy in flight and on metastable first flops. A read that shows ``DONE`` also shows
+``BUSY`` clear for the same end of work, because it ends after ``D + 2 Tc + 3 Tf``, while the
+last read that shows ``BUSY`` set ends by ``D + 3 Tf``.
+
+Work without a final beat
+"""""""""""""""""""""""""
+
+Work whose polygons were all rejected ends without a beat. Ingest registers the error event at
+the same edge as its last busy term, so ``core_busy`` falls at edge ``B``, two edges after the
+event, when the event has reached the counters. ``N`` is ``B + 1``, or ``B + 2`` when the low half
+of the error's counter wraps with the event, and every read from ``N + 4 Tc + 9 Tf`` on shows
+``DONE``. A read shows ``BUSY`` clear only when it ends after ``B + 2 Tf``. This holds for reads
+that end more than ``2 Tc + 4 Tf`` after the first beat of the work, or after a read that
+showed ``BUSY`` set, and earlier reads do not count. Every read that ends ``5 Tc + 7 Tf`` or
+more after the first read that shows ``BUSY`` clear therefore shows ``DONE``, or ``6 Tc + 7 Tf``
+with a wrap.
 
 Gaps between work
 """""""""""""""""
 
 The notice is kept in the core until a copy takes it, so any settled cycle after work makes
 one notice, however short the gap that follows. The shortest gap that sets ``DONE`` is
-therefore one settled core cycle with ``core_busy`` low. After a closed batch ``core_busy`` is
-low from ``E + 3``, and a next beat taken at ``A`` raises it again at ``A + 2``. A beat taken
-at ``E + 2`` or later leaves the cycle from ``E + 3`` to ``E + 4`` low, and that cycle is
-settled, so the earlier work gets its notice. A beat taken at ``E + 1`` or earlier raises
-``core_busy`` at ``E + 3`` itself, the flag never falls and the two pieces of work count as
-one. When a counter's low half wraps with the last event, the carry keeps the first low cycle
-unsettled, and the bound moves to ``E + 3``.
+therefore one settled core cycle with ``core_busy`` low, and it is counted in core cycles at
+both grades. After a closed batch ``core_busy`` is low from ``D``, and a next beat taken at
+``A`` raises it again at ``A + 2``.
 
-Work whose polygons were all rejected ends without a beat. Ingest raises the error event in the
-same cycle as its last busy term, so the event has reached the counters when ``core_busy``
-falls at edge ``B``, and the pulse comes in the cycle that ends at ``B + 1``. The copy that
-carries it is taken by ``B + 21``, and a read whose address phase ends at ``B + 23`` shows
-``DONE``. A read shows ``BUSY`` clear only after ``B``, so ``DONE`` shows within 23 core cycles
-after the first read that shows ``BUSY`` clear.
+* A beat taken at ``E + 2`` or later leaves ``core_busy`` low in the cycle that ends at
+  ``E + 4``, which is settled also after a wrap, so the earlier work gets its notice.
+* A beat taken at ``E`` or earlier raises ``core_busy`` at ``E + 2`` or earlier, so the flag
+  never falls and the two pieces of work count as one.
+* A beat taken at ``E + 1`` gets a notice for the earlier work only when ``D`` is ``E + 2`` and
+  no counter wraps at the last beat, because the one low cycle is then settled.
 
 Fabric reset
 """"""""""""
@@ -279,50 +401,136 @@ ended before it. The fabric side therefore drops the idle notices of the first t
 it takes after ``ahb_hresetn`` (``idle_primed``), where the error flags skip only the first.
 Every notice of work that ended before the release is then dropped.
 
-At the release, ``H`` is the first fabric edge that sees ``ahb_hresetn`` high. The wait counter
-counts down from 7 at ``H`` and reaches zero at ``H + 6 Tf``, and the fabric side takes the
-first copy at ``H + 7 Tf``, because the core loaded it during the reset or before. The
-acknowledge reaches the core, which loads the second copy between ``H + 7 Tf + 2 Tc`` and
-``H + 7 Tf + 4 Tc``, that is between 16 and 18 core cycles after ``H``. A notice kept before
-that load travels in the second copy and is dropped, and one kept after it travels in the
-third and sets ``DONE``. With the notice kept at ``E + 4``, work whose last beat moves at or
-before ``H + 11`` core cycles never sets ``DONE``, and work whose last beat moves at ``H + 14``
-or later does. These bounds hold when the core is out of reset at ``H``. When the core
-leaves a reset later, its toggle is held at zero until then, so the two dropped copies are
-the first two loaded after the core reset ends, and a notice within 18 core cycles after that
-may be dropped.
+``H`` is the first fabric edge that sees ``ahb_hresetn`` high. The wait counter counts down from
+7 at ``H`` and reaches zero at ``H + 6 Tf``, and the fabric side takes the first copy at
+``H + 7 Tf``. The core loaded that copy during the reset or before, because it sees the cleared
+acknowledge within ``4 Tc`` of the first reset edge and its toggle shows at the fabric side
+``3 Tf`` later, before ``H + 6 Tf``. The acknowledge reaches the core, which loads the second
+copy at ``L2``, after ``H + 7 Tf + 2 Tc`` and by ``H + 7 Tf + 4 Tc``. A notice kept before
+``L2`` travels in the first or second copy and is dropped, and one kept at ``L2`` or later
+travels in the third or a later one and sets ``DONE``. With ``N`` from ``E + 3`` to ``E + 4``:
 
-The error flags keep the rule of release 1.0 and skip only the first copy, so after a fabric
-reset the error bits cover the errors of the second and later copies. A core reset can also
-make the fabric side take the last copy again, as in release 1.0, and its error flags then set
-their bits once more, while its idle flag is dropped.
+* Work whose last beat moves at or before ``H + 7 Tf - 2 Tc`` never sets ``DONE``.
+* Work whose last beat moves at or after ``H + 7 Tf + Tc`` always sets ``DONE``.
+* In between, ``DONE`` may or may not set.
+
+These bounds hold when the core is out of reset by ``H + 3 Tf - Tc``, which is the case when
+``rst_core_n`` is high from before ``H``. When the core leaves reset later, at the edge ``X`` at
+which ``core_reset`` falls, its toggle is held at zero until then. Its first copy is loaded at
+``X + 1`` and taken by the later of ``H + 7 Tf`` and ``X + Tc + 4 Tf``, so a notice kept at or
+after the later of ``H + 7 Tf + 4 Tc`` and ``X + 5 Tc + 4 Tf`` always sets ``DONE``. For work with
+a final beat that is ``E`` at or after the later of ``H + 7 Tf + Tc`` and ``X + 2 Tc + 4 Tf``.
+``X`` is the second or third core edge after ``rst_core_n`` rises. A polygon takes far longer
+than ``2 Tc + 4 Tf`` from its first beat to its last trapezoid (27 core cycles for a rectangle
+in the reference model), so only rejected polygons, whose notice comes a few cycles after their
+beat, can end early enough to be dropped.
+
+The error flags skip only the first copy, so after a fabric reset the error bits cover the
+errors of the second and later copies. A core reset can also make the fabric side take the
+last copy again, and its error flags then set their bits once more, while its idle flag is
+dropped.
 
 Core reset near the end of work
 """""""""""""""""""""""""""""""
 
 Let ``S`` be the first rising edge of ``clk_core`` at which ``rst_core_n`` is low. The
-synchronized ``core_reset`` rises at ``S + 1``, or at ``S + 2`` when the first flop goes
-metastable.
+synchronized ``core_reset`` rises at ``R``, which is ``S + 1``, or ``S + 2`` when the first flop
+goes metastable. The core loads no copy at an edge after ``R`` and clears ``idle_seen`` at
+``R + 1``, so the notice reaches the fabric side only in a copy loaded after ``N`` and by ``R``.
 
-* The pulse is lost when ``core_reset`` is high in its cycle, which is the case for any
-  reset that rises at or before ``E + 3``. That holds for every ``S`` up to ``E + 1``, so such
-  a reset never sets ``DONE``.
-* The copy with the notice must be loaded before the reset (by ``E + 16``) and taken before
-  the fabric side sees the reset. The fabric side sees ``core_reset`` no earlier than the
-  second fabric edge after it rises, which is more than ``Tf`` (two core cycles) later, and
-  the copy is taken by ``E + 24``. A reset that rises at ``E + 22`` or later, which holds for
-  every ``S`` from ``E + 21`` on, therefore leaves ``DONE`` set.
-* For ``S`` from ``E + 2`` to ``E + 20`` the outcome depends on the phase of the two clocks
-  and on the copy in flight, and ``DONE`` may or may not set. Either way a read that shows
-  ``DONE`` also shows the counts of the finished work.
+* For ``S`` up to ``E + 1``, ``R`` is at most ``E + 3``, which is not after ``N``, so no copy
+  carries the notice and ``DONE`` never sets. With a wrap at the last beat, this holds up to
+  ``S = E + 2``.
+* The copy with the notice is loaded by ``N + 4 Tc + 4 Tf`` and taken by ``N + 4 Tc + 8 Tf``. The
+  fabric side sees ``core_reset`` at a fabric edge after ``R + Tf`` and drops notices only from
+  the edge after that, so a copy taken by ``R + Tf`` keeps its notice. With ``N`` at most
+  ``E + 4`` and ``R`` at least ``S + 1``, ``DONE`` always sets for ``S`` at or after
+  ``E + 7 Tc + 7 Tf``. Counted in core edges that is ``S`` from ``E + 21`` at 850 MHz and from
+  ``E + 24`` at 1 GHz.
+* For ``S`` between the two, the outcome depends on the phase of the two clocks and on the copy
+  in flight, and ``DONE`` may or may not set. Either way a read that shows ``DONE`` also shows
+  the counts of the finished work.
 
-With a wrap of a counter's low half in the last event, each bound moves one cycle later.
+Windows at both grades
+""""""""""""""""""""""
+
+Each window below is derived in the section named in its row. Times count from the edge named,
+with ``Tf`` at 2.3529 ns in both grades. Core cycles are given where a testbench counts them,
+and a bound that falls between two core edges must be compared as a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 21 21
+
+   * - Window (section)
+     - Formula
+     - 850 MHz (``Tc`` 1.1765 ns)
+     - 1 GHz (``Tc`` 1.000 ns)
+   * - No read shows ``DONE`` up to, after ``E`` (End of work)
+     - ``4 Tc + 3 Tf``
+     - 11.76 ns, 10 cycles
+     - 11.06 ns
+   * - The same with a wrap at the last beat
+     - ``5 Tc + 3 Tf``
+     - 12.94 ns, 11 cycles
+     - 12.06 ns
+   * - Every read shows ``DONE`` from, after ``E``, with or without a wrap (End of work)
+     - ``8 Tc + 9 Tf``
+     - 30.59 ns, 26 cycles
+     - 29.18 ns
+   * - Every read shows ``DONE`` from, after the first read with ``BUSY`` clear (Work without
+       a final beat)
+     - ``5 Tc + 7 Tf``, or ``6 Tc + 7 Tf`` with a wrap
+     - 22.35 ns, 19 cycles, or 23.53 ns, 20 cycles
+     - 21.47 ns, or 22.47 ns
+   * - Next beat that always lets ``DONE`` set, and last one that never does (Gaps between
+       work)
+     - ``E + 2``, ``E``
+     - ``E + 2``, ``E``
+     - ``E + 2``, ``E``
+   * - Core reset, ``S`` up to which ``DONE`` never sets (Core reset near the end of work)
+     - ``E + 1``
+     - ``E + 1``
+     - ``E + 1``
+   * - Core reset, ``S`` from which ``DONE`` always sets
+     - ``E + 7 Tc + 7 Tf``
+     - 24.71 ns, ``E + 21``
+     - 23.47 ns, ``E + 24``
+   * - Fabric reset, last beat up to which ``DONE`` never sets, after ``H`` (Fabric reset)
+     - ``7 Tf - 2 Tc``
+     - 14.12 ns, 12 cycles
+     - 14.47 ns
+   * - Fabric reset, last beat from which ``DONE`` always sets, after ``H``
+     - ``7 Tf + Tc``
+     - 17.65 ns, 15 cycles
+     - 17.47 ns
+   * - The same, after ``X`` when the core leaves reset later
+     - ``2 Tc + 4 Tf``
+     - 11.76 ns, 10 cycles
+     - 11.41 ns
+   * - ``BUSY`` set in every read from, after the first beat (Busy flag)
+     - ``2 Tc + 4 Tf``
+     - 11.76 ns, 10 cycles
+     - 11.41 ns
+   * - Shortest ``rst_core_n`` (Reset lengths)
+     - larger of ``16 Tc`` and ``8 Tf``
+     - 18.82 ns, 16 cycles
+     - 18.82 ns, 19 cycles
+   * - Shortest ``ahb_hresetn``
+     - ``6 Tf``
+     - 14.12 ns
+     - 14.12 ns
 
 Crossings
 ^^^^^^^^^
 
 Every signal that crosses between the clocks is a register output in its own domain. The
-paths between the clocks are bounded to one core period.
+paths between the clocks are bounded to one core period. The drop of a copy that a core
+reset makes the fabric side take again needs more than that bound. ``core_reset`` must reach
+the first flop of ``u_sync_fabric`` no later than the copy toggle, which changes one core cycle
+after it, so the delays of the two wires must differ by less than ``Tc`` less the flop's
+aperture. With both wires short against ``Tc`` this holds at both grades, but the bound of one
+core period alone does not ensure it.
 
 .. list-table::
    :header-rows: 1
