@@ -7,6 +7,14 @@ holds the control, status and counter registers. This page gives what you see at
 ports and registers. The function behind them is in the specification (Pinfish-MCD
 specification, sections Function and Batches).
 
+The block comes in two speed grades, with ``clk_core`` at 850 MHz or at 1 GHz and ``clk_fabric``
+at 425 MHz in both. The vertex and trapezoid streams keep the same cycle-by-cycle trace at both
+grades, because the reference model's port trace counts core cycles and does not depend on the
+core period. What the registers show (``BUSY``, ``DONE``, the counters, the error bits,
+``PENDING`` and ``CORE_RESET``) is timed in fabric cycles and appears within the windows of
+Timing at both grades. Below, ``Tc`` is the core period (1.1765 ns or 1.000 ns) and ``Tf`` the
+fabric period (2.3529 ns).
+
 Ports
 -----
 
@@ -26,12 +34,13 @@ core reset on ``vtx_ready`` and ``trap_valid``.
      - in
      - 1
      - 
-     - Core clock, 850 MHz.
+     - Core clock, 850 MHz, or 1 GHz in the faster grade.
    * - ``rst_core_n``
      - in
      - 1
      - async
-     - Core reset, active low. Asserted and released at any time.
+     - Core reset, active low. Asserted and released at any time, and held low for at least
+       its minimum length (see Timing at both grades).
    * - ``vtx_valid``
      - in
      - 1
@@ -71,7 +80,8 @@ core reset on ``vtx_ready`` and ``trap_valid``.
      - in
      - 1
      - fabric
-     - AHB-Lite HRESETn, active low, released synchronously to ``clk_fabric``.
+     - AHB-Lite HRESETn, active low, released synchronously to ``clk_fabric`` after at least
+       its minimum length (see Timing at both grades).
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
      - 
@@ -345,9 +355,11 @@ the fabric reset ``DONE`` guarantees the counters but not the error bits, and yo
 error counters instead. With ``IRQ_EN[4]`` set, ``ahb_irq`` follows ``DONE`` like the error
 bits.
 
-The timing below counts core cycles from the rising edge ``E`` of ``clk_core`` at which the
-last trapezoid or abort beat of the work moves on the trapezoid stream. The figures are
-derived in the specification (Pinfish-MCD specification, section Idle notice).
+The cases below count from the rising edge ``E`` of ``clk_core`` at which the last trapezoid or
+abort beat of the work moves on the trapezoid stream, and a read counts from the fabric edge at
+which its address phase ends. The figures are derived in the specification (Pinfish-MCD
+specification, section Idle notice), and their values at both grades are in Timing at both
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -356,33 +368,101 @@ derived in the specification (Pinfish-MCD specification, section Idle notice).
    * - Case
      - Outcome
    * - Work ends, nothing follows
-     - A read whose address phase ends more than 26 core cycles (30.6 ns) after ``E`` shows
-       ``DONE`` set, or 27 when a counter's low half wraps at the end of the work. No read
-       whose address phase ends within 11 core cycles after ``E`` shows it.
+     - No read whose address phase ends within ``4 Tc + 3 Tf`` after ``E`` shows ``DONE``, and
+       every read that ends ``8 Tc + 9 Tf`` or more after ``E`` shows it. In between, the first
+       read that shows it depends on the phase of the clocks.
    * - The first beat of the next polygon is accepted at edge ``E + 2`` or later, after a
-       batch that was closed (``E + 3`` or later when a counter's low half wraps with the
-       last event)
+       batch that was closed
      - The core goes idle between the two, and ``DONE`` sets for the earlier work.
-   * - The first beat of the next polygon is accepted at edge ``E + 1`` or earlier
-       (``E + 2`` or earlier with such a wrap)
+   * - The first beat of the next polygon is accepted at edge ``E + 1``
+     - ``DONE`` may or may not set for the earlier work.
+   * - The first beat of the next polygon is accepted at edge ``E`` or earlier
      - The core stays busy, and ``DONE`` does not set until the later work ends.
    * - A batch stays open (no ``batch_end``, ``FLUSH`` or timeout)
      - ``BUSY`` stays high, so ``DONE`` does not set.
    * - Work ends without a beat at its end, because every polygon of it was rejected (a batch
        of such polygons may be closed by ``batch_end``, ``FLUSH`` or the timeout)
-     - ``DONE`` sets as for other work. It shows within 23 core cycles after the first read
-       that shows ``BUSY`` clear.
+     - ``DONE`` sets as for other work. Every read that ends ``6 Tc + 7 Tf`` or more after the
+       first read that shows ``BUSY`` clear shows it. Reads that end within ``2 Tc + 4 Tf``
+       after the first beat of the work do not count as showing ``BUSY`` clear, unless a read
+       before them showed it set.
 
-``DONE`` depends only on the core's busy flag, which is high from two cycles after the first
-accepted beat of a batch until three cycles after its last trapezoid or abort beat has moved,
-including while ``trap_ready`` is held low and while a polygon is only part way in at the
-port. ``STATUS.BUSY`` shows the flag through a synchronizer, so a read whose address phase
-ends more than 2 core cycles and 4 fabric cycles after the first beat, and before the last
-beat moves, reads ``BUSY`` set.
+The gap cases count core edges and are the same at both grades. ``DONE`` depends only on the
+core's busy flag, which is high from two cycles after the first accepted beat of a batch until
+two or three cycles after its last trapezoid or abort beat has moved, including while
+``trap_ready`` is held low and while a polygon is only part way in at the port.
+``STATUS.BUSY`` shows the flag through a synchronizer, so a read whose address phase ends more
+than ``2 Tc + 4 Tf`` after the first beat, and before the last beat moves, reads ``BUSY`` set. A
+read that shows ``DONE`` shows ``BUSY`` clear, unless later work has begun.
 
 Note that ``STATUS[4]`` and ``IRQ_EN[4]`` were reserved in release 1.0. Software that wrote
 ones to them, for example 0xFFFFFFFF to ``IRQ_EN``, gets a level interrupt from ``DONE`` that
 it never clears. Reserved bits must be written as zero.
+
+Timing at both grades
+---------------------
+
+These are the figures that software and a testbench need, at both grades. A bound that falls
+between two core edges is compared as a time. Core cycles are given where they are whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Figure
+     - Formula
+     - 850 MHz
+     - 1 GHz
+   * - No read shows ``DONE`` within, after ``E``
+     - ``4 Tc + 3 Tf``
+     - 11.76 ns, 10 cycles
+     - 11.06 ns
+   * - Every read shows ``DONE`` from, after ``E``
+     - ``8 Tc + 9 Tf``
+     - 30.59 ns, 26 cycles
+     - 29.18 ns
+   * - Every read shows ``DONE`` from, after the first read with ``BUSY`` clear, for work
+       without a final beat
+     - ``6 Tc + 7 Tf``
+     - 23.53 ns, 20 cycles
+     - 22.47 ns
+   * - ``rst_core_n`` low at ``S``, ``DONE`` sets from
+     - ``E + 7 Tc + 7 Tf``
+     - ``E + 21``
+     - ``E + 24``
+   * - Last beat after ``H``, ``DONE`` never sets up to
+     - ``7 Tf - 2 Tc``
+     - 14.12 ns, 12 cycles
+     - 14.47 ns
+   * - Last beat after ``H``, ``DONE`` always sets from
+     - ``7 Tf + Tc``
+     - 17.65 ns, 15 cycles
+     - 17.47 ns
+   * - Last beat after ``rst_core_n`` rises, with the core in reset at ``H``, ``DONE`` sets
+       from
+     - ``5 Tc + 4 Tf``
+     - 15.29 ns, 13 cycles
+     - 14.41 ns
+   * - ``BUSY`` set in every read from, after the first beat
+     - ``2 Tc + 4 Tf``
+     - 11.76 ns, 10 cycles
+     - 11.41 ns
+   * - Shortest low time of ``rst_core_n``
+     - larger of ``16 Tc`` and ``8 Tf``
+     - 18.82 ns, 16 cycles
+     - 18.82 ns, 19 cycles
+   * - Shortest low time of ``ahb_hresetn``
+     - ``6 Tf``
+     - 14.12 ns
+     - 14.12 ns
+   * - The core holds ``CTRL``, after the later reset ends
+     - within ``20 Tf``
+     - 47.06 ns
+     - 47.06 ns
+   * - A read shows ``PENDING`` clear, after the later reset ends
+     - within ``32 Tf``
+     - 75.29 ns
+     - 75.29 ns
 
 Requests that meet
 ------------------
@@ -399,25 +479,24 @@ Requests that meet
        This holds for ``DONE`` as for the error bits.
    * - The channel goes idle while ``ahb_hresetn`` is asserted, or just after it
      - Let ``H`` be the rising edge of ``clk_fabric`` at which ``ahb_hresetn`` is first seen
-       high, with the core out of reset. Work whose last beat moves at or before 11 core
-       cycles after ``H`` does not set ``DONE``, and work whose last beat moves 14 or more core
-       cycles after ``H`` does. In between, ``DONE`` may or may not set. When the core leaves
-       a reset later than ``H``, the same holds with ``H`` replaced by the fall of
-       ``STATUS.CORE_RESET``, and a notice within 18 core cycles after that may be dropped.
+       high, with ``rst_core_n`` high from before ``H``. Work whose last beat moves at or before
+       ``H + 7 Tf - 2 Tc`` does not set ``DONE``, and work whose last beat moves at or after
+       ``H + 7 Tf + Tc`` does. In between, ``DONE`` may or may not set. When ``rst_core_n`` is
+       still low at ``H``, work sets ``DONE`` when its last beat moves at or after both
+       ``H + 7 Tf + Tc`` and ``5 Tc + 4 Tf`` after ``rst_core_n`` rises. Work of rejected
+       polygons alone that ends just after the core reset may lose its notice.
    * - ``rst_core_n`` asserted while the core is busy, so that ``core_reset`` rises at or
        before edge ``E + 3``, or with no work at all
      - ``DONE`` does not set. A fall of ``BUSY`` that a core reset causes is never taken
        for finished work.
    * - ``rst_core_n`` asserted near the end of work
      - Let ``S`` be the first rising edge of ``clk_core`` at which ``rst_core_n`` is low.
-       For ``S`` up to ``E + 1``, ``DONE`` does not set. For ``S`` from ``E + 2`` to
-       ``E + 20``, ``DONE`` may or may not set. For ``S`` at ``E + 21`` or later, ``DONE``
-       sets. When a counter's low half wraps at the end of the work, each bound is one cycle
-       later.
+       For ``S`` up to ``E + 1``, ``DONE`` does not set. For ``S`` at or after
+       ``E + 7 Tc + 7 Tf``, ``DONE`` sets. In between, ``DONE`` may or may not set.
    * - A core reset after an error bit was set and cleared by software
-     - As in release 1.0, the reset can make the fabric side take the last counter copy
-       again, and an error flag of that copy sets its bit once more. The idle flag of such a
-       copy is dropped, so ``DONE`` is not set again.
+     - The reset can make the fabric side take the last counter copy again, and an error flag
+       of that copy sets its bit once more. The idle flag of such a copy is dropped, so
+       ``DONE`` is not set again.
    * - The first access after either reset
      - It is taken as after any other cycle. ``DONE`` reads 0 after ``ahb_hresetn``, and keeps
        its value over a core reset alone.
