@@ -413,16 +413,16 @@ between two core edges is compared as a time. Core cycles are given where they a
      - Formula
      - 850 MHz
      - 1 GHz
-   * - No read shows ``DONE`` within, after ``E``
+   * - No read shows ``DONE`` that ends this soon after ``E``
      - ``4 Tc + 3 Tf``
      - 11.76 ns, 10 cycles
      - 11.06 ns
-   * - Every read shows ``DONE`` from, after ``E``
+   * - Every read that ends this long after ``E`` shows ``DONE``
      - ``8 Tc + 9 Tf``
      - 30.59 ns, 26 cycles
      - 29.18 ns
-   * - Every read shows ``DONE`` from, after the first read with ``BUSY`` clear, for work
-       without a final beat
+   * - Every read that ends this long after the first read with ``BUSY`` clear shows ``DONE``,
+       for work without a final beat
      - ``6 Tc + 7 Tf``
      - 23.53 ns, 20 cycles
      - 22.47 ns
@@ -443,7 +443,8 @@ between two core edges is compared as a time. Core cycles are given where they a
      - ``5 Tc + 4 Tf``
      - 15.29 ns, 13 cycles
      - 14.41 ns
-   * - ``BUSY`` set in every read from, after the first beat
+   * - Every read that ends later than this after the first beat, and before the last beat
+       moves, shows ``BUSY``
      - ``2 Tc + 4 Tf``
      - 11.76 ns, 10 cycles
      - 11.41 ns

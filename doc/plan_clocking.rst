@@ -466,7 +466,7 @@ and a bound that falls between two core edges must be compared as a time.
      - Formula
      - 850 MHz (``Tc`` 1.1765 ns)
      - 1 GHz (``Tc`` 1.000 ns)
-   * - No read shows ``DONE`` up to, after ``E`` (End of work)
+   * - No read shows ``DONE`` that ends this soon after ``E`` (End of work)
      - ``4 Tc + 3 Tf``
      - 11.76 ns, 10 cycles
      - 11.06 ns
@@ -474,12 +474,13 @@ and a bound that falls between two core edges must be compared as a time.
      - ``5 Tc + 3 Tf``
      - 12.94 ns, 11 cycles
      - 12.06 ns
-   * - Every read shows ``DONE`` from, after ``E``, with or without a wrap (End of work)
+   * - Every read that ends this long after ``E`` shows ``DONE``, with or without a wrap (End
+       of work)
      - ``8 Tc + 9 Tf``
      - 30.59 ns, 26 cycles
      - 29.18 ns
-   * - Every read shows ``DONE`` from, after the first read with ``BUSY`` clear (Work without
-       a final beat)
+   * - Every read that ends this long after the first read with ``BUSY`` clear shows ``DONE``
+       (Work without a final beat)
      - ``5 Tc + 7 Tf``, or ``6 Tc + 7 Tf`` with a wrap
      - 22.35 ns, 19 cycles, or 23.53 ns, 20 cycles
      - 21.47 ns, or 22.47 ns
@@ -508,7 +509,8 @@ and a bound that falls between two core edges must be compared as a time.
      - ``2 Tc + 4 Tf``
      - 11.76 ns, 10 cycles
      - 11.41 ns
-   * - ``BUSY`` set in every read from, after the first beat (Busy flag)
+   * - Every read that ends later than this after the first beat, and before the last beat
+       moves, shows ``BUSY`` (Busy flag)
      - ``2 Tc + 4 Tf``
      - 11.76 ns, 10 cycles
      - 11.41 ns
