@@ -8,10 +8,6 @@ module mcd_tb;
   localparam int MAX_OUTPUTS = 16384;
   localparam int MAX_READY = 1024;
 
-  // Minimum reset lengths, from the specification's section Resets
-  localparam int RESET_CORE_CYCLES = 16;
-  localparam int RESET_FABRIC_CYCLES = 6;
-
   // The synchronized core reset rises on the second or third clock edge after rst_core_n
   // falls and falls on the second or third edge after it rises. Transfers are forbidden
   // from the fourth edge after the fall up to the second edge after the rise.
@@ -38,33 +34,29 @@ module mcd_tb;
   localparam int BUSY_RISE_FABRIC_CYCLES = 3 + 1;
   localparam int BUSY_FABRIC_RESET_CYCLES = 3 + 1;
 
-  // DONE window after the edge E of the last output beat, in core cycles. A read whose
-  // address phase ends within the earliest bound never shows it, and one that ends after
-  // the latest bound always does. A wrap of a counter's low half adds one cycle.
-  localparam int DONE_EARLIEST_CYCLES = 11;
-  localparam int DONE_LATEST_CYCLES = 26;
-  localparam int DONE_WRAP_CYCLES = 1;
-
-  // Core reset near the end of work, by the first edge S with rst_core_n low. DONE never sets
-  // for S up to E + 1 and always sets for S from E + 21.
-  localparam int RESET_KILLS_LAST = 1;
-  localparam int RESET_KEEPS_FIRST = 21;
-
-  // Shortest idle gap after a closed batch that sets DONE, as the acceptance edge of the next beat
+  // Shortest idle gap after a closed batch that sets DONE, as the acceptance edge of the next
+  // beat counted in core edges from E, and the edge that a wrap of a counter's low half adds
   localparam int GAP_SHORTEST = 2;
+  localparam int WRAP_EDGES = 1;
   localparam int DONE_TRIALS = 36;
 
-  // Fabric reset near the end of work, by the last beat E against the first fabric edge H that
-  // sees ahb_hresetn high. DONE never sets for E up to H + 11 and always sets from H + 14.
-  localparam int FABRIC_DROPS_LAST = 11;
-  localparam int FABRIC_KEEPS_FIRST = 14;
+  // Core reset near the end of work, swept in core edges from E
+  localparam int RESET_SWEEP_FIRST = -4;
+  localparam int RESET_SWEEP_NEAR = 8;
+  localparam int RESET_SWEEP_AFTER = 3;
+
+  // Fabric release near the end of work: a coarse sweep of E in core cycles from H, then a
+  // fine one over every phase near the bounds
   localparam int FABRIC_SWEEP_FIRST = -8;
   localparam int FABRIC_SWEEP_LAST = 21;
+  localparam int FABRIC_FINE_MARGIN = 1;
+  localparam int QUIET_SHORT = 40;
 
-  // Work without a beat at its end shows DONE within this many core cycles after the first
-  // read that shows BUSY clear
-  localparam int QUIET_END_CYCLES = 23;
   localparam int QUIET_END_TRIALS = 3;
+  localparam int ERROR_RESET_TRIALS = 32;
+  localparam int RETAKE_TRIALS = 48;
+  localparam int RETAKE_FIRST = 8;
+  localparam int RETAKE_LAST = 23;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -155,6 +147,45 @@ module mcd_tb;
   real core_period;
   real fabric_period;
   real fabric_phase;
+  int core_period_ps;
+  int fabric_period_ps;
+  longint core_origin_ps;
+  int fabric_stretch_ps;
+
+  // Windows of the idle notice and the resets in ns, from the core period Tc and the fabric
+  // period Tf. E is the edge of the last output beat, H the first fabric edge that sees
+  // ahb_hresetn high, and S the first core edge that sees rst_core_n low.
+  realtime done_earliest;
+  realtime done_latest;
+  realtime wrap_delay;
+  realtime quiet_end_limit;
+  realtime fabric_drop_last;
+  realtime fabric_keep_first;
+  realtime reset_kill_last;
+  realtime reset_keep_first;
+  realtime core_reset_low;
+  int fabric_reset_cycles;
+
+  function automatic void set_windows();
+    realtime tc = core_period;
+    realtime tf = fabric_period;
+    done_earliest = 5 * tc + 3 * tf;
+    done_latest = 8 * tc + 9 * tf;
+    wrap_delay = WRAP_EDGES * tc;
+    quiet_end_limit = 5 * tc + 9 * tf;
+    fabric_drop_last = 7 * tf - 2 * tc;
+    fabric_keep_first = 7 * tf;
+    reset_kill_last = tc;
+    reset_keep_first = 7 * tc + 7 * tf;
+    core_reset_low = $ceil((8 * tc + 4 * tf) / tc) * tc;
+    fabric_reset_cycles = int'($ceil((4 * tc + 3 * tf) / tf)) + 1;
+    $display("windows: DONE after E from %0.3f to %0.3f ns (%0.2f to %0.2f core cycles), %0.3f ns more with a wrap",
+             done_earliest, done_latest, done_earliest / tc, done_latest / tc, wrap_delay);
+    $display("windows: DONE within %0.3f ns after BUSY reads clear, fabric release drops E - H below %0.3f ns and keeps it from %0.3f ns",
+             quiet_end_limit, fabric_drop_last, fabric_keep_first);
+    $display("windows: core reset kills S - E up to %0.3f ns and keeps it from %0.3f ns, resets of %0.3f ns and %0d fabric cycles",
+             reset_kill_last, reset_keep_first, core_reset_low, fabric_reset_cycles);
+  endfunction
 
   // Error count
   int errors;
@@ -263,7 +294,8 @@ module mcd_tb;
   // Work at the ports and the end of each closed piece of work
   bit last_batch_end;
   realtime outstanding_from;
-  bit end_candidate;
+  int end_candidate;
+  bit end_wrapped;
   longint end_cycle;
   realtime end_time;
   realtime last_end_time;
@@ -302,6 +334,7 @@ module mcd_tb;
   int edges_low;
   int edges_high;
   int core_resets;
+  longint count_base [8];
 
   // Input parser state
   bit parse_open;
@@ -379,6 +412,7 @@ module mcd_tb;
     epoch_first_accept = -1;
     last_batch_end = 0;
     end_candidate = 0;
+    count_base = '{default: 0};
   endfunction
 
   // Open or join a batch for the polygon whose first output beat carries key
@@ -691,15 +725,18 @@ module mcd_tb;
       outstanding_now = work_outstanding();
       if (outstanding_now && outstanding_from < 0) outstanding_from = $realtime;
       if (!outstanding_now) outstanding_from = -1;
-      if (end_candidate) begin
-        end_candidate = 0;
-        if (!accepted_now) begin
+      if (end_candidate > 0) begin
+        end_candidate--;
+        if (accepted_now) begin
+          end_candidate = 0;
+        end else if (end_candidate == 0) begin
           work_ends++;
-          if (done_model_on) done_work_end(end_time);
+          if (done_model_on) done_work_end(end_time, end_wrapped);
         end
       end
       if (moved_now && !outstanding_now && !accepted_now && last_batch_end && !resetting) begin
-        end_candidate = 1;
+        end_wrapped = low_half_wrapped(trap_data[216]);
+        end_candidate = GAP_SHORTEST - 1 + (end_wrapped ? WRAP_EDGES : 0);
         end_cycle = edge_cycle;
         end_time = $realtime;
         last_end_time = $realtime;
@@ -737,6 +774,8 @@ module mcd_tb;
   int fabric_reset_edges;
   bit irq_watch;
   realtime irq_high_at;
+  int irq_rises;
+  bit irq_was_high;
   logic [4:0] irq_enables;
   bit irq_must_stay_low;
   longint irq_enables_written;
@@ -756,6 +795,8 @@ module mcd_tb;
       if (irq_must_stay_low && ahb_irq !== 0) fail("ahb_irq set by DONE with the enables of release 1.0");
     end
     if (irq_watch && ahb_irq === 1 && irq_high_at < 0) irq_high_at = $realtime;
+    if (irq_watch && ahb_irq === 1 && !irq_was_high) irq_rises++;
+    irq_was_high = ahb_irq === 1;
     if (scan_out !== 0) fail($sformatf("scan_out %h while test_mode is low", scan_out));
   end
 
@@ -848,7 +889,7 @@ module mcd_tb;
 
   // Judge DONE in a read against the ends of work seen at the ports
   function automatic void judge_done(bit shown);
-    realtime latest = (DONE_LATEST_CYCLES + (done_wrap ? DONE_WRAP_CYCLES : 0)) * core_period;
+    realtime latest = done_latest + (done_wrap ? wrap_delay : 0);
     done_judged++;
     if (done_pending >= 0 && address_phase_end - done_pending > latest) begin
       done_expect = 1;
@@ -860,9 +901,9 @@ module mcd_tb;
     if (done_expect == 0 && shown) begin
       if (done_pending < 0)
         fail("DONE set with no end of work since it was cleared");
-      else if (address_phase_end - done_pending <= DONE_EARLIEST_CYCLES * core_period)
-        fail($sformatf("DONE set in a read %0.3f ns after the end of work, within %0d core cycles",
-                       address_phase_end - done_pending, DONE_EARLIEST_CYCLES));
+      else if (address_phase_end - done_pending <= done_earliest)
+        fail($sformatf("DONE set in a read %0.3f ns after the end of work, within %0.3f ns",
+                       address_phase_end - done_pending, done_earliest));
       else begin
         done_expect = 1;
         done_pending = -1;
@@ -870,15 +911,18 @@ module mcd_tb;
     end
   endfunction
 
-  function automatic void done_work_end(realtime at);
-    if (done_pending < 0 && done_expect != 1) done_pending = at;
+  function automatic void done_work_end(realtime at, bit wrapped);
+    if (done_pending < 0 && done_expect != 1) begin
+      done_pending = at;
+      done_wrap = wrapped;
+    end
   endfunction
 
   // A write of 1 clears DONE. One near the set window may meet the set, so either is allowed.
   function automatic void done_cleared(realtime at);
     if (done_pending < 0) done_expect = 0;
-    else if (at < done_pending + DONE_EARLIEST_CYCLES * core_period - 2 * fabric_period) done_expect = 0;
-    else if (at > done_pending + (DONE_LATEST_CYCLES + DONE_WRAP_CYCLES) * core_period + 2 * fabric_period) begin
+    else if (at < done_pending + done_earliest - 2 * fabric_period) done_expect = 0;
+    else if (at > done_pending + done_latest + wrap_delay + 2 * fabric_period) begin
       done_expect = 0;
       done_pending = -1;
     end else begin
@@ -968,7 +1012,7 @@ module mcd_tb;
   // Pulse rst_core_n for its minimum length, out of step with both clocks
   task automatic pulse_core_reset();
     rst_core_n = 0;
-    #(RESET_CORE_CYCLES * core_period);
+    #(core_reset_low);
     rst_core_n = 1;
   endtask
 
@@ -978,7 +1022,7 @@ module mcd_tb;
                                     output logic [31:0] read_data);
     bit error;
     ahb_hresetn = 0;
-    #(RESET_FABRIC_CYCLES * fabric_period);
+    #(fabric_reset_cycles * fabric_period);
     @(posedge clk_fabric);
     ahb_hresetn <= 1;
     ahb_access(write, address, data, 3'd2, read_data, error, 1);
@@ -1005,7 +1049,7 @@ module mcd_tb;
     ahb_hresetn = 0;
     vtx_valid = 0;
     trap_ready = 0;
-    #(RESET_CORE_CYCLES * core_period);
+    #(core_reset_low > fabric_reset_cycles * fabric_period ? core_reset_low : fabric_reset_cycles * fabric_period);
     @(posedge clk_fabric);
     ahb_hresetn <= 1;
     #(core_period * 0.3);
@@ -1044,7 +1088,7 @@ module mcd_tb;
   endtask
 
   // Wait for every beat and every trapezoid, then for a quiet spell
-  task automatic drain(input string what);
+  task automatic drain(input string what, input int quiet = QUIET_CYCLES);
     longint quiet_from;
     monitor_allowed++;
     forever begin
@@ -1063,7 +1107,7 @@ module mcd_tb;
       end
     end
     quiet_from = cycle;
-    core_wait(QUIET_CYCLES);
+    core_wait(quiet);
     monitor_allowed--;
     if (last_output >= quiet_from) fail($sformatf("%s: output after the last expected beat", what));
     if (group_active) finish_group(0);
@@ -1204,7 +1248,7 @@ module mcd_tb;
     @(negedge clk_core);
     rst_core_n = 0;
     write_register(REG_CMD, 32'h1);
-    repeat (RESET_FABRIC_CYCLES + 4) @(posedge clk_fabric);
+    repeat (fabric_reset_cycles + 4) @(posedge clk_fabric);
     read_register(REG_STATUS, data);
     if (!data[10]) fail($sformatf("STATUS %08h: no command pending during the core reset", data));
     if (!data[9]) fail($sformatf("STATUS %08h: CORE_RESET clear during the core reset", data));
@@ -1576,7 +1620,7 @@ module mcd_tb;
   endfunction
 
   // Play the stream from its first beat
-  task automatic play_stream(string what);
+  task automatic play_stream(string what, int quiet = QUIET_CYCLES);
     @(negedge clk_core);
     beat_held[0] = 0;
     beat_next = 0;
@@ -1585,17 +1629,18 @@ module mcd_tb;
     gap_released = -1;
     gap_achieved = -1;
     stream_enable = 1;
-    drain(what);
+    drain(what, quiet);
     stream_enable = 0;
   endtask
 
-  // Counters of the epoch in register order, and the error bits since the last clear
+  // Counters of the epoch in register order, less their values at the last CLEAR, and the
+  // error bits since the last clear of STATUS
   int errors_cleared [4];
 
-  function automatic logic [31:0] expected_count(int index);
+  function automatic longint epoch_count(int index);
     case (index)
       0: return accepted_polygons;
-      1: return accepted_vertices[31:0];
+      1: return accepted_vertices;
       2: return trapezoid_beats;
       3: return highest_batch + 1;
       4: return count_errors;
@@ -1603,6 +1648,20 @@ module mcd_tb;
       6: return heads_errors;
       default: return abort_beats;
     endcase
+  endfunction
+
+  function automatic logic [31:0] expected_count(int index);
+    return 32'(epoch_count(index) - count_base[index]);
+  endfunction
+
+  function automatic void restart_counts();
+    for (int k = 0; k < 8; k++) count_base[k] = epoch_count(k);
+  endfunction
+
+  // The beat that just moved took TRAPEZOIDS, or TABLE_ERRORS for an abort, from 0xFFFF to
+  // 0x10000 in its low half
+  function automatic bit low_half_wrapped(bit abort);
+    return expected_count(abort ? 7 : 2) != 0 && expected_count(abort ? 7 : 2) % 32'h10000 == 0;
   endfunction
 
   function automatic logic [3:0] expected_error_bits();
@@ -1731,7 +1790,7 @@ module mcd_tb;
           first_end = last_end_time;
           wait (gap_achieved >= 0);
           gap_seen[trial] = gap_achieved;
-          #(first_end + (DONE_LATEST_CYCLES + 4) * core_period - $realtime);
+          #(first_end + done_latest + 4 * core_period - $realtime);
           monitor_hold = 1;
           read_register(REG_STATUS, data);
           monitor_hold = 0;
@@ -1812,7 +1871,7 @@ module mcd_tb;
   task automatic poll_quiet_end(input string what, input realtime work_from);
     int order[8] = '{2, 7, 0, 1, 3, 4, 5, 6};
     realtime margin = BUSY_RISE_CORE_CYCLES * core_period + BUSY_RISE_FABRIC_CYCLES * fabric_period;
-    realtime limit = QUIET_END_CYCLES * core_period;
+    realtime limit = quiet_end_limit;
     realtime clear_at = -1;
     realtime shown_after;
     logic [31:0] status;
@@ -2016,6 +2075,8 @@ module mcd_tb;
     logic [31:0] data;
     logic [31:0] first;
     int undecided[2];
+    int keep_edges;
+    int zero_under_done = 0;
     reset_both(32'h0000_0400);
     new_stream();
     start_traffic(0);
@@ -2059,14 +2120,17 @@ module mcd_tb;
     wait_control_settled("core reset with DONE set");
     expect_register(REG_STATUS, STATUS_DONE, STATUS_DONE, "DONE kept over a core reset");
 
-    // Core reset of minimum length with its first low edge S around the last beat E
+    // Core reset of minimum length with its first low edge S around the last beat E, near the
+    // bounds of the window and past it. Where DONE stays set, the counters restart from zero
+    // under it.
+    keep_edges = int'($ceil(reset_keep_first / core_period - 0.001));
     for (int pass = 0; pass < 2; pass++) begin
-      for (int k = -4; k <= RESET_KEEPS_FIRST + 3; k++) begin
+      for (int k = RESET_SWEEP_FIRST; k <= keep_edges + RESET_SWEEP_AFTER; k++) begin
         longint last_edge;
         longint low_edge;
         bit moved;
         int step;
-        if (k > 8 && k < RESET_KEEPS_FIRST) continue;
+        if (k > RESET_SWEEP_NEAR && k < keep_edges) continue;
         clear_status();
         new_stream();
         add_rectangle(50000 + 100 * k, 200 + 300 * pass, 20, 20, 1);
@@ -2096,22 +2160,36 @@ module mcd_tb;
         moved = outputs_seen > 0 && last_output == last_edge;
         step = int'(low_edge - last_edge);
         if (step != k) fail($sformatf("core reset trial %0d: first low edge %0d cycles after E", k, step));
-        if (!moved && k > RESET_KILLS_LAST + 1) fail($sformatf("core reset trial %0d: the last beat did not move at E", k));
+        if (!moved && k * core_period > reset_kill_last + core_period)
+          fail($sformatf("core reset trial %0d: the last beat did not move at E", k));
         wait_control_settled("core reset near the end of work");
         repeat (60) @(posedge clk_fabric);
         read_register(REG_STATUS, data);
+        if (data[4]) begin
+          for (int c = 0; c < 8; c++) begin
+            logic [31:0] count;
+            read_next(REG_POLYGONS + 12'(4 * c), count);
+            if (count !== 0)
+              fail($sformatf("core reset trial %0d: counter %03h reads %0d under DONE after the reset", k,
+                             REG_POLYGONS + 12'(4 * c), count));
+          end
+          zero_under_done++;
+        end
         monitor_hold = 0;
-        if (k <= RESET_KILLS_LAST && (first[4] || data[4]))
+        if (k * core_period <= reset_kill_last && (first[4] || data[4]))
           fail($sformatf("core reset %0d cycles after the last beat (moved %b): DONE reads %b, then %b", k, moved,
                          first[4], data[4]));
-        if (k >= RESET_KEEPS_FIRST && (!first[4] || !data[4]))
+        if (k * core_period >= reset_keep_first && (!first[4] || !data[4]))
           fail($sformatf("core reset %0d cycles after the last beat: DONE reads %b, then %b", k, first[4], data[4]));
         if (first[4] && !data[4]) fail($sformatf("core reset trial %0d: DONE fell after the reset", k));
-        if (k > RESET_KILLS_LAST && k < RESET_KEEPS_FIRST) undecided[data[4]]++;
+        if (k * core_period > reset_kill_last && k * core_period < reset_keep_first) undecided[data[4]]++;
       end
     end
     $display("idle resets: resets between the bounds left DONE clear %0d times and set %0d times", undecided[0],
              undecided[1]);
+    $display("idle resets: %0d core resets after the end of work left DONE set over counters that read zero",
+             zero_under_done);
+    if (zero_under_done == 0) fail("no core reset left DONE set, so the counters under DONE went unchecked");
 
     // A fabric reset clears DONE, and the first access after it is taken
     new_stream();
@@ -2150,7 +2228,7 @@ module mcd_tb;
           repeat (2 + 2 * trial) @(posedge clk_fabric);
           @(negedge clk_core);
           trap_ready = 1;
-          core_wait(DONE_LATEST_CYCLES + 4);
+          core_wait(int'($ceil(done_latest / core_period)) + 4);
           @(posedge clk_fabric);
           ahb_hresetn <= 1;
           ahb_access(0, REG_STATUS, 0, 3'd2, data, error, 1);
@@ -2191,100 +2269,428 @@ module mcd_tb;
     for (int k = 0; k < 8; k++) expect_register(REG_POLYGONS + 12'(4 * k), expected_count(k), '1, "counter after a fabric reset");
 
     check_fabric_release_sweep();
+    check_errors_over_fabric_reset();
+    check_core_reset_after_fabric_reset();
+    check_core_reset_retake();
   endtask
 
-  // Sweep the release of a fabric reset of minimum length over the last beat of a batch, in
-  // steps of one core cycle. The offset of E from H is measured at the ports and judged alone.
+  // Read STATUS in every fabric cycle, each address phase in the data phase of the one before,
+  // until CORE_RESET reads clear. Returns the edge that ended the address phase of the first
+  // read with the bit clear, which is the fall of STATUS.CORE_RESET, and whether an earlier
+  // read showed the bit set.
+  task automatic watch_core_reset_fall(input int limit, output realtime fall, output bit seen_set);
+    realtime previous = -1;
+    fall = -1;
+    seen_set = 0;
+    @(posedge clk_fabric);
+    while (bus_taken) @(posedge clk_fabric);
+    bus_taken = 1;
+    #0.1;
+    ahb_hsel <= 1;
+    ahb_haddr <= REG_STATUS;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 0;
+    ahb_hsize <= 3'd2;
+    for (int n = 0; n < limit && fall < 0; n++) begin
+      @(posedge clk_fabric);
+      if (previous >= 0) begin
+        if (!ahb_hreadyout || ahb_hresp) fail("wait state or ERROR on a pipelined read of STATUS");
+        if (ahb_hrdata[9]) seen_set = 1;
+        else fall = previous;
+      end
+      previous = $realtime;
+    end
+    #0.1;
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    @(posedge clk_fabric);
+    bus_taken = 0;
+  endtask
+
+  // Poll STATUS until DONE shows and read every counter at once, as software would after the
+  // notice. Returns the STATUS read.
+  task automatic read_counters_at_done(input string what, output logic [31:0] status);
+    int order[8] = '{2, 7, 0, 1, 3, 4, 5, 6};
+    logic [31:0] data;
+    int polls = 0;
+    read_register(REG_STATUS, status);
+    while (!status[4] && polls < 60) begin
+      read_next(REG_STATUS, status);
+      polls++;
+    end
+    if (!status[4]) begin
+      fail($sformatf("%s: DONE clear %0d reads after the end of work", what, polls));
+      return;
+    end
+    foreach (order[k]) begin
+      read_next(REG_POLYGONS + 12'(4 * order[k]), data);
+      if (data !== expected_count(order[k]))
+        fail($sformatf("%s: counter %03h reads %0d in the read after DONE, expected %0d", what,
+                       REG_POLYGONS + 12'(4 * order[k]), data, expected_count(order[k])));
+    end
+  endtask
+
+  // An error of work that spans ahb_hresetn. A copy that the core loaded before or during the
+  // reset is the first one taken after it, and its error flags set nothing, so an error before
+  // H may leave its bit clear under DONE. Every counter still counts it, and an error of the
+  // same work after H sets its bit.
+  task automatic check_errors_over_fabric_reset();
+    int clear_under_done = 0;
+    int set_under_done = 0;
+    for (int trial = 0; trial < ERROR_RESET_TRIALS; trial++) begin
+      logic [31:0] status;
+      logic [31:0] data;
+      int counted;
+      bit irq_before;
+      realtime late_error_at = -1;
+      realtime release_edge;
+      clear_status();
+      write_register(REG_IRQ_EN, 32'h1);
+      new_stream();
+      add_rectangle(100000 + 200 * trial, 100, 30, 30, 0);
+      add_count_error(100100 + 200 * trial, 200);
+      add_rectangle(100000 + 200 * trial, 300, 30, 30, 0);
+      add_polygon('{100000 + 200 * trial, 100008 + 200 * trial, 100008 + 200 * trial, 100000 + 200 * trial},
+                  '{400, 400, 408, 408}, 0, 200, -1, 6);
+      add_rectangle(100000 + 200 * trial, 500, 30, 30, 1);
+      counted = count_errors;
+      irq_high_at = -1;
+      irq_watch = 1;
+      monitor_hold = 1;
+      fork
+        play_stream($sformatf("error over a fabric reset, trial %0d", trial), QUIET_SHORT);
+        begin
+          wait (count_errors > counted);
+          repeat (trial % 16) @(posedge clk_core);
+          #(0.3 * core_period);
+          irq_before = irq_high_at >= 0;
+          pulse_fabric_reset(0, REG_ID, 0, data);
+          release_edge = fabric_high_edge;
+          irq_watch = 0;
+          wait (frame_errors > errors_cleared[1]);
+          late_error_at = $realtime;
+        end
+      join
+      read_counters_at_done($sformatf("error over a fabric reset, trial %0d", trial), status);
+      monitor_hold = 0;
+      if (late_error_at <= release_edge) fail($sformatf("error over a fabric reset, trial %0d: the late error came before H", trial));
+      if (!status[1])
+        fail($sformatf("error over a fabric reset, trial %0d: STATUS %08h under DONE misses an error taken after H", trial,
+                       status));
+      if (status[4] && status[0]) set_under_done++;
+      if (status[4] && !status[0] && !irq_before) clear_under_done++;
+      wait_control_settled("error over a fabric reset");
+    end
+    $display("idle resets: an error before H left its bit clear under DONE in %0d of %0d trials and set in %0d",
+             clear_under_done, ERROR_RESET_TRIALS, set_under_done);
+    if (clear_under_done == 0) fail("no error over a fabric reset travelled in a skipped copy");
+  endtask
+
+  // A core reset that outlasts ahb_hresetn. The two copies whose notices are dropped are the
+  // first two after the core leaves reset, so the bounds of the fabric release hold from the
+  // fall of STATUS.CORE_RESET instead of H.
+  task automatic check_core_reset_after_fabric_reset();
+    int zone_count[3];
+    int middle_set = 0;
+    int last_k = int'($ceil(fabric_keep_first / core_period)) + FABRIC_FINE_MARGIN + 1;
+    realtime latest_clear = -1.0e9;
+    realtime earliest_set = 1.0e9;
+    for (int trial = 0; trial <= 2 * last_k; trial++) begin
+      logic [31:0] data;
+      realtime fall;
+      realtime release_edge;
+      realtime offset;
+      bit seen_set;
+      int k = trial % (last_k + 1);
+      int zone;
+      clear_status();
+      new_stream();
+      add_rectangle(110000 + 100 * k, 200 + 300 * (trial / (last_k + 1)), 20, 20, 1);
+      ready_forced = 1;
+      trap_ready = 0;
+      monitor_hold = 1;
+      @(negedge clk_core);
+      rst_core_n = 0;
+      pulse_fabric_reset(0, REG_ID, 0, data);
+      release_edge = fabric_high_edge;
+      #(core_reset_low + (3 * (trial % 5) + $urandom_range(0, 999) / 1000.0) * core_period);
+      rst_core_n = 1;
+      fork
+        play_stream($sformatf("core reset past the fabric reset, last beat %0d cycles after its end", k), QUIET_SHORT);
+        begin
+          watch_core_reset_fall(60, fall, seen_set);
+          if (fall + (k - 0.5) * core_period > $realtime) #(fall + (k - 0.5) * core_period - $realtime);
+          trap_ready = 1;
+        end
+      join
+      ready_forced = 0;
+      repeat (8) @(posedge clk_fabric);
+      read_register(REG_STATUS, data);
+      monitor_hold = 0;
+      wait_control_settled("core reset past the fabric reset");
+      if (fall < 0 || !seen_set) begin
+        fail($sformatf("core reset past the fabric reset, trial %0d: the fall of CORE_RESET was not seen", trial));
+        continue;
+      end
+      if (fall <= release_edge)
+        fail($sformatf("core reset past the fabric reset, trial %0d: CORE_RESET fell before H", trial));
+      offset = last_end_time - fall;
+      zone = offset < fabric_drop_last ? 0 : (offset >= fabric_keep_first ? 2 : 1);
+      zone_count[zone]++;
+      if (zone == 1) middle_set += data[4];
+      if (zone == 0 && data[4])
+        fail($sformatf("core reset past the fabric reset: DONE set for a last beat %0.2f core cycles after CORE_RESET fell",
+                       offset / core_period));
+      if (zone == 2 && !data[4])
+        fail($sformatf("core reset past the fabric reset: DONE clear for a last beat %0.2f core cycles after CORE_RESET fell",
+                       offset / core_period));
+      if (data[4] && offset < earliest_set) earliest_set = offset;
+      if (!data[4] && offset > latest_clear) latest_clear = offset;
+    end
+    $display("idle resets: core reset past the fabric reset, %0d trials below the fall of CORE_RESET + %0.2f core cycles, %0d between, %0d from + %0.2f (DONE set in %0d of those between)",
+             zone_count[0], fabric_drop_last / core_period, zone_count[1], zone_count[2], fabric_keep_first / core_period,
+             middle_set);
+    $display("idle resets: core reset past the fabric reset, DONE clear up to %0.2f and set from %0.2f core cycles after CORE_RESET fell",
+             latest_clear / core_period, earliest_set / core_period);
+    // The first beat after the core reset needs the whole pipeline, so its trapezoid moves some
+    // 20 core cycles after CORE_RESET falls, past the lower bound
+    if (zone_count[2] == 0) fail("the core reset past the fabric reset never reached the upper bound");
+  endtask
+
+  // A core reset can make the fabric side take the last copy again. Software clears DONE and the
+  // error bit of a rejected polygon, then the core reset comes. The copy taken again may set
+  // the error bit once more, as in release 1.0, but never DONE, and the interrupt on DONE shows
+  // whether the clearing write came after the set.
+  task automatic check_core_reset_retake();
+    int cleared_first = 0;
+    int taken_again = 0;
+    write_register(REG_IRQ_EN, STATUS_DONE);
+    for (int trial = 0; trial < RETAKE_TRIALS; trial++) begin
+      logic [31:0] data;
+      realtime write_at;
+      realtime set_edge;
+      realtime accepted_at;
+      int counted;
+      int delay = RETAKE_FIRST + trial % (RETAKE_LAST - RETAKE_FIRST + 1);
+      clear_status();
+      new_stream();
+      add_polygon('{120000 + 100 * trial, 120005 + 100 * trial}, '{100, 100}, 0, (5 * trial) % 11, -1, 2);
+      counted = count_errors;
+      irq_high_at = -1;
+      irq_rises = 0;
+      irq_watch = 1;
+      monitor_hold = 1;
+      fork
+        play_stream($sformatf("core reset after a clear of DONE, trial %0d", trial), QUIET_SHORT);
+        begin
+          wait (count_errors > counted);
+          accepted_at = $realtime;
+          repeat (delay) @(posedge clk_core);
+          #(0.3 * core_period);
+          fork
+            pulse_core_reset();
+            begin
+              write_register(REG_STATUS, 32'h1F);
+              write_at = data_phase_end;
+            end
+          join
+        end
+      join
+      wait_control_settled("core reset after a clear of DONE");
+      repeat (40) @(posedge clk_fabric);
+      irq_watch = 0;
+      read_register(REG_STATUS, data);
+      monitor_hold = 0;
+
+      // The interrupt rises one fabric cycle after DONE sets and is seen one edge later
+      set_edge = irq_high_at - 2 * fabric_period;
+      if (irq_high_at < 0) begin
+        if (data[4]) fail($sformatf("retake trial %0d: DONE set with no rise of the interrupt", trial));
+      end else if (write_at > set_edge) begin
+        cleared_first++;
+        if (data[4] || irq_rises > 1)
+          fail($sformatf("retake trial %0d: DONE set again after a write of 1 %0.1f fabric cycles after it set (STATUS %08h, %0d rises)",
+                         trial, (write_at - set_edge) / fabric_period, data, irq_rises));
+        if (data[0]) taken_again++;
+      end else if (!data[4]) begin
+        fail($sformatf("retake trial %0d: DONE clear after it set %0.1f fabric cycles after the write of 1", trial,
+                       (set_edge - write_at) / fabric_period));
+      end
+      if (trial < RETAKE_LAST - RETAKE_FIRST + 1 || data[0])
+        $display("idle resets: retake trial %0d, reset %0d cycles after the error, DONE set %0.1f ns after it, clear %0.1f ns after it, STATUS %08h",
+                 trial, delay, irq_high_at < 0 ? -1.0 : set_edge - accepted_at, write_at - accepted_at, data);
+    end
+    write_register(REG_IRQ_EN, 0);
+    $display("idle resets: %0d core resets followed a clear of DONE, and %0d of them set the error bit again without DONE",
+             cleared_first, taken_again);
+    if (taken_again == 0) fail("no core reset made the fabric side take the last copy again");
+  endtask
+
+  // Release phases. Every event of the window lies on an edge of one of the two clocks, so for a
+  // given number of core edges from H to E the outcome can change only where a fabric edge of
+  // the window crosses a core edge. The fabric edges that matter run from the assertion of the
+  // reset to the load of the second copy after H, at most 7 Tf + 4 Tc later, and fabric edge
+  // H + j Tf meets a core edge when the phase of H is -j Tf modulo Tc. Those points cut the
+  // core period into arcs, and a release in the middle of every arc meets every order of edges
+  // that the two clocks can make. Arcs below 2 ps cannot be hit at the 1 ps resolution. Arcs
+  // wider than a quarter of the core period are split, because near a 2:1 ratio the points
+  // bunch together and would otherwise leave one arc for most of the period.
+  int release_phases[$];
+
+  function automatic void set_release_phases();
+    int cuts[$];
+    int first = -(fabric_reset_cycles + 2);
+    int last = int'($ceil((7 * fabric_period + 4 * core_period) / fabric_period)) + 1;
+    string listed = "";
+    release_phases.delete();
+    for (int j = first; j <= last; j++) begin
+      longint cut = (-longint'(j) * fabric_period_ps) % core_period_ps;
+      if (cut < 0) cut += core_period_ps;
+      if (!(int'(cut) inside {cuts})) cuts.push_back(int'(cut));
+    end
+    cuts.sort();
+    foreach (cuts[i]) begin
+      int from = cuts[i];
+      int to = i + 1 < cuts.size() ? cuts[i + 1] : cuts[0] + core_period_ps;
+      int parts = (4 * (to - from) + core_period_ps - 1) / core_period_ps;
+      if (to - from < 2) continue;
+      for (int part = 0; part < parts; part++)
+        release_phases.push_back((from + (to - from) * (2 * part + 1) / (2 * parts)) % core_period_ps);
+    end
+    foreach (release_phases[i]) listed = {listed, $sformatf(" %0d", release_phases[i])};
+    $display("idle resets: %0d crossings of fabric edges %0d to %0d with the core edges leave %0d release phases, at%s ps",
+             cuts.size(), first, last, release_phases.size(), listed);
+  endfunction
+
+  // Time in whole ps, rounded by the cast. Verilator gives $realtime * 1000.0 as whole ns
+  // times 1000, so the time is passed in as a value first.
+  function automatic longint time_ps(realtime at);
+    return longint'(at * 1000.0);
+  endfunction
+
+  // Phase of a time in the core period, in ps from the last rising core edge
+  function automatic int core_phase(longint at_ps);
+    longint phase = (at_ps - core_origin_ps) % core_period_ps;
+    return int'(phase < 0 ? phase + core_period_ps : phase);
+  endfunction
+
+  // One trial: a fabric reset of minimum length whose release edge H has the given phase in the
+  // core period, and the last beat E on the k-th core edge after H. The low phase of clk_fabric
+  // after the assertion is stretched to set the phase, which lengthens the reset by less than
+  // a core period. Returns the offset of E from H as measured at the ports, or a negative zone.
+  task automatic fabric_release_trial(input int k, input int phase, input int lane, output int zone,
+                                      output realtime offset, output bit shown);
+    logic [31:0] first;
+    logic [31:0] data;
+    realtime release_edge;
+    realtime planned;
+    int ends_before;
+    clear_status();
+    new_stream();
+    add_rectangle(95000 + 100 * (k % 40), 200 + 300 * (lane % 8), 20, 20, 1);
+    ready_forced = 1;
+    trap_ready = 0;
+    monitor_hold = 1;
+    ends_before = work_ends;
+    zone = -1;
+    fork
+      play_stream($sformatf("fabric release %0d cycles before the last beat", k), QUIET_SHORT);
+      begin
+        longint asserted_ps;
+        int stretch;
+        do @(negedge clk_core); while (!trap_valid);
+        // Drive the reset 100 ps after the fabric edge. Driven at the edge itself, the
+        // release was seen one edge earlier by Verilator than by the other simulator.
+        @(posedge clk_fabric);
+        asserted_ps = time_ps($realtime);
+        #0.1;
+        ahb_hresetn = 0;
+        stretch = phase - core_phase(asserted_ps + (fabric_reset_cycles + 1) * fabric_period_ps);
+        if (stretch < 0) stretch += core_period_ps;
+        fabric_stretch_ps = stretch;
+        planned = (asserted_ps + (fabric_reset_cycles + 1) * fabric_period_ps + stretch) / 1000.0;
+        fork
+          begin
+            bit error;
+            repeat (fabric_reset_cycles) @(posedge clk_fabric);
+            #0.1;
+            ahb_hresetn = 1;
+            ahb_access(0, REG_STATUS, 0, 3'd2, first, error, 1);
+            release_edge = address_phase_end;
+            reset_end_fabric = fabric_cycles;
+            if (error) fail("ERROR response to STATUS in the first cycle after the fabric reset");
+          end
+          begin
+            #(planned + (core_period_ps - phase) / 1000.0 + (k - 1) * core_period - core_period / 2 - $realtime);
+            trap_ready = 1;
+          end
+        join
+      end
+    join
+    ready_forced = 0;
+    repeat (8) @(posedge clk_fabric);
+    read_register(REG_STATUS, data);
+    monitor_hold = 0;
+    shown = data[4];
+    wait_control_settled("fabric release near the end of work");
+
+    // Judge the trial by the measured offset alone
+    if (work_ends != ends_before + 1) begin
+      fail($sformatf("fabric release trial %0d: %0d ends of work seen, expected one", k, work_ends - ends_before));
+      return;
+    end
+    if (fabric_high_edge != release_edge || release_edge != planned)
+      fail($sformatf("fabric release trial %0d: first edge with ahb_hresetn high at %0.3f ns, the first access ended at %0.3f ns, planned %0.3f ns",
+                     k, fabric_high_edge, release_edge, planned));
+    if (core_phase(time_ps(release_edge)) != phase)
+      fail($sformatf("fabric release trial %0d: H has phase %0d ps, planned %0d ps", k,
+                     core_phase(time_ps(release_edge)), phase));
+    offset = last_end_time - fabric_high_edge;
+    zone = offset < fabric_drop_last ? 0 : (offset >= fabric_keep_first ? 2 : 1);
+    if (first[4:0] !== 0) fail($sformatf("STATUS %08h in the first cycle after the fabric reset", first));
+    if (zone == 0 && shown)
+      fail($sformatf("fabric release trial %0d: DONE set for a last beat %0.2f core cycles after H", k, offset / core_period));
+    if (zone == 2 && !shown)
+      fail($sformatf("fabric release trial %0d: DONE clear for a last beat %0.2f core cycles after H", k, offset / core_period));
+  endtask
+
+  // Sweep the release of a fabric reset of minimum length over the last beat of a batch: a
+  // coarse sweep of E from before H to past the window, then every release phase for each
+  // whole number of core cycles near the two bounds
   task automatic check_fabric_release_sweep();
     int zone_count[3];
     int middle_set = 0;
-    realtime lowest = 1.0e9;
-    realtime highest = -1.0e9;
+    int trials = 0;
+    int fine_first = int'($floor(fabric_drop_last / core_period));
+    int fine_last = int'($ceil(fabric_keep_first / core_period)) + FABRIC_FINE_MARGIN;
     realtime latest_clear = -1.0e9;
     realtime earliest_set = 1.0e9;
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int k = FABRIC_SWEEP_FIRST; k <= FABRIC_SWEEP_LAST; k++) begin
-        logic [31:0] first;
-        logic [31:0] data;
-        realtime release_edge;
-        realtime offset;
-        int ends_before;
+    realtime lowest = 1.0e9;
+    realtime highest = -1.0e9;
+    set_release_phases();
+    for (int k = FABRIC_SWEEP_FIRST; k <= (fine_last > FABRIC_SWEEP_LAST ? fine_last : FABRIC_SWEEP_LAST); k++) begin
+      bit fine = k >= fine_first && k <= fine_last;
+      for (int p = 0; p < (fine ? release_phases.size() : 1); p++) begin
         int zone;
-        clear_status();
-        new_stream();
-        add_rectangle(95000 + 100 * k, 200 + 300 * pass, 20, 20, 1);
-        ready_forced = 1;
-        trap_ready = 0;
-        monitor_hold = 1;
-        ends_before = work_ends;
-        fork
-          play_stream($sformatf("fabric release %0d cycles before the last beat", k));
-          begin
-            realtime planned;
-            do @(negedge clk_core); while (!trap_valid);
-            // Drive the reset 100 ps after the fabric edge. Driven at the edge itself, the
-            // release was seen one edge earlier by Verilator than by the other simulator.
-            repeat (1 + (k + 2 * pass) % 3) @(posedge clk_fabric);
-            #0.1;
-            ahb_hresetn = 0;
-            planned = $realtime - 0.1 + (RESET_FABRIC_CYCLES + 1) * fabric_period;
-            fork
-              begin
-                bit error;
-                repeat (RESET_FABRIC_CYCLES) @(posedge clk_fabric);
-                #0.1;
-                ahb_hresetn = 1;
-                ahb_access(0, REG_STATUS, 0, 3'd2, first, error, 1);
-                release_edge = address_phase_end;
-                reset_end_fabric = fabric_cycles;
-                if (error) fail("ERROR response to STATUS in the first cycle after the fabric reset");
-              end
-              begin
-                #(planned + (k - 1) * core_period - $realtime);
-                @(negedge clk_core);
-                trap_ready = 1;
-              end
-            join
-          end
-        join
-        ready_forced = 0;
-        repeat (8) @(posedge clk_fabric);
-        read_register(REG_STATUS, data);
-        monitor_hold = 0;
-
-        // Judge the trial by the measured offset alone
-        if (work_ends != ends_before + 1) begin
-          fail($sformatf("fabric release trial %0d: %0d ends of work seen, expected one", k, work_ends - ends_before));
-          continue;
-        end
-        if (fabric_high_edge != release_edge)
-          fail($sformatf("fabric release trial %0d: first edge with ahb_hresetn high at %0.3f ns, the first access ended at %0.3f ns",
-                         k, fabric_high_edge, release_edge));
-        offset = last_end_time - fabric_high_edge;
+        realtime offset;
+        bit shown;
+        int phase = release_phases[fine ? p : (k - FABRIC_SWEEP_FIRST) % release_phases.size()];
+        fabric_release_trial(k, phase, trials, zone, offset, shown);
+        trials++;
+        if (zone < 0) continue;
+        zone_count[zone]++;
+        if (zone == 1) middle_set += shown;
         if (offset < lowest) lowest = offset;
         if (offset > highest) highest = offset;
-        zone = offset <= FABRIC_DROPS_LAST * core_period ? 0 : (offset >= FABRIC_KEEPS_FIRST * core_period ? 2 : 1);
-        zone_count[zone]++;
-        if (first[4:0] !== 0) fail($sformatf("STATUS %08h in the first cycle after the fabric reset", first));
-        if (zone == 0 && data[4])
-          fail($sformatf("fabric release trial %0d: DONE set for a last beat %0.1f core cycles after H", k,
-                         offset / core_period));
-        if (zone == 2 && !data[4])
-          fail($sformatf("fabric release trial %0d: DONE clear for a last beat %0.1f core cycles after H", k,
-                         offset / core_period));
-        if (zone == 1) middle_set += data[4];
-        if (offset > (FABRIC_DROPS_LAST - 4) * core_period && offset < (FABRIC_KEEPS_FIRST + 2) * core_period)
-          $display("idle resets: fabric release trial %0d, last beat %0.2f core cycles after H, DONE %b", k,
-                   offset / core_period, data[4]);
-        if (data[4] && offset < earliest_set) earliest_set = offset;
-        if (!data[4] && offset > latest_clear) latest_clear = offset;
-        wait_control_settled("fabric release near the end of work");
+        if (shown && offset < earliest_set) earliest_set = offset;
+        if (!shown && offset > latest_clear) latest_clear = offset;
       end
     end
-    $display("idle resets: fabric release sweep, last beat %0.1f to %0.1f core cycles after H", lowest / core_period,
-             highest / core_period);
-    $display("idle resets: %0d trials up to H + %0d, %0d between, %0d from H + %0d (DONE set in %0d of those between)",
-             zone_count[0], FABRIC_DROPS_LAST, zone_count[1], zone_count[2], FABRIC_KEEPS_FIRST, middle_set);
+    $display("idle resets: fabric release sweep of %0d trials, %0d phases for E from H + %0d to H + %0d core cycles, last beat %0.1f to %0.1f core cycles after H",
+             trials, release_phases.size(), fine_first, fine_last, lowest / core_period, highest / core_period);
+    $display("idle resets: %0d trials below H + %0.2f core cycles, %0d between, %0d from H + %0.2f (DONE set in %0d of those between)",
+             zone_count[0], fabric_drop_last / core_period, zone_count[1], zone_count[2], fabric_keep_first / core_period,
+             middle_set);
     $display("idle resets: DONE clear up to %0.2f and set from %0.2f core cycles after H", latest_clear / core_period,
              earliest_set / core_period);
     if (zone_count[0] == 0 || zone_count[1] == 0 || zone_count[2] == 0)
@@ -2302,13 +2708,21 @@ module mcd_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.1765;
+    // Keep each half period on the 1 ps grid, as the simulator would, so that the edges fall
+    // where the phase arithmetic puts them
+    core_period_ps = 2 * int'($floor(core_period * 500.0 + 0.5));
+    core_period = core_period_ps / 1000.0;
+    core_origin_ps = core_period_ps / 2;
     // Run the fabric clock 0.05% slow. At 1 ps resolution 2.3529 ns is exactly twice the core
     // period, which would lock the phase between the clocks for the whole run.
     fabric_period = 2.354;
+    fabric_period_ps = 2354;
+    fabric_stretch_ps = 0;
     void'($urandom(seed));
     fabric_phase = $urandom_range(0, 999) * fabric_period / 1000.0;
     $display("test %s, seed %0d, clk_core %0.4f ns, clk_fabric %0.4f ns with phase %0.3f ns",
              test_name, seed, core_period, fabric_period, fabric_phase);
+    set_windows();
 
     // Idle inputs
     clk_core = 0;
@@ -2386,7 +2800,13 @@ module mcd_tb;
       forever #(core_period / 2) clk_core = ~clk_core;
       begin
         #(fabric_phase);
-        forever #(fabric_period / 2) clk_fabric = ~clk_fabric;
+        forever begin
+          #(fabric_period / 2) clk_fabric = ~clk_fabric;
+          if (!clk_fabric && fabric_stretch_ps > 0) begin
+            #(fabric_stretch_ps / 1000.0);
+            fabric_stretch_ps = 0;
+          end
+        end
       end
     join_none
 
