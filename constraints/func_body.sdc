@@ -96,3 +96,11 @@ set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to 
 set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+# Core reset and copy toggle lanes
+# Bound the wires of core_reset and of the copy toggle into the fabric synchronizer to half a
+# core period each, because the toggle changes one core cycle after the reset and the fabric
+# side must see the reset no later than the toggle, so the two wires must differ by less than
+# one core period. The bound of the crossings alone would let them differ by a whole period.
+set lane_bound [expr {int($core_period / 2)}]
+set_max_delay $lane_bound -ignore_clock_latency -from [get_cells {u_reset_sync.core_reset* u_cdc.snapshot_toggle*}] -to [get_cells u_cdc.u_sync_fabric.stage*]

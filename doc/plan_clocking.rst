@@ -531,8 +531,10 @@ paths between the clocks are bounded to one core period. The drop of a copy that
 reset makes the fabric side take again needs more than that bound. ``core_reset`` must reach
 the first flop of ``u_sync_fabric`` no later than the copy toggle, which changes one core cycle
 after it, so the delays of the two wires must differ by less than ``Tc`` less the flop's
-aperture. With both wires short against ``Tc`` this holds at both grades, but the bound of one
-core period alone does not ensure it.
+aperture. The bound of one core period alone does not ensure that, so the functional
+constraints bound both wires to half a core period, from the launching flop to the first
+synchronizer flop. Their difference then stays under ``Tc / 2`` plus the skew between the two
+launching flops, at both grades.
 
 .. list-table::
    :header-rows: 1

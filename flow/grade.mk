@@ -27,7 +27,8 @@ grade-sdc:
 	    grep "^handoff: wrote" $(GRADE_RESOLVED)/logs/handoff_$$name.log || exit 1; \
 	done
 	python3 flow/grade_sdc_diff.py $(GRADE_RESOLVED)/mcd_func_slow.sdc $(GRADE_RESOLVED)/mcd_func_1g_slow.sdc
-	python3 flow/grade_sdc_diff.py $(GRADE_RESOLVED)/mcd_shift_slow.sdc $(GRADE_RESOLVED)/mcd_shift_1g_slow.sdc
+	python3 flow/grade_sdc_diff.py $(GRADE_RESOLVED)/mcd_shift_slow.sdc $(GRADE_RESOLVED)/mcd_shift_1g_slow.sdc \
+	    $(GRADE_RESOLVED)/mcd_func_slow.sdc $(GRADE_RESOLVED)/mcd_func_1g_slow.sdc
 
 # Move the vertex stream's input budget in a copy of the resolved 1 GHz set, and expect the
 # comparison to fail, because that budget does not follow from the core period
