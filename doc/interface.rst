@@ -279,7 +279,8 @@ once their new values have crossed (see the specification, section Resets).
        ``[4] DONE``: sticky, set when the channel goes idle after work, cleared by writing 1
        (see Idle notice).
        ``[8] BUSY`` (RO) the core holds an open batch or work in flight.
-       ``[9] CORE_RESET`` (RO) the core domain is in reset.
+       ``[9] CORE_RESET`` (RO) the core domain is in reset, seen within ``3 Tf`` of each
+       change of the core reset. After a core reset it clears before ``PENDING`` does.
        ``[10] PENDING`` (RO) a control word or command is still crossing to the core. It is
        set from the cycle after a write of ``CTRL`` or ``CMD``, after ``ahb_hresetn`` and
        during a core reset. Once it reads 0, the core holds the value of ``CTRL`` and has
@@ -357,7 +358,13 @@ bits.
 
 The cases below count from the rising edge ``E`` of ``clk_core`` at which the last trapezoid or
 abort beat of the work moves on the trapezoid stream, and a read counts from the fabric edge at
-which its address phase ends. The figures are derived in the specification (Pinfish-MCD
+which its address phase ends. Work ends with a trapezoid beat when its last output beat is a
+trapezoid of the last polygon taken on the vertex stream by edge ``E + 1``. All other work, which
+is work that ends with an abort beat, work in which another polygon follows the last output
+polygon on the vertex stream by edge ``E + 1``, and work whose polygons were all rejected, is
+timed from the first read that shows ``BUSY`` clear. Only reads that end more than
+``2 Tc + 4 Tf`` after the first beat of the work, or after a read that showed ``BUSY`` set, count
+as showing ``BUSY`` clear. The figures are derived in the specification (Pinfish-MCD
 specification, section Idle notice), and their values at both grades are in Timing at both
 grades.
 
@@ -367,30 +374,41 @@ grades.
 
    * - Case
      - Outcome
-   * - Work ends, nothing follows
-     - No read whose address phase ends within ``4 Tc + 3 Tf`` after ``E`` shows ``DONE``, and
-       every read that ends ``8 Tc + 9 Tf`` or more after ``E`` shows it. In between, the first
-       read that shows it depends on the phase of the clocks.
-   * - The first beat of the next polygon is accepted at edge ``E + 2`` or later, after a
-       batch that was closed
+   * - Work with an output beat ends, nothing follows
+     - No read whose address phase ends within ``4 Tc + 3 Tf`` after ``E`` shows ``DONE``, or
+       within ``5 Tc + 3 Tf`` when the last beat is a trapezoid that takes the low half of
+       ``TRAPEZOIDS`` from 0xFFFF to zero.
+   * - Work that ends with a trapezoid beat, nothing follows
+     - Every read that ends ``8 Tc + 9 Tf`` or more after ``E`` shows ``DONE``. Before that, the
+       first read that shows it depends on the phase of the clocks.
+   * - Any work, nothing follows, no reset
+     - Every read that ends ``6 Tc + 7 Tf`` or more after the first read that shows ``BUSY``
+       clear shows ``DONE``. This is the only upper bound for work that does not end with a
+       trapezoid beat, because the core can stay busy for many cycles after an abort beat
+       while it drops the rest of the abandoned polygon.
+   * - The first beat of the next polygon is accepted at edge ``E + 2`` or later, after work
+       that ends with a trapezoid beat in a batch that was closed
      - The core goes idle between the two, and ``DONE`` sets for the earlier work.
-   * - The first beat of the next polygon is accepted at edge ``E + 1``
+   * - The first beat of the next polygon is accepted at edge ``E + 1``, after work that ends
+       with a trapezoid beat
      - ``DONE`` may or may not set for the earlier work.
    * - The first beat of the next polygon is accepted at edge ``E`` or earlier
-     - The core stays busy, and ``DONE`` does not set until the later work ends.
+     - The core stays busy, and ``DONE`` does not set until the later work ends. When the later
+       polygon brings no output beat, the combined work is timed from ``BUSY``.
+   * - The first beat of the next polygon is accepted after a read that shows ``BUSY`` clear,
+       after any work
+     - The core goes idle between the two, and ``DONE`` sets for the earlier work. After work
+       that ends with an abort beat, no edge counted from ``E`` gives this, and a beat at
+       ``E + 2`` can still join the earlier work.
    * - A batch stays open (no ``batch_end``, ``FLUSH`` or timeout)
      - ``BUSY`` stays high, so ``DONE`` does not set.
-   * - Work ends without a beat at its end, because every polygon of it was rejected (a batch
-       of such polygons may be closed by ``batch_end``, ``FLUSH`` or the timeout)
-     - ``DONE`` sets as for other work. Every read that ends ``6 Tc + 7 Tf`` or more after the
-       first read that shows ``BUSY`` clear shows it. Reads that end within ``2 Tc + 4 Tf``
-       after the first beat of the work do not count as showing ``BUSY`` clear, unless a read
-       before them showed it set.
 
 The gap cases count core edges and are the same at both grades. ``DONE`` depends only on the
-core's busy flag, which is high from two cycles after the first accepted beat of a batch until
-two or three cycles after its last trapezoid or abort beat has moved, including while
-``trap_ready`` is held low and while a polygon is only part way in at the port.
+core's busy flag, which is high from two cycles after the first accepted beat of a batch,
+including while ``trap_ready`` is held low and while a polygon is only part way in at the port.
+For work that ends with a trapezoid beat it falls two or three cycles after that beat has moved.
+After an abort beat it falls at least two cycles later, once the rest of the abandoned polygon
+has been dropped, and after a rejected polygon at least five cycles after its last beat.
 ``STATUS.BUSY`` shows the flag through a synchronizer, so a read whose address phase ends more
 than ``2 Tc + 4 Tf`` after the first beat, and before the last beat moves, reads ``BUSY`` set. A
 read that shows ``DONE`` shows ``BUSY`` clear, unless later work has begun.
@@ -413,36 +431,61 @@ between two core edges is compared as a time. Core cycles are given where they a
      - Formula
      - 850 MHz
      - 1 GHz
-   * - No read shows ``DONE`` that ends this soon after ``E``
+   * - No read shows ``DONE`` that ends this soon after ``E``, any work with an output beat
      - ``4 Tc + 3 Tf``
      - 11.76 ns, 10 cycles
      - 11.06 ns
-   * - Every read that ends this long after ``E`` shows ``DONE``
+   * - The same, last beat a trapezoid that wraps the low half of ``TRAPEZOIDS``
+     - ``5 Tc + 3 Tf``
+     - 12.94 ns, 11 cycles
+     - 12.06 ns
+   * - Every read that ends this long after ``E`` shows ``DONE``, work that ends with a
+       trapezoid beat
      - ``8 Tc + 9 Tf``
      - 30.59 ns, 26 cycles
      - 29.18 ns
    * - Every read that ends this long after the first read with ``BUSY`` clear shows ``DONE``,
-       for work without a final beat
+       any work with no reset
      - ``6 Tc + 7 Tf``
      - 23.53 ns, 20 cycles
      - 22.47 ns
-   * - ``rst_core_n`` low at ``S``, ``DONE`` sets from
+   * - ``rst_core_n`` low at ``S``, ``DONE`` never sets up to, any work with an output beat,
+       or with a vertex beat at ``A``
+     - ``E + 1``, ``A + 4``
+     - ``E + 1``, ``A + 4``
+     - ``E + 1``, ``A + 4``
+   * - ``rst_core_n`` low at ``S``, ``DONE`` sets from, work that ends with a trapezoid beat
      - ``E + 7 Tc + 7 Tf``
      - ``E + 21``
      - ``E + 24``
-   * - Last beat after ``H``, ``DONE`` never sets up to
+   * - ``rst_core_n`` low at ``S``, ``DONE`` sets from, after the end of the first read with
+       ``BUSY`` clear, any work
+     - ``5 Tc + 5 Tf``
+     - 17.65 ns, 15 cycles
+     - 16.76 ns
+   * - Last beat after ``H``, no ``DONE`` visible after the reset up to, work that ends with a
+       trapezoid beat
      - ``7 Tf - 2 Tc``
      - 14.12 ns, 12 cycles
      - 14.47 ns
-   * - Last beat after ``H``, ``DONE`` always sets from
+   * - Last output beat after ``H``, ``DONE`` always sets from, any work
      - ``7 Tf + Tc``
      - 17.65 ns, 15 cycles
      - 17.47 ns
-   * - Last beat after ``rst_core_n`` rises, with the core in reset at ``H``, ``DONE`` sets
-       from
+   * - Vertex beat accepted after ``H``, ``DONE`` always sets from, any work
+     - ``7 Tf - 2 Tc``
+     - 14.12 ns, 12 cycles
+     - 14.47 ns
+   * - Last output beat after ``rst_core_n`` rises, with the core in reset at ``H``, ``DONE``
+       sets from
      - ``5 Tc + 4 Tf``
      - 15.29 ns, 13 cycles
      - 14.41 ns
+   * - Vertex beat accepted after ``rst_core_n`` rises, with the core in reset at ``H``,
+       ``DONE`` sets from
+     - ``2 Tc + 4 Tf``
+     - 11.76 ns, 10 cycles
+     - 11.41 ns
    * - Every read that ends later than this after the first beat, and before the last beat
        moves, shows ``BUSY``
      - ``2 Tc + 4 Tf``
@@ -480,27 +523,35 @@ Requests that meet
        This holds for ``DONE`` as for the error bits.
    * - The channel goes idle while ``ahb_hresetn`` is asserted, or just after it
      - Let ``H`` be the rising edge of ``clk_fabric`` at which ``ahb_hresetn`` is first seen
-       high, with ``rst_core_n`` high from before ``H``. Work whose last beat moves at or before
-       ``H + 7 Tf - 2 Tc`` does not set ``DONE``, and work whose last beat moves at or after
-       ``H + 7 Tf + Tc`` does. In between, ``DONE`` may or may not set. When ``rst_core_n`` is
-       still low at ``H``, work sets ``DONE`` when its last beat moves at or after both
-       ``H + 7 Tf + Tc`` and ``5 Tc + 4 Tf`` after ``rst_core_n`` rises. Work of rejected
-       polygons alone that ends just after the core reset may lose its notice.
-   * - ``rst_core_n`` asserted while the core is busy, so that ``core_reset`` rises at or
-       before edge ``E + 3``, or with no work at all
+       high, with ``rst_core_n`` high from before ``H``. Work that ends with a trapezoid beat at
+       or before ``H + 7 Tf - 2 Tc`` sets no ``DONE`` that is visible after the reset. Any work
+       whose last output beat moves at or after ``H + 7 Tf + Tc``, or with a vertex beat
+       accepted at or after ``H + 7 Tf - 2 Tc``, sets ``DONE``. Otherwise ``DONE`` may or may
+       not set, which includes work of rejected polygons alone whose beats all came before
+       ``H + 7 Tf - 2 Tc``, even though ``BUSY`` reads clear after the reset. When
+       ``rst_core_n`` is still low at ``H``, work sets ``DONE`` when its last output beat moves
+       at or after both ``H + 7 Tf + Tc`` and ``5 Tc + 4 Tf`` after ``rst_core_n`` rises, or
+       when it has a vertex beat accepted at or after both ``H + 7 Tf - 2 Tc`` and
+       ``2 Tc + 4 Tf`` after ``rst_core_n`` rises.
+   * - ``rst_core_n`` asserted while the core is busy, so that ``S`` is at or before edge
+       ``E + 1``, or at or before ``A + 4`` for a vertex beat of the work accepted at ``A``, or
+       with no work at all
      - ``DONE`` does not set. A fall of ``BUSY`` that a core reset causes is never taken
        for finished work.
    * - ``rst_core_n`` asserted near the end of work
      - Let ``S`` be the first rising edge of ``clk_core`` at which ``rst_core_n`` is low.
-       For ``S`` up to ``E + 1``, ``DONE`` does not set. For ``S`` at or after
-       ``E + 7 Tc + 7 Tf``, ``DONE`` sets. In between, ``DONE`` may or may not set.
+       For ``S`` up to ``E + 1``, ``DONE`` does not set. For work that ends with a trapezoid
+       beat and ``S`` at or after ``E + 7 Tc + 7 Tf``, ``DONE`` sets. For any work and ``S`` at or
+       after ``5 Tc + 5 Tf`` after the end of the first read that shows ``BUSY`` clear, ``DONE``
+       sets. In between, ``DONE`` may or may not set.
    * - A core reset after an error bit was set and cleared by software
      - The reset can make the fabric side take the last counter copy again, and an error flag
        of that copy sets its bit once more. The idle flag of such a copy is dropped, so
        ``DONE`` is not set again.
    * - The first access after either reset
-     - It is taken as after any other cycle. ``DONE`` reads 0 after ``ahb_hresetn``, and keeps
-       its value over a core reset alone.
+     - It is taken as after any other cycle. ``DONE`` reads 0 after ``ahb_hresetn``. A core
+       reset alone does not clear ``DONE`` and never sets it by itself, but the notice of work
+       that ended shortly before the reset can still set ``DONE`` while the core is in reset.
    * - ``CLEAR`` while a counter counts
      - Every counter reads zero after the command has crossed. Events in the cycle in which
        the core applies it are lost.

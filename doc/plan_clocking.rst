@@ -86,7 +86,8 @@ either reset.
      - A pending command is dropped. One that the core was already taking may still be
        applied.
    * - ``STATUS``
-     - ``CORE_RESET`` and ``PENDING`` are set until the word has been sent again.
+     - ``CORE_RESET`` is set from within ``3 Tf`` after ``core_reset`` rises until within
+       ``3 Tf`` after it falls. ``PENDING`` stays set until the word has been sent again.
      - Errors of the first counter copy after the reset do not set the sticky bits.
 
 The core has the word that ``CTRL`` holds within 20 fabric cycles after the later of the two
@@ -125,9 +126,11 @@ at both grades.
        that the reset makes it take again has been taken (see Idle pulse).
    * - ``ahb_hresetn``
      - 6 ``clk_fabric`` cycles (14.1 ns) at both grades
-     - The fabric registers need one edge. When both resets start together, the core clears
-       its acknowledge, copy toggle and busy flag within ``4 Tc`` and the fabric
-       synchronizers show them within a further ``3 Tf``. That is ``4 Tc + 3 Tf``, 5 fabric
+     - The fabric registers need one edge. When both resets start together, the core reset
+       clears the copy toggle and busy flag within ``4 Tc``. The acknowledge is not cleared by
+       the core reset, but falls within ``4 Tc`` of the first fabric reset edge, once the
+       reset has withdrawn the request. The fabric synchronizers show all three within a
+       further ``3 Tf``. That is ``4 Tc + 3 Tf``, 5 fabric
        cycles at 850 MHz and 4.7 at 1 GHz, and one cycle or more is left as margin.
        Handshakes that a fabric reset cuts short are covered separately by the 7-cycle wait
        after release (see Control word), so a fabric reset alone would need one cycle.
@@ -172,7 +175,7 @@ word could reach the core as 1,536. The rules that prevent this are:
 After ``ahb_hresetn``, with the core out of reset, the word is loaded at ``H + 7 Tf``, where
 ``H`` is the first fabric edge that sees ``ahb_hresetn`` high. It is requested one cycle later
 and taken within ``4 Tc``, so the core holds it by ``H + 8 Tf + 4 Tc``. ``PENDING`` falls when
-the handshake is back at rest, ``9 Tf + 4 Tc`` after that, and a read shows it one cycle later,
+the handshake is back at rest, ``8 Tf + 4 Tc`` after that, and a read shows it one cycle later,
 by ``H + 17 Tf + 8 Tc``. After ``rst_core_n`` the slowest case is a word whose request was under
 way when the reset began. The core takes it on the edge after ``core_reset`` falls, by ``4 Tc``
 after ``rst_core_n`` rises, the handshake ends ``4 Tc + 8 Tf`` later, and the word is then sent
@@ -273,12 +276,29 @@ next one has taken the work:
   beat, so the flag stays high while ``trap_ready`` is held low.
 
 A beat taken at edge ``A`` raises ``ingest_busy`` at ``A + 1`` and ``core_busy`` at ``A + 2``.
-After the last beat of the work, the emitter is empty, the sweep lowers its flag at ``E + 1``
-and ``core_busy`` falls at edge ``D``, which is ``E + 2`` or ``E + 3``. Ingest lowers its flag
-two cycles after the sweep reports the end token. When the last beat leaves the emitter as
-soon as it is offered, that is the later flag and ``D`` is ``E + 3``. When the last beat has
-waited in the emitter, because ``trap_ready`` was low or beats were queued ahead of it, ingest
-has already lowered its flag and ``D`` is ``E + 2``.
+The beat passes the input buffer and both stages before ingest can lower its flag, so
+``core_busy`` falls no earlier than ``A + 5``. The emitter keeps the sweep busy until the last
+output beat moves at ``E``, so ``core_busy`` falls at an edge ``D`` no earlier than ``E + 2``.
+
+When the last beat is a trapezoid and ingest has nothing else to do, the sweep lowers its flag
+at ``E + 1`` and ``D`` is ``E + 2`` or ``E + 3``. Ingest lowers its flag two cycles after the
+sweep reports the end token. When the last beat leaves the emitter as soon as it is offered,
+that is the later flag and ``D`` is ``E + 3``. When the last beat has waited in the emitter,
+because ``trap_ready`` was low or beats were queued ahead of it, ingest has already lowered
+its flag and ``D`` is ``E + 2``.
+
+``D`` comes later in two cases, and then it cannot be bounded from ``E``:
+
+* The last beat is an abort beat. After the abort the sweep still drops the remaining heads of
+  the abandoned polygon, one a cycle, and then takes the end token. When the last polygon of a
+  closed batch is abandoned at the insert of its last head pair, the abort beat moves at
+  ``E`` three cycles after the abort starts, the two heads are dropped meanwhile, the end
+  token is taken in the cycle after ``E``, and ``D`` is ``E + 4``. A polygon of 80 heads that
+  is abandoned at its 17th insert leaves 48 heads to drop, and ``D`` is ``E + 50`` or later.
+* Ingest is still busy with a polygon that produces no output beat. Such a polygon is one
+  that ingest rejects, and it keeps ``core_busy`` high until at least five cycles after its
+  last beat is taken. A polygon with a vertex count of 2,000 and ``last`` clear on its first
+  beat, for example, holds ``input_mid`` until its last beat.
 
 ``STATUS.BUSY`` follows through the fabric synchronizer within ``3 Tf``. A read whose address
 phase ends more than ``2 Tc + 4 Tf`` after the first beat of the work, and before its last beat
@@ -314,11 +334,26 @@ to ``E + 2``, and when the low half of ``TRAPEZOIDS`` wraps with it, its carry i
      - ``E + 3``
      - ``E + 4``
 
-``N`` therefore lies from ``E + 3`` to ``E + 4``, and a wrap never moves it past ``E + 4``. An abort
-beat brings no count event, and its ``N`` is ``D + 1``. The reference model gives the cycle of
+When the work ends with a trapezoid beat while ingest has nothing else to do, ``N`` therefore
+lies from ``E + 3`` to ``E + 4``, and a wrap never moves it past ``E + 4``. The reference
+model gives the cycle of
 each pulse (``run`` with a list for ``notices``), which is the cycle that ends at ``N``. It is
 ``E + 4`` for every trace case that ends in an idle core, except ``traffic``, whose last beat
 met a queue in the emitter and whose pulse ends at ``E + 3``.
+
+The event of an abort beat (``TABLE_ERRORS``) reaches its counter by ``E`` and its carry is done
+by ``E + 1``. In general ``N`` is ``D + 1``, or ``D + 2`` when a carry is pending in the cycle
+after ``D``, because every event pulse of ingest and the sweep comes in a cycle in which its
+unit is busy. ``N`` therefore lies from ``E + 3`` to ``D + 2`` for any work with an output beat,
+and is ``A + 6`` or later for any beat of the work taken at ``A``.
+
+The windows that count from ``E`` need ``N`` at ``E + 4`` at the latest. They apply to work that
+ends with a trapezoid beat, which is work whose last output beat at ``E`` is a trapezoid of the
+last polygon taken on the vertex stream by edge ``E + 1``. No polygon after it can then hold
+ingest busy, and polygons before it have left ingest long before ``E``. Every other piece of
+work is timed from reads of ``BUSY`` (see Other work). That covers work whose last output beat
+is an abort beat, work in which another polygon follows the last output polygon on the vertex
+stream by edge ``E + 1``, and work whose polygons were all rejected.
 
 A core reset clears ``core_work`` and ``idle_seen``, so a fall of the busy flag that the reset
 causes makes no pulse. The counter copy register keeps its value over a core reset, and the
@@ -339,8 +374,8 @@ and the fabric side takes the copy at the next fabric edge ``C``, with
 is the first to show what the copy brought. The acknowledge reaches the core within ``3 Tc``,
 and the core loads the next copy at the next core edge, more than ``2 Tc`` and at most
 ``4 Tc`` after ``C``, unless a carry holds it back by a cycle. Once the core is settled, two
-loads are therefore more than ``2 Tf + 2 Tc`` and at most ``4 Tf + 4 Tc`` apart (6 to 12 core
-cycles at 850 MHz, 6.7 to 13.4 ns at 1 GHz).
+loads are therefore more than ``2 Tf + 2 Tc`` and at most ``4 Tf + 4 Tc`` apart (7 to 12 core
+cycles at 850 MHz, where ``2 Tf + 2 Tc`` is exactly 6 cycles, and 6.7 to 13.4 ns at 1 GHz).
 
 End of work
 """""""""""
@@ -349,32 +384,38 @@ The first copy that carries the notice is loaded at edge ``L1``, after ``N``. Th
 it was loaded at ``N`` or earlier, and no carry is pending in the cycle that ends at ``N`` to hold
 a load back, so ``L1`` follows within a copy period and ``L1 <= N + 4 Tc + 4 Tf``. The fabric side takes it more
 than ``2 Tf`` and at most ``4 Tf`` after ``L1``, and the read that ends one fabric cycle later
-shows ``DONE``. With ``N`` from ``E + 3`` to ``E + 4``:
+shows ``DONE``.
 
-* No read whose address phase ends at or before ``E + 4 Tc + 3 Tf`` shows ``DONE``, because
-  ``L1`` is at least ``E + 4``. With a wrap at the last beat ``N`` is ``E + 4``, and the bound is
-  ``E + 5 Tc + 3 Tf``.
-* Every read whose address phase ends at or after ``E + 8 Tc + 9 Tf`` shows ``DONE``, which is
-  ``N + 4 Tc + 4 Tf`` for the load, ``4 Tf`` for the crossing and ``Tf`` for the read, with
-  ``N`` at ``E + 4``. A wrap does not change this bound.
+* For any work with an output beat, no read whose address phase ends at or before
+  ``E + 4 Tc + 3 Tf`` shows ``DONE``, because ``N`` is at least ``E + 3`` and ``L1`` at least
+  ``E + 4``. When the last beat is a trapezoid that wraps the low half of ``TRAPEZOIDS``, ``N`` is
+  at least ``E + 4`` and the bound is ``E + 5 Tc + 3 Tf``.
+* For work that ends with a trapezoid beat, every read whose address phase ends at or after
+  ``E + 8 Tc + 9 Tf`` shows ``DONE``, which is ``N + 4 Tc + 4 Tf`` for the load, ``4 Tf`` for
+  the crossing and ``Tf`` for the read, with ``N`` at ``E + 4``. A wrap does not change this
+  bound. Other work gets the bound of Other work instead.
 
 Between the two, the first read that shows ``DONE`` depends on the phase of the clocks, on
 the copy in flight and on metastable first flops. A read that shows ``DONE`` also shows
 ``BUSY`` clear for the same end of work, because it ends after ``D + 2 Tc + 3 Tf``, while the
 last read that shows ``BUSY`` set ends by ``D + 3 Tf``.
 
-Work without a final beat
-"""""""""""""""""""""""""
+Other work
+""""""""""
 
-Work whose polygons were all rejected ends without a beat. Ingest registers the error event at
-the same edge as its last busy term, so ``core_busy`` falls at edge ``B``, two edges after the
-event, when the event has reached the counters. ``N`` is ``B + 1``, or ``B + 2`` when the low half
-of the error's counter wraps with the event, and every read from ``N + 4 Tc + 9 Tf`` on shows
-``DONE``. A read shows ``BUSY`` clear only when it ends after ``B + 2 Tf``. This holds for reads
-that end more than ``2 Tc + 4 Tf`` after the first beat of the work, or after a read that
-showed ``BUSY`` set, and earlier reads do not count. Every read that ends ``5 Tc + 7 Tf`` or
-more after the first read that shows ``BUSY`` clear therefore shows ``DONE``, or ``6 Tc + 7 Tf``
-with a wrap.
+Work that does not end with a trapezoid beat cannot be timed from ``E``, because ``D`` can come
+any number of cycles after it (see Busy flag). Such work is timed from the first read that
+shows ``BUSY`` clear. Only reads that end more than ``2 Tc + 4 Tf`` after the first beat of the
+work, or after a read that showed ``BUSY`` set, count, and earlier reads do not.
+
+A read shows ``BUSY`` clear only when it ends after ``D + 2 Tf``, and ``N`` is at most ``D + 2``.
+Every read from ``N + 4 Tc + 9 Tf`` on shows ``DONE``, so every read that ends ``6 Tc + 7 Tf`` or
+more after the first read that shows ``BUSY`` clear shows ``DONE``. The rule holds for any work,
+including work that ends with a trapezoid beat, as long as neither reset is asserted from the
+first beat of the work until ``DONE`` shows. With a reset in that time, Fabric reset and Core
+reset near the end of work give the windows. A reset can make ``DONE`` never set for such work,
+for example when a fabric reset drops the notice of a rejected polygon taken just after it, even
+though ``BUSY`` reads clear after the reset.
 
 Gaps between work
 """""""""""""""""
@@ -385,12 +426,23 @@ therefore one settled core cycle with ``core_busy`` low, and it is counted in co
 both grades. After a closed batch ``core_busy`` is low from ``D``, and a next beat taken at
 ``A`` raises it again at ``A + 2``.
 
-* A beat taken at ``E + 2`` or later leaves ``core_busy`` low in the cycle that ends at
-  ``E + 4``, which is settled also after a wrap, so the earlier work gets its notice.
-* A beat taken at ``E`` or earlier raises ``core_busy`` at ``E + 2`` or earlier, so the flag
-  never falls and the two pieces of work count as one.
-* A beat taken at ``E + 1`` gets a notice for the earlier work only when ``D`` is ``E + 2`` and
-  no counter wraps at the last beat, because the one low cycle is then settled.
+* For any work with an output beat, a beat taken at ``E`` or earlier raises ``core_busy`` at
+  ``E + 2`` or earlier, so the flag never falls and the two pieces of work count as one. The
+  combined work is then timed as a whole, by Other work when the later polygon brings no output
+  beat.
+* For work that ends with a trapezoid beat, a beat taken at ``E + 2`` or later leaves
+  ``core_busy`` low in the cycle that ends at ``E + 4``, which is settled also after a wrap, so the
+  earlier work gets its notice.
+* For work that ends with a trapezoid beat, a beat taken at ``E + 1`` gets a notice for the
+  earlier work only when ``D`` is ``E + 2`` and no counter wraps at the last beat, because the one
+  low cycle is then settled.
+* For any work, a beat taken at an edge after a read that shows ``BUSY`` clear (counted as in
+  Other work) lets the earlier work get its notice. That read ends after ``D + 2 Tf``, so the beat
+  is taken after ``D`` and ``core_busy`` stays low until after ``D + 2``.
+
+Work that ends with an abort beat has no edge counted from ``E`` from which a next beat always
+lets ``DONE`` set. In the shortest case of Busy flag, ``D`` is ``E + 4`` and the beat must be taken
+at ``E + 3`` or later.
 
 Fabric reset
 """"""""""""
@@ -408,18 +460,26 @@ acknowledge within ``4 Tc`` of the first reset edge and its toggle shows at the 
 ``3 Tf`` later, before ``H + 6 Tf``. The acknowledge reaches the core, which loads the second
 copy at ``L2``, after ``H + 7 Tf + 2 Tc`` and by ``H + 7 Tf + 4 Tc``. A notice kept before
 ``L2`` travels in the first or second copy and is dropped, and one kept at ``L2`` or later
-travels in the third or a later one and sets ``DONE``. With ``N`` from ``E + 3`` to ``E + 4``:
+travels in the third or a later one and sets ``DONE``.
 
-* Work whose last beat moves at or before ``H + 7 Tf - 2 Tc`` never sets ``DONE``.
-* Work whose last beat moves at or after ``H + 7 Tf + Tc`` always sets ``DONE``.
-* In between, ``DONE`` may or may not set.
+* Work that ends with a trapezoid beat at ``E`` at or before ``H + 7 Tf - 2 Tc`` sets no
+  ``DONE`` that is visible after the reset, because ``N`` is at most ``E + 4``. Work that ended
+  well before the reset may have set ``DONE`` before it, and the reset clears it.
+* Any work whose last output beat moves at or after ``H + 7 Tf + Tc`` always sets ``DONE``,
+  because ``N`` is at least ``E + 3``.
+* Any work with a vertex beat taken at or after ``H + 7 Tf - 2 Tc`` always sets ``DONE``,
+  because ``N`` is at least ``A + 6``. This covers work whose polygons were all rejected.
+* Otherwise ``DONE`` may or may not set. Other work gets no bound below which it never sets,
+  because its ``N`` cannot be bounded from the ports.
 
 These bounds hold when the core is out of reset by ``H + 3 Tf - Tc``, which is the case when
 ``rst_core_n`` is high from before ``H``. When the core leaves reset later, at the edge ``X`` at
 which ``core_reset`` falls, its toggle is held at zero until then. Its first copy is loaded at
 ``X + 1`` and taken by the later of ``H + 7 Tf`` and ``X + Tc + 4 Tf``, so a notice kept at or
-after the later of ``H + 7 Tf + 4 Tc`` and ``X + 5 Tc + 4 Tf`` always sets ``DONE``. For work with
-a final beat that is ``E`` at or after the later of ``H + 7 Tf + Tc`` and ``X + 2 Tc + 4 Tf``.
+after the later of ``H + 7 Tf + 4 Tc`` and ``X + 5 Tc + 4 Tf`` always sets ``DONE``. For any work
+with an output beat that is ``E`` at or after the later of ``H + 7 Tf + Tc`` and
+``X + 2 Tc + 4 Tf``, and for any work with a vertex beat taken at ``A`` at or after the later of
+``H + 7 Tf - 2 Tc`` and ``X + 4 Tf - Tc``.
 ``X`` is the second or third core edge after ``rst_core_n`` rises. A polygon takes far longer
 than ``2 Tc + 4 Tf`` from its first beat to its last trapezoid (27 core cycles for a rectangle
 in the reference model), so only rejected polygons, whose notice comes a few cycles after their
@@ -438,17 +498,22 @@ synchronized ``core_reset`` rises at ``R``, which is ``S + 1``, or ``S + 2`` whe
 goes metastable. The core loads no copy at an edge after ``R`` and clears ``idle_seen`` at
 ``R + 1``, so the notice reaches the fabric side only in a copy loaded after ``N`` and by ``R``.
 
-* For ``S`` up to ``E + 1``, ``R`` is at most ``E + 3``, which is not after ``N``, so no copy
-  carries the notice and ``DONE`` never sets. With a wrap at the last beat, this holds up to
-  ``S = E + 2``.
+* For any work with an output beat and ``S`` up to ``E + 1``, ``R`` is at most ``E + 3``, which
+  is not after ``N``, so no copy carries the notice and ``DONE`` never sets. When the last beat is
+  a trapezoid that wraps the low half of ``TRAPEZOIDS``, this holds up to ``S = E + 2``. For any
+  work with a vertex beat taken at ``A`` it holds up to ``S = A + 4``, because ``N`` is at least
+  ``A + 6``.
 * The copy with the notice is loaded by ``N + 4 Tc + 4 Tf`` and taken by ``N + 4 Tc + 8 Tf``. The
   fabric side sees ``core_reset`` at a fabric edge after ``R + Tf`` and drops notices only from
-  the edge after that, so a copy taken by ``R + Tf`` keeps its notice. With ``N`` at most
-  ``E + 4`` and ``R`` at least ``S + 1``, ``DONE`` always sets for ``S`` at or after
-  ``E + 7 Tc + 7 Tf``. Counted in core edges that is ``S`` from ``E + 21`` at 850 MHz and from
-  ``E + 24`` at 1 GHz.
-* For ``S`` between the two, the outcome depends on the phase of the two clocks and on the copy
-  in flight, and ``DONE`` may or may not set. Either way a read that shows ``DONE`` also shows
+  the edge after that, so a copy taken by ``R + Tf`` keeps its notice. With ``R`` at least
+  ``S + 1``, ``DONE`` always sets for ``S`` at or after ``N + 3 Tc + 7 Tf``. For work that ends
+  with a trapezoid beat ``N`` is at most ``E + 4``, so that is ``S`` at or after
+  ``E + 7 Tc + 7 Tf``, or in core edges ``S`` from ``E + 21`` at 850 MHz and from ``E + 24`` at
+  1 GHz. For any work, ``N`` is before ``r + 2 Tc - 2 Tf``, where ``r`` is the end of the first
+  read that shows ``BUSY`` clear (counted as in Other work), so ``DONE`` always sets for ``S`` at
+  or after ``r + 5 Tc + 5 Tf``.
+* For ``S`` between these bounds, the outcome depends on the phase of the two clocks and on the
+  copy in flight, and ``DONE`` may or may not set. Either way a read that shows ``DONE`` also shows
   the counts of the finished work.
 
 Windows at both grades
@@ -466,42 +531,55 @@ and a bound that falls between two core edges must be compared as a time.
      - Formula
      - 850 MHz (``Tc`` 1.1765 ns)
      - 1 GHz (``Tc`` 1.000 ns)
-   * - No read shows ``DONE`` that ends this soon after ``E`` (End of work)
+   * - No read shows ``DONE`` that ends this soon after ``E``, for any work with an output
+       beat (End of work)
      - ``4 Tc + 3 Tf``
      - 11.76 ns, 10 cycles
      - 11.06 ns
-   * - The same with a wrap at the last beat
+   * - The same when the last beat is a trapezoid that wraps the low half of ``TRAPEZOIDS``
      - ``5 Tc + 3 Tf``
      - 12.94 ns, 11 cycles
      - 12.06 ns
-   * - Every read that ends this long after ``E`` shows ``DONE``, with or without a wrap (End
-       of work)
+   * - Every read that ends this long after ``E`` shows ``DONE``, for work that ends with a
+       trapezoid beat, with or without a wrap (End of work)
      - ``8 Tc + 9 Tf``
      - 30.59 ns, 26 cycles
      - 29.18 ns
-   * - Every read that ends this long after the first read with ``BUSY`` clear shows ``DONE``
-       (Work without a final beat)
-     - ``5 Tc + 7 Tf``, or ``6 Tc + 7 Tf`` with a wrap
-     - 22.35 ns, 19 cycles, or 23.53 ns, 20 cycles
-     - 21.47 ns, or 22.47 ns
-   * - Next beat that always lets ``DONE`` set, and last one that never does (Gaps between
-       work)
+   * - Every read that ends this long after the first read with ``BUSY`` clear shows ``DONE``,
+       for any work with no reset (Other work)
+     - ``6 Tc + 7 Tf``
+     - 23.53 ns, 20 cycles
+     - 22.47 ns
+   * - Next beat that always lets ``DONE`` set, and last one that never does, for work that ends
+       with a trapezoid beat (Gaps between work)
      - ``E + 2``, ``E``
      - ``E + 2``, ``E``
      - ``E + 2``, ``E``
-   * - Core reset, ``S`` up to which ``DONE`` never sets (Core reset near the end of work)
-     - ``E + 1``
-     - ``E + 1``
-     - ``E + 1``
-   * - Core reset, ``S`` from which ``DONE`` always sets
+   * - Next beat that always lets ``DONE`` set, for any work
+     - after a read with ``BUSY`` clear
+     - the same
+     - the same
+   * - Core reset, ``S`` up to which ``DONE`` never sets, for any work with an output beat, and
+       for any work with a beat taken at ``A`` (Core reset near the end of work)
+     - ``E + 1``, ``A + 4``
+     - ``E + 1``, ``A + 4``
+     - ``E + 1``, ``A + 4``
+   * - Core reset, ``S`` from which ``DONE`` always sets, for work that ends with a trapezoid
+       beat
      - ``E + 7 Tc + 7 Tf``
      - 24.71 ns, ``E + 21``
      - 23.47 ns, ``E + 24``
-   * - Fabric reset, last beat up to which ``DONE`` never sets, after ``H`` (Fabric reset)
+   * - Core reset, ``S`` from which ``DONE`` always sets, after the end of the first read with
+       ``BUSY`` clear, for any work
+     - ``5 Tc + 5 Tf``
+     - 17.65 ns, 15 cycles
+     - 16.76 ns
+   * - Fabric reset, last beat up to which no ``DONE`` is visible after the reset, after ``H``,
+       for work that ends with a trapezoid beat (Fabric reset)
      - ``7 Tf - 2 Tc``
      - 14.12 ns, 12 cycles
      - 14.47 ns
-   * - Fabric reset, last beat from which ``DONE`` always sets, after ``H``
+   * - Fabric reset, last output beat from which ``DONE`` always sets, after ``H``, for any work
      - ``7 Tf + Tc``
      - 17.65 ns, 15 cycles
      - 17.47 ns
@@ -509,6 +587,14 @@ and a bound that falls between two core edges must be compared as a time.
      - ``2 Tc + 4 Tf``
      - 11.76 ns, 10 cycles
      - 11.41 ns
+   * - Fabric reset, vertex beat from which ``DONE`` always sets, after ``H``, for any work
+     - ``7 Tf - 2 Tc``
+     - 14.12 ns, 12 cycles
+     - 14.47 ns
+   * - The same, after ``X`` when the core leaves reset later
+     - ``4 Tf - Tc``
+     - 8.24 ns, 7 cycles
+     - 8.41 ns
    * - Every read that ends later than this after the first beat, and before the last beat
        moves, shows ``BUSY`` (Busy flag)
      - ``2 Tc + 4 Tf``
