@@ -20,6 +20,8 @@ module mcd_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int TIMEOUT_MARGIN = 32;
   localparam int FLUSH_WINDOW = 150;
+  // The interface's 32 fabric cycles for PENDING, plus the access after the release, the poll's
+  // two cycles a read and the data phase of the read that shows it clear
   localparam int PENDING_LIMIT = 36;
   localparam int TRANSFER_CYCLES = 30;
   localparam int STATUS_TRIALS = 54;
@@ -53,7 +55,11 @@ module mcd_tb;
   localparam int QUIET_SHORT = 40;
 
   localparam int QUIET_END_TRIALS = 3;
+  localparam int CLEAR_END_TRIALS = 28;
+  localparam int WRAP_TEETH = 253;
+  localparam int WRAP_CHUNK = 14;
   localparam int ERROR_RESET_TRIALS = 32;
+  localparam int LATE_CORE_TRIALS = 32;
   localparam int RETAKE_TRIALS = 48;
   localparam int RETAKE_FIRST = 8;
   localparam int RETAKE_LAST = 23;
@@ -152,15 +158,20 @@ module mcd_tb;
   longint core_origin_ps;
   int fabric_stretch_ps;
 
-  // Windows of the idle notice and the resets in ns, from the core period Tc and the fabric
-  // period Tf. E is the edge of the last output beat, H the first fabric edge that sees
-  // ahb_hresetn high, and S the first core edge that sees rst_core_n low.
+  // Windows of the idle notice and the resets in ns, from the specification's formulas in the
+  // core period Tc and the fabric period Tf. E is the edge of the last output beat, H the first
+  // fabric edge that sees ahb_hresetn high, S the first core edge that sees rst_core_n low and
+  // A the edge at which a vertex beat is taken. Work that ends with a trapezoid beat of the
+  // last polygon taken is timed from E, other work from the first read with BUSY clear.
   realtime done_earliest;
   realtime done_latest;
   realtime wrap_delay;
   realtime quiet_end_limit;
   realtime fabric_drop_last;
   realtime fabric_keep_first;
+  realtime fabric_beat_keep;
+  realtime late_core_keep;
+  realtime late_core_beat_keep;
   realtime reset_kill_last;
   realtime reset_keep_first;
   realtime core_reset_low;
@@ -169,21 +180,36 @@ module mcd_tb;
   function automatic void set_windows();
     realtime tc = core_period;
     realtime tf = fabric_period;
-    done_earliest = 5 * tc + 3 * tf;
-    done_latest = 8 * tc + 9 * tf;
+
+    // DONE after E: never in a read that ends at or before the first bound, one core cycle
+    // later with a wrap of the low half of TRAPEZOIDS, and in every read from the second on
+    done_earliest = 4 * tc + 3 * tf;
     wrap_delay = WRAP_EDGES * tc;
-    quiet_end_limit = 5 * tc + 9 * tf;
+    done_latest = 8 * tc + 9 * tf;
+    quiet_end_limit = 6 * tc + 7 * tf;
+
+    // Fabric reset: E up to H + 7 Tf - 2 Tc never, E from H + 7 Tf + Tc and a vertex beat from
+    // H + 7 Tf - 2 Tc always. With rst_core_n low at H, also from 5 Tc + 4 Tf and 2 Tc + 4 Tf
+    // after rst_core_n rises.
     fabric_drop_last = 7 * tf - 2 * tc;
-    fabric_keep_first = 7 * tf;
+    fabric_keep_first = 7 * tf + tc;
+    fabric_beat_keep = 7 * tf - 2 * tc;
+    late_core_keep = 5 * tc + 4 * tf;
+    late_core_beat_keep = 2 * tc + 4 * tf;
+
+    // Core reset: S up to E + 1 never, S from E + 7 Tc + 7 Tf always
     reset_kill_last = tc;
     reset_keep_first = 7 * tc + 7 * tf;
-    core_reset_low = $ceil((8 * tc + 4 * tf) / tc) * tc;
-    fabric_reset_cycles = int'($ceil((4 * tc + 3 * tf) / tf)) + 1;
-    $display("windows: DONE after E from %0.3f to %0.3f ns (%0.2f to %0.2f core cycles), %0.3f ns more with a wrap",
-             done_earliest, done_latest, done_earliest / tc, done_latest / tc, wrap_delay);
-    $display("windows: DONE within %0.3f ns after BUSY reads clear, fabric release drops E - H below %0.3f ns and keeps it from %0.3f ns",
+
+    // Shortest resets
+    core_reset_low = 16 * tc > 8 * tf ? 16 * tc : 8 * tf;
+    fabric_reset_cycles = 6;
+
+    $display("windows: DONE after E never up to %0.3f ns (%0.3f ns with a wrap), always from %0.3f ns (%0.2f to %0.2f core cycles)",
+             done_earliest, done_earliest + wrap_delay, done_latest, done_earliest / tc, done_latest / tc);
+    $display("windows: DONE always from %0.3f ns after the first read with BUSY clear, fabric release never up to E - H %0.3f ns and always from %0.3f ns",
              quiet_end_limit, fabric_drop_last, fabric_keep_first);
-    $display("windows: core reset kills S - E up to %0.3f ns and keeps it from %0.3f ns, resets of %0.3f ns and %0d fabric cycles",
+    $display("windows: core reset never up to S - E %0.3f ns and always from %0.3f ns, resets of %0.3f ns and %0d fabric cycles",
              reset_kill_last, reset_keep_first, core_reset_low, fabric_reset_cycles);
   endfunction
 
@@ -296,6 +322,7 @@ module mcd_tb;
   realtime outstanding_from;
   int end_candidate;
   bit end_wrapped;
+  bit end_trapezoid;
   longint end_cycle;
   realtime end_time;
   realtime last_end_time;
@@ -310,6 +337,8 @@ module mcd_tb;
   int done_judged;
   int done_required;
   bit done_wrap;
+  bit done_trapezoid;
+  realtime done_busy_clear;
 
   // Trapezoid ready held by the test instead of the pattern
   bit ready_forced;
@@ -384,6 +413,7 @@ module mcd_tb;
   bit batch_closing;
   bit batch_free_start;
   int highest_batch;
+  longint batches_seen;
 
   decomposer geometry;
 
@@ -409,6 +439,7 @@ module mcd_tb;
     trapezoid_beats = 0;
     abort_beats = 0;
     highest_batch = -1;
+    batches_seen = 0;
     epoch_first_accept = -1;
     last_batch_end = 0;
     end_candidate = 0;
@@ -461,6 +492,7 @@ module mcd_tb;
       fail($sformatf("polygon %0d opened batch %0d, but fits batch %0d", group.index, batch, batch_number));
 
     if (opens) begin
+      batches_seen++;
       batch_vertices = 0;
       batch_heads = 0;
       batch_reserved = 0;
@@ -580,6 +612,7 @@ module mcd_tb;
         return;
       end
       record.index = accepted_polygons;
+      record.parsed = polygons_parsed;
       record.batch_end = beat[92];
       last_batch_end = beat[92];
       record.vlimit = vlimit_now;
@@ -725,18 +758,28 @@ module mcd_tb;
       outstanding_now = work_outstanding();
       if (outstanding_now && outstanding_from < 0) outstanding_from = $realtime;
       if (!outstanding_now) outstanding_from = -1;
+      // A next beat at E + 1 joins the two pieces of work, or leaves either outcome for DONE when
+      // the earlier one ends with a trapezoid beat and no wrap. One at E + 2 lets work that ends
+      // with a trapezoid beat get its notice, and leaves either outcome for other work.
       if (end_candidate > 0) begin
         end_candidate--;
-        if (accepted_now) begin
+        if (accepted_now && end_candidate == GAP_SHORTEST - 1) begin
           end_candidate = 0;
+          if (done_model_on && !(end_trapezoid && end_wrapped) && done_expect != 1) done_expect = 2;
+        end else if (accepted_now && !end_trapezoid) begin
+          end_candidate = 0;
+          if (done_model_on && done_expect != 1) done_expect = 2;
         end else if (end_candidate == 0) begin
           work_ends++;
-          if (done_model_on) done_work_end(end_time, end_wrapped);
+          if (done_model_on) done_work_end(end_time, end_wrapped, end_trapezoid);
         end
+      end else if (accepted_now && done_model_on) begin
+        done_next_beat();
       end
       if (moved_now && !outstanding_now && !accepted_now && last_batch_end && !resetting) begin
-        end_wrapped = low_half_wrapped(trap_data[216]);
-        end_candidate = GAP_SHORTEST - 1 + (end_wrapped ? WRAP_EDGES : 0);
+        end_wrapped = !trap_data[216] && low_half_wrapped(0);
+        end_trapezoid = !trap_data[216] && group != null && group.parsed == polygons_parsed && !parse_open;
+        end_candidate = GAP_SHORTEST;
         end_cycle = edge_cycle;
         end_time = $realtime;
         last_end_time = $realtime;
@@ -877,7 +920,7 @@ module mcd_tb;
                        status, since, expected.size(), outputs_seen));
     end
     if (!done_model_on) return;
-    judge_done(status[4]);
+    judge_done(status[4], status[8]);
 
     // The interrupt follows the enabled bits of two reads in a row that agree
     if (masked == last_masked && address_phase_end - last_masked_at <= 4 * fabric_period
@@ -887,34 +930,54 @@ module mcd_tb;
     last_masked_at = data_phase_end;
   endtask
 
-  // Judge DONE in a read against the ends of work seen at the ports
-  function automatic void judge_done(bit shown);
-    realtime latest = done_latest + (done_wrap ? wrap_delay : 0);
+  // Judge DONE in a read against the ends of work seen at the ports. Work that ends with a
+  // trapezoid beat must show DONE from E + 8 Tc + 9 Tf, other work from 6 Tc + 7 Tf after the
+  // first read after E that shows BUSY clear.
+  function automatic void judge_done(bit shown, bit busy);
     done_judged++;
-    if (done_pending >= 0 && address_phase_end - done_pending > latest) begin
+    if (done_pending >= 0 && !done_trapezoid && done_busy_clear < 0 && !busy && address_phase_end > done_pending)
+      done_busy_clear = address_phase_end;
+    if (done_pending >= 0 && ((done_trapezoid && address_phase_end - done_pending >= done_latest)
+                              || (done_busy_clear >= 0 && address_phase_end - done_busy_clear >= quiet_end_limit))) begin
       done_expect = 1;
       done_pending = -1;
     end
     if (shown && done_expect != 2) done_required++;
-    if (done_expect == 1 && !shown)
+    // A miss is reported once, and the model then takes DONE as the read shows it
+    if (done_expect == 1 && !shown) begin
       fail($sformatf("DONE clear in a read %0.3f ns after the end of work", address_phase_end - last_end_time));
+      done_expect = 2;
+    end
     if (done_expect == 0 && shown) begin
-      if (done_pending < 0)
+      if (done_pending < 0) begin
         fail("DONE set with no end of work since it was cleared");
-      else if (address_phase_end - done_pending <= done_earliest)
+        done_expect = 1;
+      end else if (address_phase_end - done_pending <= done_earliest + (done_wrap ? wrap_delay : 0)) begin
         fail($sformatf("DONE set in a read %0.3f ns after the end of work, within %0.3f ns",
-                       address_phase_end - done_pending, done_earliest));
-      else begin
+                       address_phase_end - done_pending, done_earliest + (done_wrap ? wrap_delay : 0)));
+        done_expect = 1;
+        done_pending = -1;
+      end else begin
         done_expect = 1;
         done_pending = -1;
       end
     end
   endfunction
 
-  function automatic void done_work_end(realtime at, bit wrapped);
+  function automatic void done_work_end(realtime at, bit wrapped, bit trapezoid);
     if (done_pending < 0 && done_expect != 1) begin
       done_pending = at;
       done_wrap = wrapped;
+      done_trapezoid = trapezoid;
+      done_busy_clear = -1;
+    end
+  endfunction
+
+  // A beat before the first read with BUSY clear may join other work to the next
+  function automatic void done_next_beat();
+    if (done_pending >= 0 && !done_trapezoid && done_busy_clear < 0) begin
+      if (done_expect != 1) done_expect = 2;
+      done_pending = -1;
     end
   endfunction
 
@@ -922,7 +985,7 @@ module mcd_tb;
   function automatic void done_cleared(realtime at);
     if (done_pending < 0) done_expect = 0;
     else if (at < done_pending + done_earliest - 2 * fabric_period) done_expect = 0;
-    else if (at > done_pending + done_latest + wrap_delay + 2 * fabric_period) begin
+    else if (done_trapezoid && at > done_pending + done_latest + 2 * fabric_period) begin
       done_expect = 0;
       done_pending = -1;
     end else begin
@@ -1642,7 +1705,7 @@ module mcd_tb;
       0: return accepted_polygons;
       1: return accepted_vertices;
       2: return trapezoid_beats;
-      3: return highest_batch + 1;
+      3: return batches_seen;
       4: return count_errors;
       5: return frame_errors;
       6: return heads_errors;
@@ -1659,7 +1722,7 @@ module mcd_tb;
   endfunction
 
   // The beat that just moved took TRAPEZOIDS, or TABLE_ERRORS for an abort, from 0xFFFF to
-  // 0x10000 in its low half
+  // zero in its low half
   function automatic bit low_half_wrapped(bit abort);
     return expected_count(abort ? 7 : 2) != 0 && expected_count(abort ? 7 : 2) % 32'h10000 == 0;
   endfunction
@@ -1796,7 +1859,8 @@ module mcd_tb;
           monitor_hold = 0;
           if (work_ends > 0 && last_end_time != first_end)
             fail($sformatf("gap trial %0d: the second batch ended before the read", trial));
-          if (data[4] !== (gap_achieved >= GAP_SHORTEST))
+          // A beat at E + 1 may or may not let the earlier work get its notice
+          if (gap_achieved >= GAP_SHORTEST && !data[4])
             fail($sformatf("gap trial %0d: next beat %0d cycles after the last output, DONE reads %b", trial,
                            gap_achieved, data[4]));
         end
@@ -1860,6 +1924,238 @@ module mcd_tb;
     write_register(REG_IRQ_EN, 0);
 
     check_done_race();
+    check_clear_after_end();
+    check_counter_wrap();
+  endtask
+
+  // CLEAR written around the last beat E of the work. A CLEAR that the core applies between
+  // the end of work and the copy with the notice zeroes the counters of that copy too, one
+  // applied later leaves the counts of the work under DONE until it crosses, and one applied
+  // before the trapezoid of the work was counted leaves that trapezoid alone in TRAPEZOIDS.
+  // The trial's polygon is accepted long before E, so no other count can fall behind the
+  // command. DONE stays set in every case.
+  task automatic check_clear_after_end();
+    int zero_first = 0;
+    int full_first = 0;
+    int partial_first = 0;
+    done_model_on = 1;
+    done_expect = 0;
+    done_pending = -1;
+    for (int trial = 0; trial < CLEAR_END_TRIALS; trial++) begin
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [31:0] full [8];
+      logic [31:0] after [8];
+      realtime write_end;
+      realtime done_read_at;
+      int ends_before;
+      int first_outcome = -1;
+      string outcome;
+      bit cleared = 0;
+      int order[8] = '{2, 7, 0, 1, 3, 4, 5, 6};
+      int lead = trial % 2 == 0 ? (trial / 2) % 10 - 6 : (trial / 2) % 14;
+      clear_status();
+      new_stream();
+      add_rectangle(130000 + 100 * trial, 100, 20 + trial % 7, 20, 1);
+      ready_forced = 1;
+      trap_ready = 0;
+      monitor_hold = 1;
+      ends_before = work_ends;
+      fork
+        play_stream($sformatf("CLEAR around the end of work, trial %0d", trial), QUIET_SHORT);
+        begin
+          int polls = 0;
+          bit error;
+          do @(negedge clk_core); while (!trap_valid);
+
+          // Even trials put E from six core cycles after the end W of the write's data phase to
+          // three before it, odd trials W up to 13 core cycles after E. The copies run in step
+          // with the fabric clock near a 2:1 ratio, so the wait before the write moves the copy
+          // with the notice against it from trial to trial.
+          repeat (trial % 7) @(posedge clk_fabric);
+          if (trial % 2 == 0) begin
+            @(posedge clk_fabric);
+            fork
+              begin
+                @(posedge clk_fabric);
+                ahb_access(1, REG_CMD, 32'h2, 3'd2, data, error, 1);
+              end
+              begin
+                #(3 * fabric_period - (lead + 1.5) * core_period);
+                @(negedge clk_core);
+                trap_ready = 1;
+              end
+            join
+          end else begin
+            trap_ready = 1;
+            @(work_ended);
+            repeat (lead) @(posedge clk_core);
+            ahb_access(1, REG_CMD, 32'h2, 3'd2, data, error);
+          end
+          write_end = data_phase_end;
+          if (error) fail("CLEAR around the end of work got ERROR");
+          wait (work_ends > ends_before);
+          for (int k = 0; k < 8; k++) begin
+            full[k] = expected_count(k);
+            after[k] = 0;
+          end
+          read_next(REG_STATUS, status);
+          while (!status[4] && polls < 60) begin
+            read_next(REG_STATUS, status);
+            polls++;
+          end
+          done_read_at = address_phase_end;
+
+          // Each read gives the count of the work until a copy after the command, then the
+          // count after the command
+          foreach (order[k]) begin
+            int index = order[k];
+            read_next(REG_POLYGONS + 12'(4 * index), data);
+            if (!cleared && data === full[index]) begin
+              if (k == 0) first_outcome = 2;
+              continue;
+            end
+            if (!cleared && index == 2 && data == 1 && full[index] != 1) after[2] = 1;
+            cleared = 1;
+            if (k == 0) first_outcome = after[2];
+            if (data !== after[index])
+              fail($sformatf("CLEAR around the end of work, trial %0d: counter %03h reads %0d under DONE, expected %0d, or %0d after the command",
+                             trial, REG_POLYGONS + 12'(4 * index), data, full[index], after[index]));
+          end
+          if (!status[4]) fail($sformatf("CLEAR around the end of work, trial %0d: DONE clear after %0d reads", trial, polls));
+        end
+      join
+      ready_forced = 0;
+      monitor_hold = 0;
+      case (first_outcome)
+        0: zero_first++;
+        1: partial_first++;
+        2: full_first++;
+        default: ;
+      endcase
+      outcome = first_outcome == 0 ? "zero" : "of the work";
+      if (first_outcome == 1) outcome = "the last trapezoid alone";
+      $display("idle: CLEAR trial %0d, write ended %0.2f core cycles after E, DONE read %0.2f after E, counters %s",
+               trial, (write_end - last_end_time) / core_period, (done_read_at - last_end_time) / core_period, outcome);
+      wait_control_settled("CLEAR around the end of work");
+      repeat (16) @(posedge clk_fabric);
+      restart_counts();
+      count_base[2] -= after[2];
+      for (int k = 0; k < 8; k++) expect_register(REG_POLYGONS + 12'(4 * k), expected_count(k), '1, "counter once CLEAR has crossed");
+      expect_register(REG_STATUS, STATUS_DONE, STATUS_DONE, "DONE over counters that CLEAR zeroed");
+    end
+    $display("idle: CLEAR around the end of work, the first read under DONE gave zero counters in %0d of %0d trials, the counts of the work in %0d and the last trapezoid alone in %0d",
+             zero_first, CLEAR_END_TRIALS, full_first, partial_first);
+    if (zero_first == 0 || full_first == 0)
+      fail("the CLEAR trials did not reach both sides of the copy with the notice");
+  endtask
+
+  // Sawtooth of 2 * teeth trapezoids, one chain along the bottom and one along the teeth
+  function automatic void add_sawtooth(int x, int y, int teeth, bit batch_end);
+    int xs[$] = '{x, x + 8 * teeth};
+    int ys[$] = '{y, y};
+    for (int i = 2 * teeth; i >= 0; i--) begin
+      xs.push_back(x + 4 * i);
+      ys.push_back(y + 50 + 3 * (i % 2));
+    end
+    add_polygon(xs, ys, batch_end);
+  endfunction
+
+  // Bring TRAPEZOIDS to the given count with sawtooth polygons of a batch each, which fit a half
+  // of the chain store, so that ingest fills one half while the sweep works on the other
+  task automatic fill_trapezoids(input longint target);
+    while (target - expected_count(2) > 0) begin
+      longint need = target - expected_count(2);
+      new_stream();
+      for (int p = 0; p < WRAP_CHUNK && need > 0; p++) begin
+        int teeth = need >= 2 * WRAP_TEETH ? WRAP_TEETH : int'(need / 2);
+        if (teeth == 0) begin
+          fail("odd trapezoid count left for the sawtooth fill");
+          return;
+        end
+        add_sawtooth(200000, 1000 + 100 * p, teeth, 1);
+        need -= 2 * teeth;
+      end
+      play_stream("sawtooth fill", QUIET_SHORT);
+    end
+    if (expected_count(2) != target)
+      fail($sformatf("TRAPEZOIDS fill ended at %0d, planned %0d", expected_count(2), target));
+  endtask
+
+  // Work whose last trapezoid takes the low half of TRAPEZOIDS from 0xFFFF to zero. Its carry
+  // keeps the one low cycle of the busy flag unsettled when the next polygon comes at E + 1, so
+  // the two pieces are one work. From E + 2 on the earlier work gets its notice. With nothing
+  // after it, no read that ends within 5 Tc + 3 Tf shows DONE, and every read from
+  // 8 Tc + 9 Tf on does, as without the wrap. Each trial takes a new wrap of the counter.
+  task automatic check_counter_wrap();
+    done_model_on = 1;
+    for (int trial = 0; trial < 3; trial++) begin
+      int gap = trial == 0 ? GAP_SHORTEST - 1 : (trial == 1 ? GAP_SHORTEST : -1);
+      longint next_wrap = (expected_count(2) / 32'h10000 + 1) * 32'h10000;
+      int closing;
+      logic [31:0] data;
+      logic [31:0] early;
+      realtime end_at;
+      realtime early_at;
+      bit wrapped;
+      clear_status();
+      if (next_wrap - expected_count(2) < 8) next_wrap += 32'h10000;
+      closing = (next_wrap - expected_count(2)) % 2 == 0 ? 2 : 1;
+      $display("idle: TRAPEZOIDS at %0d, filling to %0d before work of %0d trapezoids", expected_count(2),
+               next_wrap - closing, closing);
+      fill_trapezoids(next_wrap - closing);
+      clear_status();
+      new_stream();
+      for (int r = 0; r < closing; r++) add_rectangle(210000 + 100 * r, 100, 20 + r, 20, r == closing - 1);
+      if (gap >= 0) add_batch(220000, 8, 0, gap);
+      fork
+        play_stream(gap < 0 ? "wrap of TRAPEZOIDS with nothing after it"
+                            : $sformatf("wrap of TRAPEZOIDS with the next beat %0d edges after E", gap));
+        begin
+          @(work_ended);
+          end_at = last_end_time;
+          wrapped = expected_count(2) % 32'h10000 == 0;
+          monitor_hold = 1;
+          if (gap < 0) begin
+            bit error;
+
+            // The last read that ends within the bound with a wrap, then the first that ends at
+            // or after the bound for every read
+            while ($realtime + 2 * fabric_period <= end_at + done_earliest + wrap_delay) @(posedge clk_fabric);
+            ahb_access(0, REG_STATUS, 0, 3'd2, early, error, 1);
+            early_at = address_phase_end;
+            while ($realtime + fabric_period < end_at + done_latest) @(posedge clk_fabric);
+            ahb_access(0, REG_STATUS, 0, 3'd2, data, error, 1);
+            if (early_at > end_at + done_earliest + wrap_delay || address_phase_end < end_at + done_latest)
+              fail($sformatf("wrap trial: reads placed %0.2f and %0.2f core cycles after E", (early_at - end_at) / core_period,
+                             (address_phase_end - end_at) / core_period));
+            if (early[4])
+              fail($sformatf("wrap trial: DONE set in a read %0.2f core cycles after a wrapping last beat", (early_at - end_at) / core_period));
+            if (!data[4])
+              fail($sformatf("wrap trial: DONE clear in a read %0.2f core cycles after a wrapping last beat",
+                             (address_phase_end - end_at) / core_period));
+            $display("idle: wrap at E with nothing after it, DONE %b in a read %0.2f core cycles after E and %b in one %0.2f after it",
+                     early[4], (early_at - end_at) / core_period, data[4], (address_phase_end - end_at) / core_period);
+          end else begin
+            #(end_at + done_latest + 4 * core_period - $realtime);
+            read_register(REG_STATUS, data);
+            if (gap_achieved != gap)
+              fail($sformatf("wrap trial: the next beat was accepted %0d edges after E, planned %0d", gap_achieved, gap));
+            if (last_end_time != end_at) fail("wrap trial: the later work ended before the read");
+            if (data[4] !== (gap >= GAP_SHORTEST))
+              fail($sformatf("wrap trial: next beat %0d edges after a wrapping last beat, DONE reads %b %0.2f core cycles after E",
+                             gap, data[4], (address_phase_end - end_at) / core_period));
+            $display("idle: wrap at E with the next beat at E + %0d, DONE %b in a read %0.2f core cycles after E", gap_achieved,
+                     data[4], (address_phase_end - end_at) / core_period);
+          end
+          monitor_hold = 0;
+          if (!wrapped) fail($sformatf("wrap trial: TRAPEZOIDS at %0d after the last beat of the first work", expected_count(2)));
+        end
+      join
+      read_register(REG_STATUS, data);
+      if (!data[4]) fail("DONE clear after the work with a wrap");
+      for (int k = 0; k < 8; k++) expect_register(REG_POLYGONS + 12'(4 * k), expected_count(k), '1, "counter after a wrap");
+    end
   endtask
 
   // Poll STATUS back to back until DONE shows, from the first read that shows BUSY clear. A
@@ -1882,8 +2178,8 @@ module mcd_tb;
     read_register(REG_STATUS, status);
     forever begin
       if (status[8]) busy_seen = 1;
-      else if (clear_at < 0 && (busy_seen || address_phase_end - work_from >= margin)) clear_at = address_phase_end;
-      if (clear_at >= 0 && (status[4] || address_phase_end - clear_at > limit)) break;
+      else if (clear_at < 0 && (busy_seen || address_phase_end - work_from > margin)) clear_at = address_phase_end;
+      if (clear_at >= 0 && (status[4] || address_phase_end - clear_at >= limit)) break;
       if (polls++ > 2000) break;
       read_next(REG_STATUS, status);
     end
@@ -2274,39 +2570,6 @@ module mcd_tb;
     check_core_reset_retake();
   endtask
 
-  // Read STATUS in every fabric cycle, each address phase in the data phase of the one before,
-  // until CORE_RESET reads clear. Returns the edge that ended the address phase of the first
-  // read with the bit clear, which is the fall of STATUS.CORE_RESET, and whether an earlier
-  // read showed the bit set.
-  task automatic watch_core_reset_fall(input int limit, output realtime fall, output bit seen_set);
-    realtime previous = -1;
-    fall = -1;
-    seen_set = 0;
-    @(posedge clk_fabric);
-    while (bus_taken) @(posedge clk_fabric);
-    bus_taken = 1;
-    #0.1;
-    ahb_hsel <= 1;
-    ahb_haddr <= REG_STATUS;
-    ahb_htrans <= 2'b10;
-    ahb_hwrite <= 0;
-    ahb_hsize <= 3'd2;
-    for (int n = 0; n < limit && fall < 0; n++) begin
-      @(posedge clk_fabric);
-      if (previous >= 0) begin
-        if (!ahb_hreadyout || ahb_hresp) fail("wait state or ERROR on a pipelined read of STATUS");
-        if (ahb_hrdata[9]) seen_set = 1;
-        else fall = previous;
-      end
-      previous = $realtime;
-    end
-    #0.1;
-    ahb_hsel <= 0;
-    ahb_htrans <= 2'b00;
-    @(posedge clk_fabric);
-    bus_taken = 0;
-  endtask
-
   // Poll STATUS until DONE shows and read every counter at once, as software would after the
   // notice. Returns the STATUS read.
   task automatic read_counters_at_done(input string what, output logic [31:0] status);
@@ -2386,28 +2649,32 @@ module mcd_tb;
     if (clear_under_done == 0) fail("no error over a fabric reset travelled in a skipped copy");
   endtask
 
-  // A core reset that outlasts ahb_hresetn. The two copies whose notices are dropped are the
-  // first two after the core leaves reset, so the bounds of the fabric release hold from the
-  // fall of STATUS.CORE_RESET instead of H.
+  // A core reset that outlasts ahb_hresetn. The core's toggle stays at zero until the reset
+  // ends, so the two copies whose notices are dropped are the first two after it, and the
+  // bounds of the fabric release also count from the rise of rst_core_n. Each trial is either
+  // a rectangle, whose last beat comes long after both bounds, or a rejected polygon taken
+  // from just after the core reset on, whose notice is dropped or kept below the bound for a
+  // vertex beat and must be kept from it.
   task automatic check_core_reset_after_fabric_reset();
-    int zone_count[3];
-    int middle_set = 0;
-    int last_k = int'($ceil(fabric_keep_first / core_period)) + FABRIC_FINE_MARGIN + 1;
-    realtime latest_clear = -1.0e9;
-    realtime earliest_set = 1.0e9;
-    for (int trial = 0; trial <= 2 * last_k; trial++) begin
+    int kept = 0;
+    int dropped = 0;
+    int dropped_past_h = 0;
+    int bound_edges = int'($ceil(late_core_beat_keep / core_period));
+    for (int trial = 0; trial < LATE_CORE_TRIALS; trial++) begin
       logic [31:0] data;
-      realtime fall;
       realtime release_edge;
-      realtime offset;
-      bit seen_set;
-      int k = trial % (last_k + 1);
-      int zone;
+      realtime rise;
+      realtime taken_at = -1;
+      realtime end_at = -1;
+      bit rejected = trial % 4 != 3;
+      int delay = rejected ? trial % (bound_edges + 6) : 0;
+      int ends_before = work_ends;
+      int counted;
+      bit must_set;
       clear_status();
       new_stream();
-      add_rectangle(110000 + 100 * k, 200 + 300 * (trial / (last_k + 1)), 20, 20, 1);
-      ready_forced = 1;
-      trap_ready = 0;
+      if (rejected) add_count_error(140000 + 100 * trial, 100);
+      else add_rectangle(140000 + 100 * trial, 300, 20, 20, 1);
       monitor_hold = 1;
       @(negedge clk_core);
       rst_core_n = 0;
@@ -2415,46 +2682,48 @@ module mcd_tb;
       release_edge = fabric_high_edge;
       #(core_reset_low + (3 * (trial % 5) + $urandom_range(0, 999) / 1000.0) * core_period);
       rst_core_n = 1;
+      rise = $realtime;
+      counted = count_errors;
       fork
-        play_stream($sformatf("core reset past the fabric reset, last beat %0d cycles after its end", k), QUIET_SHORT);
         begin
-          watch_core_reset_fall(60, fall, seen_set);
-          if (fall + (k - 0.5) * core_period > $realtime) #(fall + (k - 0.5) * core_period - $realtime);
-          trap_ready = 1;
+          repeat (delay) @(posedge clk_core);
+          play_stream($sformatf("core reset past the fabric reset, trial %0d", trial), QUIET_SHORT);
+        end
+        begin
+          if (rejected) begin
+            wait (count_errors > counted);
+            taken_at = $realtime;
+          end else begin
+            wait (work_ends > ends_before);
+            end_at = last_end_time;
+          end
         end
       join
-      ready_forced = 0;
-      repeat (8) @(posedge clk_fabric);
+      repeat (60) @(posedge clk_fabric);
       read_register(REG_STATUS, data);
       monitor_hold = 0;
       wait_control_settled("core reset past the fabric reset");
-      if (fall < 0 || !seen_set) begin
-        fail($sformatf("core reset past the fabric reset, trial %0d: the fall of CORE_RESET was not seen", trial));
-        continue;
-      end
-      if (fall <= release_edge)
-        fail($sformatf("core reset past the fabric reset, trial %0d: CORE_RESET fell before H", trial));
-      offset = last_end_time - fall;
-      zone = offset < fabric_drop_last ? 0 : (offset >= fabric_keep_first ? 2 : 1);
-      zone_count[zone]++;
-      if (zone == 1) middle_set += data[4];
-      if (zone == 0 && data[4])
-        fail($sformatf("core reset past the fabric reset: DONE set for a last beat %0.2f core cycles after CORE_RESET fell",
-                       offset / core_period));
-      if (zone == 2 && !data[4])
-        fail($sformatf("core reset past the fabric reset: DONE clear for a last beat %0.2f core cycles after CORE_RESET fell",
-                       offset / core_period));
-      if (data[4] && offset < earliest_set) earliest_set = offset;
-      if (!data[4] && offset > latest_clear) latest_clear = offset;
+
+      // The bounds of the reset rows, from H and from the rise of rst_core_n
+      if (rejected)
+        must_set = taken_at - release_edge >= fabric_beat_keep && taken_at - rise >= late_core_beat_keep;
+      else
+        must_set = end_at - release_edge >= fabric_keep_first && end_at - rise >= late_core_keep;
+      if (must_set && !data[4])
+        fail($sformatf("core reset past the fabric reset, trial %0d: DONE clear for a %s %0.2f core cycles after rst_core_n rose and %0.2f after H",
+                       trial, rejected ? "rejected polygon taken" : "last beat", ((rejected ? taken_at : end_at) - rise) / core_period,
+                       ((rejected ? taken_at : end_at) - release_edge) / core_period));
+      if (data[4]) kept++;
+      else dropped++;
+      if (!data[4] && rejected && taken_at - release_edge >= fabric_beat_keep) dropped_past_h++;
+      if (rejected)
+        $display("idle resets: core reset past the fabric reset, rejected polygon taken %0.2f core cycles after rst_core_n rose and %0.2f after H, DONE %b",
+                 (taken_at - rise) / core_period, (taken_at - release_edge) / core_period, data[4]);
     end
-    $display("idle resets: core reset past the fabric reset, %0d trials below the fall of CORE_RESET + %0.2f core cycles, %0d between, %0d from + %0.2f (DONE set in %0d of those between)",
-             zone_count[0], fabric_drop_last / core_period, zone_count[1], zone_count[2], fabric_keep_first / core_period,
-             middle_set);
-    $display("idle resets: core reset past the fabric reset, DONE clear up to %0.2f and set from %0.2f core cycles after CORE_RESET fell",
-             latest_clear / core_period, earliest_set / core_period);
-    // The first beat after the core reset needs the whole pipeline, so its trapezoid moves some
-    // 20 core cycles after CORE_RESET falls, past the lower bound
-    if (zone_count[2] == 0) fail("the core reset past the fabric reset never reached the upper bound");
+    $display("idle resets: core reset past the fabric reset, %0d notices kept and %0d dropped, %0d of them from polygons taken after the bound from H",
+             kept, dropped, dropped_past_h);
+    if (kept == 0 || dropped_past_h == 0)
+      fail("the core reset past the fabric reset did not reach both a kept notice and one dropped after the bound from H");
   endtask
 
   // A core reset can make the fabric side take the last copy again. Software clears DONE and the
@@ -2646,7 +2915,7 @@ module mcd_tb;
       fail($sformatf("fabric release trial %0d: H has phase %0d ps, planned %0d ps", k,
                      core_phase(time_ps(release_edge)), phase));
     offset = last_end_time - fabric_high_edge;
-    zone = offset < fabric_drop_last ? 0 : (offset >= fabric_keep_first ? 2 : 1);
+    zone = offset <= fabric_drop_last ? 0 : (offset >= fabric_keep_first ? 2 : 1);
     if (first[4:0] !== 0) fail($sformatf("STATUS %08h in the first cycle after the fabric reset", first));
     if (zone == 0 && shown)
       fail($sformatf("fabric release trial %0d: DONE set for a last beat %0.2f core cycles after H", k, offset / core_period));
@@ -2697,10 +2966,83 @@ module mcd_tb;
       fail("the fabric release sweep did not reach all three zones");
   endtask
 
+  // Tests, one process each. Verilator puts the tasks that a process calls inline into its
+  // coroutine, and the C++ compiler took over half an hour on one coroutine that held every
+  // test.
+  bit test_started;
+  bit test_finished;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      run_workload();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name inside {"random", "directed", "errors"}) begin
+      run_trace_case(test_name == "random" ? $sformatf("random_%0d", seed) : test_name);
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "batches") begin
+      run_trace_case("batch_end");
+      run_trace_case("batch_timeout");
+      run_trace_case("batch_limit");
+      run_trace_case("batch_heads");
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      run_resets();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "crossing") begin
+      run_crossing();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      run_registers();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "idle") begin
+      run_idle();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "idle_resets") begin
+      run_idle_resets();
+      test_finished = 1;
+    end
+  end
+
   // Watchdog on simulated time
   initial begin
-    #(500_000.0);
-    $display("BENCH FAIL: watchdog, the run took over 500 us of simulated time");
+    #(1_500_000.0);
+    $display("BENCH FAIL: watchdog, the run took over 1500 us of simulated time");
     $finish;
   end
 
@@ -2742,6 +3084,8 @@ module mcd_tb;
     test_mode = 0;
     scan_in = '0;
     errors = 0;
+    test_started = 0;
+    test_finished = 0;
     fabric_reset_edges = 0;
     fabric_cycles = 0;
     reset_end_fabric = 0;
@@ -2810,24 +3154,13 @@ module mcd_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": run_workload();
-      "random": run_trace_case($sformatf("random_%0d", seed));
-      "directed": run_trace_case("directed");
-      "errors": run_trace_case("errors");
-      "batches": begin
-        run_trace_case("batch_end");
-        run_trace_case("batch_timeout");
-        run_trace_case("batch_limit");
-        run_trace_case("batch_heads");
-      end
-      "resets": run_resets();
-      "crossing": run_crossing();
-      "registers": run_registers();
-      "idle": run_idle();
-      "idle_resets": run_idle_resets();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "random", "directed", "errors", "batches", "resets", "crossing", "registers",
+                            "idle", "idle_resets"}))
+      fail($sformatf("unknown test %s", test_name));
+    else begin
+      test_started = 1;
+      wait (test_finished);
+    end
 
     // Show that the BUSY check ran on reads inside work
     $display("busy check: %0d STATUS reads (%0d in the background), %0d inside work", busy_reads, monitor_reads,

@@ -11,6 +11,7 @@ package mcd_tb_pkg;
   // Expected output of one accepted polygon
   class polygon_record;
     int index;
+    int parsed;
     int vertices;
     int heads;
     int widest_slab;
