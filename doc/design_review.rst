@@ -487,3 +487,111 @@ testbench locked.
      - None. The grade's limits keep the released setting, twice the first estimate of
        50,000 cells.
      - Sign-off's ``size`` check.
+
+Review of the windows at both grades
+------------------------------------
+
+Restating the windows of the idle notice and of the resets in both clock periods brought out
+four faults of the earlier text (W1 to W4). The restated specification was then reviewed by
+reading only, by one reviewer who had no part in it and was given the requirements, the
+plan for the 1 GHz grade and the changed sections, and who worked concrete cases at both
+grades (H1 to H7). Each fault was fixed in the specification and the interface description,
+or in the constraints where named. The runs that cover them run at both core periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The last beat waits in the emitter (``trap_ready`` low, or beats queued ahead of it).
+       The busy flag then falls at ``E + 2`` and the notice is kept at ``E + 3``, so a read
+       10.0 core cycles after ``E`` at 850 MHz shows ``DONE``, against the stated earliest of
+       11 cycles.
+     - serious
+     - The busy flag falls two or three edges after the last beat, and no read that ends
+       within ``4 Tc + 3 Tf`` after ``E`` shows ``DONE``.
+     - ``idle`` and ``idle_resets``, every read judged by the window.
+   * - W2
+     - A low-half wrap with the last beat was said to move every bound one cycle later. It
+       never moves the notice past ``E + 4``, so the bounds with a wrap were too loose in
+       some rows and wrong in others.
+     - moderate
+     - Only the earliest ``DONE`` moves, to ``5 Tc + 3 Tf``, and work without a final beat
+       gets its own wrap figure.
+     - ``idle`` (three wraps of ``TRAPEZOIDS``, with the next beat at ``E + 1``, at
+       ``E + 2`` and with nothing after it).
+   * - W3
+     - ``rst_core_n`` must stay low for ``6 Tc + 4 Tf``, which is 15.41 ns at 1 GHz, and the
+       minimum of 16 core cycles gives 16.0 ns, 0.59 ns of margin.
+     - moderate
+     - The minimum is the longer of 16 core cycles and 8 fabric cycles, 18.82 ns at both
+       grades (19 core cycles at 1 GHz).
+     - ``resets``, ``crossing`` and ``idle_resets``, which apply the reset at that length.
+   * - W4
+     - The fabric side drops the notice of a copy that a core reset makes it take again only
+       if it sees the reset no later than the copy's toggle, which changes one core cycle
+       later. The crossing bound of one core period lets the two wires differ by a whole
+       period, and a simulation with a delayed reset wire set ``DONE`` twice from one notice.
+     - serious
+     - The functional constraints bound both wires to half a core period.
+     - Sign-off's ``slack`` check of the bound (run 14), not a simulation of the netlist.
+   * - H1
+     - Work that ends with an abort beat. The sweep stays busy while it drops the rest of the
+       polygon, so the notice comes at ``E + 5`` for the shortest case and at ``E + 51`` or
+       later for a comb of 80 heads abandoned at its 17th insert, and every window counted
+       from ``E`` fails.
+     - serious
+     - The windows from ``E`` hold only for work that ends with a trapezoid beat of the last
+       polygon taken. Other work is timed from the first read that shows ``BUSY`` clear
+       (``6 Tc + 7 Tf``).
+     - ``idle`` (abandoned last polygons judged by the window from ``BUSY``).
+   * - H2
+     - A rejected polygon taken at or before ``E`` brings no beat but keeps the core busy up
+       to 30 cycles and more after ``E``, so the notice comes after every window counted
+       from ``E``.
+     - serious
+     - As for H1: work in which a polygon is taken after the one that ends it, by ``E + 1``,
+       is timed from ``BUSY``.
+     - ``idle`` (rejected polygons after a batch, and batches of rejected polygons closed by
+       ``FLUSH`` or the timeout).
+   * - H3
+     - The window of work without a final beat was stated with no exception for resets. A
+       fabric reset that drops the copy with the notice leaves ``DONE`` clear for good.
+     - moderate
+     - The window holds without resets, and the reset windows are stated for such work from
+       the beats that it takes.
+     - ``idle_resets`` (rejected polygons after a core reset that outlasts the fabric reset).
+   * - H4
+     - The table said ``CORE_RESET`` stays set until the control word has been sent again.
+       It falls within ``3 Tf`` of the core leaving reset, well before ``PENDING``.
+     - moderate
+     - ``CORE_RESET`` follows the core reset within ``3 Tf`` at each edge, and ``PENDING``
+       stays set until the word has been sent again.
+     - ``resets`` (reads of ``STATUS`` around each core reset).
+   * - H5
+     - The derivation of ``PENDING`` after ``ahb_hresetn`` added up to ``18 Tf + 8 Tc``,
+       against its stated total of ``17 Tf + 8 Tc``.
+     - minor
+     - The handshake's share is ``8 Tf + 4 Tc``, and the total stands.
+     - ``resets`` and ``crossing`` (``PENDING`` clear within the stated bound).
+   * - H6
+     - The fabric-reset row said that work ending before ``H + 7 Tf - 2 Tc`` never sets
+       ``DONE``, though work that ended well before the reset sets it before the reset. The
+       interface said that ``DONE`` keeps its value over a core reset, though a notice in
+       flight can set it during the reset.
+     - minor
+     - Both rows say what a read after the reset shows.
+     - ``idle_resets`` (core and fabric resets around the end of work).
+   * - H7
+     - The copy period was given as 6 to 12 core cycles where the first bound is exclusive,
+       and the fabric reset's derivation had the core clear an acknowledge that only the
+       fabric side's request withdraws.
+     - minor
+     - 7 to 12 core cycles, and the acknowledge falls within ``4 Tc`` of the first fabric
+       reset edge. No figure changed.
+     - None needed.
