@@ -572,13 +572,14 @@ or in the constraints where named. The runs that cover them run at both core per
      - moderate
      - ``CORE_RESET`` follows the core reset within ``3 Tf`` at each edge, and ``PENDING``
        stays set until the word has been sent again.
-     - ``resets`` (reads of ``STATUS`` around each core reset).
+     - ``resets`` (``CORE_RESET`` read during and after each core reset).
    * - H5
      - The derivation of ``PENDING`` after ``ahb_hresetn`` added up to ``18 Tf + 8 Tc``,
        against its stated total of ``17 Tf + 8 Tc``.
      - minor
      - The handshake's share is ``8 Tf + 4 Tc``, and the total stands.
-     - ``resets`` and ``crossing`` (``PENDING`` clear within the stated bound).
+     - ``resets`` (``PENDING`` polled after each reset and held to 32 fabric cycles plus
+       the polling reads' latency).
    * - H6
      - The fabric-reset row said that work ending before ``H + 7 Tf - 2 Tc`` never sets
        ``DONE``, though work that ended well before the reset sets it before the reset. The
