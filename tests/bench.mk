@@ -2,6 +2,7 @@
 #
 #   make -f tests/bench.mk bench                      every run of design.json
 #   make -f tests/bench.mk bench BENCH_RUNS="+test=directed"
+#   make -f tests/bench.mk bench BENCH_DESIGN=design_1g.json    the runs at the 1 GHz core period
 #   make -f tests/bench.mk bench-selftest             the decomposition check on its own
 #   make -f tests/bench.mk bench-stimulus             rewrite tests/cases/*.stim.json
 
@@ -9,7 +10,8 @@
 
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 3
-BENCH_PERIOD_NS ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_DESIGN ?= design.json
+BENCH_PERIOD_NS ?= $(shell python3 -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
 
 BENCH_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
@@ -22,7 +24,7 @@ BENCH_COMPILE = $(VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --
 # Each run logs to its own file, and the summary counts the runs whose last line is BENCH PASS
 bench: $(BENCH_BINARY)
 	@mkdir -p $(BENCH_DIR)/logs
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
+	@python3 -c "import json; print('\n'.join(json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
 	@if [ -n "$(BENCH_RUNS)" ]; then echo "$(BENCH_RUNS)" > $(BENCH_DIR)/runs.txt; fi
 	@passed=0; failed=0; \
 	while read -r arguments; do \
