@@ -64,14 +64,16 @@ bounds and the two core scan budgets differ, and each budget moves by exactly 88
   grade_sdc_diff: 2 of 29 commands differ, each in a figure that follows from the core period
 
 The two crossing bounds of each mode move from 1176 to 1000 as well (the second count is
-scan shift). ``make grade-sdc-test`` moves the vertex stream's budget in a copy and sees the
+scan shift). The bound on the core reset and copy toggle wires, half a core period, came
+later and adds a seventh functional command that differs, from 588 to 500, which
+``make grade-sdc`` now checks as half of each period. ``make grade-sdc-test`` moves the vertex stream's budget in a copy and sees the
 comparison fail. The early sign-off (``--early`` on the placed DEF) passed ``sdc``,
 ``constrained`` and ``exceptions`` for both grades (``max_delays_ns=1.176`` and ``1``), and
 ``--only design`` passed with the grade's configuration.
 
 The 850 MHz constraints resolve as before. The six hand-off constraint files, resolved at
 SS, TT and FF on the same final layout before and after the change, are equal command for
-command, and only the generated header now names the inlined copy. The flow, run from synthesis
+command. The flow, run from synthesis
 to the final layout and views with the new files, gave the same netlist, placed and final
 databases, DEF, parasitics, timing models, abstract and clock balance table, byte for byte.
 The GDS differs only in the date records of its structures.
@@ -79,11 +81,13 @@ The GDS differs only in the date records of its structures.
 Timing of the placed design
 ---------------------------
 
-The database is ``4_place.odb`` of a clean checkout of 281e37d, which holds the same
-constraints and flow as the head before this change (the flow with the new constraints
-rebuilt the same file). ``make grade-timing`` timed it at SS with the flow's slow libraries,
-scan enable held as in sign-off, and the flow's placement estimates of the wires. The clocks
-are ideal, so every figure below is a placement estimate without clock skew or routed wires.
+The database is ``4_place.odb`` of run 14, ``make signoff`` from a clean checkout of 5ada14d,
+which is the head's layout with every pin where release 1.0 has it and the bound on the
+reset and toggle wires (see the run record Head at 850 MHz). An earlier timing of 281e37d's
+placed database, before those changes, gave -86.4 ps at 1 GHz in the same paths.
+``make grade-timing`` timed it at SS with the flow's slow libraries, scan enable held as in
+sign-off, and the flow's placement estimates of the wires. The clocks are ideal, so every
+figure below is a placement estimate without clock skew or routed wires.
 
 .. list-table::
    :header-rows: 1
@@ -98,104 +102,106 @@ are ideal, so every figure below is a placement estimate without clock skew or r
    * - ``clk_core``
      - func
      - setup
-     - +90.1
-     - -86.4
+     - +100.1
+     - -76.4
      - -176.5
    * - ``clk_core``
      - func
      - hold
-     - +35.9
-     - +35.9
+     - +31.0
+     - +31.0
      - 0
    * - ``clk_fabric``
      - func
      - setup
-     - +515.0
-     - +515.0
+     - +495.9
+     - +495.9
      - 0
    * - ``clk_fabric``
      - func
      - hold
-     - +51.3
-     - +51.3
+     - +52.9
+     - +52.9
      - 0
-   * - Crossings and reset bound
+   * - Crossings and reset bounds
      - func
      - setup
-     - +886.5
-     - +710.5
-     - -176.0
+     - +326.7
+     - +238.7
+     - -88.0
    * - ``clk_core``
      - shift
      - setup
-     - +5498.4
-     - +5498.4
+     - +5491.3
+     - +5491.3
      - 0
    * - ``clk_core``
      - shift
      - hold
-     - +35.9
-     - +35.9
+     - +31.0
+     - +31.0
      - 0
    * - ``clk_fabric``
      - shift
      - setup
-     - +5342.1
-     - +5342.1
+     - +5323.0
+     - +5323.0
      - 0
    * - ``clk_fabric``
      - shift
      - hold
-     - +51.3
-     - +51.3
+     - +52.9
+     - +52.9
      - 0
    * - Crossings
      - shift
      - setup
-     - +886.5
-     - +710.5
+     - +914.7
+     - +738.7
      - -176.0
 
 ::
 
-  grade: func_850 setup clk_core       90.1 ps  at u_sweep.u_active_table.relation_above[9]$_DFFE_PP_/D
-  grade: func_1g setup clk_core      -86.4 ps  at u_sweep.u_active_table.relation_above[9]$_DFFE_PP_/D
-  grade: func_1g setup TNS -10949.3 ps, 337 endpoints below zero
-  grade: func_1g, 32 of 421 endpoint groups of clk_core below zero
+  grade: func_850 setup clk_core      100.1 ps  at u_sweep.u_active_table.relation_valid[4]$_DFF_P_/D
+  grade: func_1g setup clk_core      -76.4 ps  at u_sweep.u_active_table.relation_valid[4]$_DFF_P_/D
+  grade: func_1g setup TNS -9906.4 ps, 332 endpoints below zero
+  grade: func_1g, 33 of 421 endpoint groups of clk_core below zero
 
-The 850 MHz figure equals the flow's own report of the stage (``4_place: setup WNS 90.1
-ps``). The ten worst endpoint groups of ``clk_core`` at 1 GHz are listed below with their
-slack at 850 MHz. Cells, wires, the derate's share and setup are in ps, and the flavours count
-the pins on the path:
+In the functional mode the worst bounded path is now the core reset wire into the fabric
+synchronizer, bounded to half a core period, so that row moves by 88 ps and not by 176. The
+ten worst endpoint groups of ``clk_core`` at 1 GHz are listed below with their slack at
+850 MHz. Cells, wires, the derate's share and setup are in ps, and the flavours count the
+pins on the path:
 
 ::
 
-  group                                           850   1 GHz   cells wires derate setup stages  L/R/SL   x um     y um
-  u_active_table.relation_above[*]               90.1   -86.4  1008.7  11.4   48.6  31.3     24  32/9/7   75-122   102-136
-  u_cross_compare.above_low_2[*]                 94.1   -82.4  1002.1   4.0   47.9  41.3     26  38/3/12  149-154  138-152
-  u_cross_compare.above_middle_2[*]              95.5   -81.0  1012.4   2.0   48.3  31.6     25  28/10/12 154-161  146-156
-  u_cross_compare.out_above                      95.5   -81.0  1004.5   1.0   47.9  40.5     25  18/30/2  140-152  142-154
-  u_active_table.relation_valid[*]               96.3   -80.2   981.8  31.5   48.3  31.9     25  21/5/24  106-127   98-137
-  u_cross_compare.below_low_2[*]                 98.1   -78.4   997.8   3.3   47.7  42.4     24  24/13/12 130-135  141-153
-  u_active_table.relation_need[*]                98.8   -77.7   985.6  27.3   48.2  29.8     24  13/9/26  106-126   98-137
-  u_cross_compare.below_middle_2[*]              99.8   -76.7   998.0   2.4   47.6  41.2     28  39/5/12  138-142  143-156
-  u_cross_compare.point_dy_1[*]                 100.4   -76.1   974.5  35.0   48.1  31.6     28  18/2/36   91-156  106-142
-  u_cross_compare.edge_dx_1[*]                  103.6   -72.9   986.1  22.9   48.0  28.9     28  17/7/32  116-172  106-140
+  group                                         850   1 GHz   cells wires derate setup stages R/SL  x um
+  u_active_table.relation_valid[*]            100.1   -76.4  1003.6   5.6   48.1  32.2     21 16/4  102-135
+  u_active_table.relation_above[*]            100.9   -75.6  1003.4   5.6   48.0  31.6     21 18/0  102-135
+  u_active_table.relation_need[*]             117.1   -59.4   976.6   5.6   46.8  42.2     20 18/0  104-135
+  u_event_queue.g_entry[14].stored[*]         117.5   -59.0   974.6   7.4   46.8  42.0     21 29/10 132-150
+  u_cross_compare.out_above                   117.6   -58.9   982.5   1.0   46.8  40.5     25 24/2  163-171
+  u_merge_sorter.credit[2][*]                 117.8   -58.7   978.3   2.6   46.7  42.8     19 23/2   12-19
+  u_event_queue.valid[*]                      118.3   -58.2   986.8   3.4   47.2  33.0     22 27/6  134-151
+  u_event_queue.g_entry[15].stored[*]         118.9   -57.6   973.6   7.8   46.7  41.1     21 29/8  134-150
+  u_cross_compare.edge_dy_1[*]                119.3   -57.2   985.3  13.4   47.6  23.4     26 3/38  107-153
+  u_cross_compare.above_low_2[*]              122.9   -53.6   973.7   3.5   46.5  41.3     21 12/16 152-162
 
 Where the 176.5 ps go
 ---------------------
 
 With ideal clocks on the same placement the data arrive at the same time in both grades, so
-the whole 176.5 ps come off every ``clk_core`` setup slack, and 176 ps off the bounded
-crossings. Hold, the fabric clock and scan shift do not move. Placement was repaired against
-1176.5 ps with the flow's setup margin of 60 ps and left +90.1 ps, so the worst group falls
-86.4 ps short of the new period. The groups below zero are the paths that run 06 traced:
-the sweep's cross-compare product stage (``point_*_1`` and ``edge_*_1`` into the ``*_2``
-registers) and the relation bits of the active table, 24 to 28 stages deep. Their cells take
-975 to 1,012 ps, nearly the whole new period, against 1 to 35 ps of wire and about 48 ps of
-derate. A tighter placement cannot recover 86 ps from such wires, so it has to come out of
-the cell delay (about 9% of it), before the 60 ps that the flow keeps for the tree and the
-routed wires. Most pins on these paths are already LVT or SLVT (``out_above`` aside).
+the whole 176.5 ps come off every ``clk_core`` setup slack, and 176 ps off the crossings bounded
+to one period. Hold, the fabric clock and scan shift do not move. Placement was repaired
+against 1176.5 ps with the flow's setup margin of 60 ps and left +100.1 ps, so the worst group
+falls 76.4 ps short of the new period. The groups below zero are the relation bits of the
+active table, the event queue's sorted entries, the merge sorter's credits and the sweep's
+cross-compare product stage, 19 to 26 stages deep. Their cells take 974 to 1,004 ps, nearly
+the whole new period, against 1 to 13 ps of wire and about 47 ps of derate. A tighter
+placement cannot recover 76 ps from such wires, so it has to come out of the cell delay
+(about 8% of it), before the 60 ps that the flow keeps for the tree and the routed wires.
+Most pins on these paths are RVT, so threshold swaps, which keep the footprint, are the first
+means to try.
 
 Placement repaired these paths only as far as the 850 MHz period asked. Synthesis with the
 grade's constraints (``make synth`` with ``FLOW_SDC=constraints/func_1g.sdc``) estimates the
@@ -211,20 +217,22 @@ before (the CI copy loses the two ``vtx_ready`` lines, the views' source fault s
 port budget helper). ``make eco-test`` failed: the planted miss of -44.0 ps ends at -0.2 ps,
 and the test asks for no miss. The 850 MHz files of the head before the change, with the old
 rule's edits, gave the same routed result on the same database, byte for byte, so the miss
-belongs to the head's layout and not to the constraints.
+belonged to the head's layout and not to the constraints. The post-route ECO stage now repairs
+setup to a margin of 10 ps, and the test then ends the plant at +10.0 ps (run record Head at
+850 MHz).
 
 Commands
 --------
 
-CHECKOUT is the clean checkout of 281e37d with its built ``build`` folder. The grade's early
-run read the same DEF through a link in the build folder, because it did not find the
-checkout's path.
+CHECKOUT is the clean checkout of 281e37d with its built ``build`` folder, and RUN14 that of
+run 14 (5ada14d). The grade's early run read the same DEF through a link in the build folder,
+because it did not find the checkout's path.
 
 ::
 
   make grade-sdc FLOW_OUT=CHECKOUT/build/flow/run FLOW_PLATFORM=CHECKOUT/build/flow/platform
   make grade-sdc-test
-  make grade-timing FLOW_OUT=CHECKOUT/build/flow/run FLOW_PLATFORM=CHECKOUT/build/flow/platform
+  make grade-timing FLOW_OUT=RUN14/build/flow/run FLOW_PLATFORM=RUN14/build/flow/platform
   make finish FLOW_DIR=build/sdc/flow
   make views FLOW_DIR=build/sdc/flow
   make views-check FLOW_DIR=build/sdc/flow
