@@ -1073,10 +1073,26 @@ module mcd_tb;
   endtask
 
   // Pulse rst_core_n for its minimum length, out of step with both clocks
+  realtime core_release_at;
+
   task automatic pulse_core_reset();
     rst_core_n = 0;
     #(core_reset_low);
     rst_core_n = 1;
+    core_release_at = $realtime;
+  endtask
+
+  // CORE_RESET shows the core reset within 3 Tf of each of its edges, which come on the second
+  // or third core edge after rst_core_n changes. Read STATUS once the rise must show and before
+  // the release, while the test holds the bus.
+  task automatic check_core_reset_shown(input realtime asserted);
+    logic [31:0] status;
+    #(asserted + 3 * core_period + 3 * fabric_period - $realtime);
+    read_register(REG_STATUS, status);
+    if (rst_core_n) fail($sformatf("the read of CORE_RESET during the core reset ended %0.3f ns after the release",
+                                   address_phase_end - core_release_at));
+    else if (!status[9]) fail($sformatf("STATUS %08h: CORE_RESET clear %0.3f ns into the core reset", status,
+                                        address_phase_end - asserted));
   endtask
 
   // Pulse ahb_hresetn for at least its minimum length and release it on a clock edge, with an
@@ -1094,10 +1110,16 @@ module mcd_tb;
   endtask
 
   // PENDING clears within 32 fabric cycles after the later reset ends
-  task automatic check_pending_clears(input string what);
+  // CORE_RESET must read clear from 3 Tc + 3 Tf after rst_core_n rises, and clear before PENDING
+  task automatic check_pending_clears(input string what, input realtime core_rise = -1);
     logic [31:0] status;
-    do read_register(REG_STATUS, status);
-    while (status[10] && fabric_cycles - reset_end_fabric < 200);
+    do begin
+      read_register(REG_STATUS, status);
+      if (status[9] && core_rise >= 0 && address_phase_end >= core_rise + 3 * core_period + 3 * fabric_period)
+        fail($sformatf("%s: STATUS %08h shows CORE_RESET %0.3f ns after rst_core_n rose", what, status,
+                       address_phase_end - core_rise));
+      if (status[9] && !status[10]) fail($sformatf("%s: STATUS %08h shows CORE_RESET with PENDING clear", what, status));
+    end while (status[10] && fabric_cycles - reset_end_fabric < 200);
     if (fabric_cycles - reset_end_fabric > PENDING_LIMIT)
       fail($sformatf("%s: PENDING took %0d fabric cycles to clear", what, fabric_cycles - reset_end_fabric));
   endtask
@@ -1219,7 +1241,11 @@ module mcd_tb;
                kind == 0 ? "core" : (kind == 1 ? "fabric" : "core and fabric"), cycle, accepted_polygons);
       case (kind)
         0: begin
-          pulse_core_reset();
+          realtime asserted = $realtime;
+          fork
+            pulse_core_reset();
+            check_core_reset_shown(asserted);
+          join
           reset_end_fabric = fabric_cycles;
           expect_register(REG_CTRL, CTRL_DEFAULT, '1, "CTRL after a core reset");
         end
@@ -1237,7 +1263,7 @@ module mcd_tb;
           write_register(REG_IRQ_EN, 0);
         end
       endcase
-      check_pending_clears("control after reset");
+      check_pending_clears("control after reset", kind == 1 ? -1 : core_release_at);
       expect_register(REG_CTRL, CTRL_DEFAULT, '1, "CTRL after reset");
     end
     stream_repeat = 0;
@@ -1284,7 +1310,7 @@ module mcd_tb;
           if (data !== survivor) fail($sformatf("CTRL reads %08h in the first cycle after the fabric reset", data));
         end
         expect_register(REG_CTRL, survivor, '1, kind == 0 ? "CTRL kept over a core reset" : "CTRL after a fabric reset");
-        check_pending_clears(kind == 0 ? "CTRL after a core reset" : "CTRL after a fabric reset");
+        check_pending_clears(kind == 0 ? "CTRL after a core reset" : "CTRL after a fabric reset", kind == 0 ? core_release_at : -1);
         wait_control_settled("control transfer after reset");
         vlimit_now = survivor[10:0];
         timeout_now = survivor[31:16];
