@@ -36,8 +36,9 @@ module mcd_tb;
   localparam int BUSY_RISE_FABRIC_CYCLES = 3 + 1;
   localparam int BUSY_FABRIC_RESET_CYCLES = 3 + 1;
 
-  // Shortest idle gap after a closed batch that sets DONE, as the acceptance edge of the next
-  // beat counted in core edges from E, and the edge that a wrap of a counter's low half adds
+  // Shortest idle gap after work that ends with a trapezoid beat that always sets DONE, as the
+  // acceptance edge of the next beat counted in core edges from E, and the core cycle that a
+  // wrap of the low half of TRAPEZOIDS adds to the earliest DONE
   localparam int GAP_SHORTEST = 2;
   localparam int WRAP_EDGES = 1;
   localparam int DONE_TRIALS = 36;
@@ -52,6 +53,8 @@ module mcd_tb;
   localparam int FABRIC_SWEEP_FIRST = -8;
   localparam int FABRIC_SWEEP_LAST = 21;
   localparam int FABRIC_FINE_MARGIN = 1;
+
+  // Quiet spell after the trials of the reset sweeps, past the latest DONE at both grades
   localparam int QUIET_SHORT = 40;
 
   localparam int QUIET_END_TRIALS = 3;
