@@ -32,3 +32,7 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 13a,2026-12-23,e654dcd with the ECO 1 patch,ECO scan shift,,,,,,,,,make signoff-eco1 from a clean checkout of 24c003c stopped at the ECO's scan shift for want of the cell models
 13,2026-12-23,e654dcd with the ECO 1 patch,final,71184,,,114.2,0.0,11.3,0,0,SIGNOFF PASS of mcd_eco1 from a clean checkout of 7349361 with make signoff-eco1 and --record; 106 cells added; 9 removed; 0 moved; 232 nets rerouted; fabric setup +474.5 ps
 13r,2026-12-23,e654dcd with the ECO 1 patch,release,71184,,,114.2,0.0,11.3,0,0,release 1.1: make release-eco1 at 2542473 after run 13 with the same layout; SIGNOFF PASS with the release bars; folder mcd-1.1-2542473b78bd with 17 files and checksums
+14a,2026-12-23,281e37d,final,71794,,57.1,87.1,0.0,9.7,,0,SIGNOFF FAIL from a clean checkout of 281e37d with make signoff and FLOW_THREADS=8: the idle flag's crossing unlisted and the recorded figures release 1.0's; pins moved against release 1.0's abstract; make eco-test left its plant at -0.2 ps
+14b,2026-12-23,281e37d,final,71596,,57.0,87.4,0.0,6.9,0,0,SIGNOFF PASS from a clean checkout of 99f3c31 with make signoff and --record; 3 gcell edges over their adjusted capacity with free tracks at global route; pins from release 1.0's table and the abstract equal to release 1.0's; wire bound on the reset and toggle lanes; ECO stage resized one cell for slew
+15,2026-12-23,281e37d,placement,67603,,,-76.4,-9906.4,31.0,,,1 GHz starting point: make grade-timing on the placed database of run 14 with the 1 GHz constraints; ideal clocks; placement estimates; +100.1 ps at 850 MHz
+14,2026-12-23,281e37d,final,71596,,57.0,87.4,0.0,6.9,0,0,SIGNOFF PASS from a clean checkout of 5ada14d with make signoff and --record; the same layout as run 14b; abstract equal to release 1.0's
