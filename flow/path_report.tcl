@@ -18,7 +18,11 @@ puts "paths: [file tail $::env(PATH_REPORT_DB)], parasitics [file tail $::env(PA
 
 # Name an endpoint group by its register without bit index and mapping suffix
 proc group_name {pin} {
-    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[get_property $pin is_port]} {
+        set name [get_full_name $pin]
+    } else {
+        set name [get_full_name [get_cells -of_objects $pin]]
+    }
     regsub {\$_.*$} $name {} name
     regsub -all {\[[0-9]+\]$} $name {[*]} name
     return $name
@@ -27,8 +31,15 @@ proc group_name {pin} {
 # Split a path into its launch and capture clocks, cell delays and wire delays
 proc split_path {path_end} {
     set points [get_property $path_end points]
-    set launch_clock_pin [get_pins -of_objects [get_cells -of_objects [get_property $path_end startpoint]] -filter "is_register_clock==1"]
-    set launch [get_property $launch_clock_pin arrival_max_rise]
+    set start_pin [get_property $path_end startpoint]
+
+    # Count a port's budget outside the block as the launch, not as cell delay
+    if {[get_property $start_pin is_port]} {
+        set launch [get_property [lindex $points 0] arrival]
+    } else {
+        set launch_clock_pin [get_pins -of_objects [get_cells -of_objects $start_pin] -filter "is_register_clock==1"]
+        set launch [get_property $launch_clock_pin arrival_max_rise]
+    }
     set capture [expr {1e12 * ([$path_end target_clk_delay] + [$path_end check_crpr])}]
     set cells [expr {[get_property [lindex $points 0] arrival] - $launch}]
     set wires 0.0
@@ -39,9 +50,9 @@ proc split_path {path_end} {
     foreach point [lrange $points 1 end] {
         set pin [get_property $point pin]
         set step [expr {[get_property $point arrival] - [get_property $previous arrival]}]
-        set from_inst [get_cells -of_objects [get_property $previous pin]]
-        set inst [get_cells -of_objects $pin]
-        if {$from_inst eq $inst} {
+        set from_pin [get_property $previous pin]
+        if {![get_property $from_pin is_port] && ![get_property $pin is_port]
+            && [get_cells -of_objects $from_pin] eq [get_cells -of_objects $pin]} {
             set cells [expr {$cells + $step}]
         } else {
             set wires [expr {$wires + $step}]
@@ -49,8 +60,11 @@ proc split_path {path_end} {
         set previous $point
     }
     foreach point $points {
-        set inst [[sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]] getMaster]
+        if {[get_property [get_property $point pin] is_port]} {
+            continue
+        }
         set db_inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+        set inst [$db_inst getMaster]
         if {[regexp {_ASAP7_75t_(L|R|SL)$} [$inst getName] -> flavour]} {
             dict incr flavours $flavour
         }
@@ -96,7 +110,11 @@ if {[llength $names] < $group_limit} {
 set rows {}
 foreach name $names {
     lassign [dict get $groups $name] path_end start end slack
-    dict set rows $name [dict merge [split_path $path_end] [dict create start $start end $end slack $slack]]
+    if {[catch {split_path $path_end} split]} {
+        puts "paths: FAIL  group $name: $split"
+        exit 1
+    }
+    dict set rows $name [dict merge $split [dict create start $start end $end slack $slack]]
 }
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
