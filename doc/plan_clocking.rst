@@ -652,3 +652,159 @@ Clock gates stand only in ``mcd_clock_gate``, which holds one ``ICGx1_ASAP7_75t_
 ``test_enable`` is driven by ``scan_en``, so that every gated flop shifts. Synthesis keeps the
 instantiated cells. For simulation, ``tb/models`` holds a behavioural model of the cell, a
 latch that is open while the clock is low and an AND gate.
+
+Timing budget at 1 GHz
+^^^^^^^^^^^^^^^^^^^^^^
+
+The 1 GHz grade runs the same netlist structure as the 850 MHz grade, so every path keeps its
+cycle and only the time per cycle shrinks by 176.5 ps. The budget below is derived for the
+slow corner (SS, 0.63 V, 100 C) with the 5% on-chip variation of the constraints, which slows
+every data cell and wire by 5% and speeds the capture clock by 5% outside the part of the
+tree that it shares with the launch clock.
+
+A register-to-register path on ``clk_core`` may spend, from the launching clock pin to the D
+pin, the period less the setup uncertainty, the capturing flop's setup time and the skew by
+which the capturing clock arrives before the launching one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Term
+     - ps
+     - Source
+   * - Core period
+     - 1000
+     - The grade
+   * - Setup uncertainty
+     - -35
+     - The specification's limit
+   * - Setup time of the scan flop (``SDFHx1``, SS)
+     - -15 to -36
+     - Liberty, by input slew
+   * - Skew, capture before launch
+     - -5 to -35
+     - The tree's bound is 25 ps, and CRPR returns the shared part
+   * - Left for clock-to-output, cells and wires, derated
+     - 895 to 945
+     -
+   * - Of which the 5% derate takes
+     - about 45
+     - 5% of the path
+   * - Of which the flop's clock-to-output takes (SS)
+     - 75 to 95
+     - Liberty, by load
+
+So a core path has about 800 ps of logic and wire at SS before derating, 19 to 26 stages in
+the sweep's deepest cones, against about 975 ps at 850 MHz. The table gives each path class that
+the plan watches, with its budget computed from its own setup time and skew, the time that
+its worst path used and the slack that remained. The figures come from the first layout
+built against 1.000 ns (run 16), timed on the sign-off parasitics at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - Path class (worst endpoint group)
+     - Stages
+     - Skew, setup (ps)
+     - Budget (ps)
+     - Used (ps)
+     - Slack (ps)
+   * - Comparator product stage (``u_cross_compare.above_low_2``)
+     - 20
+     - -5.0, 30.7
+     - 929.3
+     - 859.3
+     - +70.0
+   * - Comparator difference stage (``u_cross_compare.edge_dy_1``)
+     - 22
+     - -31.0, 23.3
+     - 910.7
+     - 818.6
+     - +92.1
+   * - Relation bits of the active table (``relation_above``)
+     - 20
+     - -23.4, 23.1
+     - 918.5
+     - 832.2
+     - +86.3
+   * - Event queue entries (``g_entry[27].stored``)
+     - 21
+     - -19.6, 35.1
+     - 910.3
+     - 786.9
+     - +123.3
+   * - Merge sorter credits (``credit[3]``)
+     - 21
+     - -20.2, 33.7
+     - 911.1
+     - 788.6
+     - +122.5
+   * - Chain store read with the 4:1 bank select (SRAM ``rd_out`` to ``store_read_data``)
+     - 4
+     - -16.7, 15.4
+     - 932.9
+     - 450.0
+     - +482.9
+   * - Sort buffer read into the merge sorter's leaves (``g_leaf[1].entry[0]``)
+     - 7
+     - -59.0, 16.2
+     - 889.8
+     - 720.5
+     - +169.2
+   * - Clock-gate enable of an emitter entry (``ICGx8DC`` ``ENA``)
+     - 15
+     - -118.1, 70.4
+     - 776.5
+     - 653.6
+     - +122.9
+   * - Clock-gate enable of an event queue entry
+     - 17
+     - -64.2, 68.2
+     - 832.6
+     - 700.1
+     - +132.5
+
+The SRAM read counts the macro's clock-to-output of about 240 ps from its typical view with
+a derate of 10% rather than 5%, so its figures are estimates. A clock gate is clocked at the
+root of its branch, up to 118 ps before the flops that drive its enable, and its setup time
+is twice a flop's, so the enables have the smallest budget of any core path.
+
+The port paths keep the time outside the block that the specification gives, counted from
+the mean clock arrival at the port registers, so the whole 176.5 ps comes off the part
+inside the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Port path
+     - Outside (ps)
+     - Budget inside (ps)
+     - Used (ps)
+     - Slack (ps)
+   * - ``vtx_valid`` to the ingest buffer
+     - 530
+     - 364.8
+     - 272.1
+     - +92.7
+   * - ``vtx_ready`` from its register
+     - 530
+     - 408.1
+     - 277.0
+     - +131.1
+   * - ``trap_valid`` from its register
+     - 470
+     - 468.1
+     - 357.6
+     - +110.5
+   * - ``trap_data`` from its registers
+     - 470
+     - 468.1
+     - 320.0
+     - +147.7
+
+The fabric clock, the AHB-Lite ports and scan shift are unchanged by the grade. The crossing
+and reset bounds are one core period, and the bound on the core reset and copy toggle wires
+is half of one (see Crossings), so each is 1000 ps or 500 ps at this grade.

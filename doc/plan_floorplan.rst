@@ -238,6 +238,60 @@ trapezoid ports about their mean.
    * - Worst clock pin slew, typical corner (sign-off figure)
      - 32.0 ps
 
+Threshold voltages and area
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both grades have the same outline, fixed at RTL freeze, and a starting utilization of 54%.
+The design fills 53.3% of the core at the floorplan after synthesis for 850 MHz and 53.5%
+after synthesis for 1 GHz, which leaves about 130 um2 below the limit. The faster grade
+therefore closes by choosing threshold flavours first, because a swap keeps the cell's
+footprint, and by restructuring or upsizing only where a swap is not enough. Each layout
+attempt reports its utilization at the floorplan (``make utilization-check``).
+
+The three flavours have the same footprints and pins. At SS a LVT cell is about 20% faster
+than its RVT twin and a SLVT cell about 30% (``NAND2x1``), and the leakage grows far faster:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Flavour
+     - Cells (run 16)
+     - Leakage at TT on the workload
+     - Leakage per cell
+   * - RVT
+     - 57,592 (79.0%)
+     - 0.007 mW
+     - 0.13 nW
+   * - LVT
+     - 8,257 (11.3%)
+     - 0.012 mW
+     - 1.4 nW
+   * - SLVT
+     - 7,012 (9.6%)
+     - 0.110 mW
+     - 15.7 nW
+
+The flavours are used as follows:
+
+* Synthesis maps the RTL against the grade's period with all three flavours at SS, and
+  chooses RVT wherever a path has room, which is 84% of the cells after synthesis for 1 GHz.
+* The clock tree is built of LVT buffers at both grades, for its insertion delay and slew.
+* Repair at placement, after the tree, at global routing and in the post-route ECO swaps a
+  cell on a failing path to LVT before SLVT, and sizes it only after that. The paths that
+  take them are the deep cones of the sweep (the comparator, the active table's relation
+  bits, the event queue) and of the merge sorter, whose worst paths are more than half LVT
+  and SLVT pins at run 16.
+* SLVT may stand anywhere repair puts it. Its share is counted over every standard cell of
+  the block except taps, end caps and fill (``make vt-check``), and must stay within the
+  specification's 32%. The plan budgets 12%, which the 850 MHz layouts (5.8%) and the first
+  1 GHz layout (9.6%) keep.
+
+SLVT dominates the leakage of the standard cells: at run 16 it gives 85% of their 0.13 mW at
+TT, and each further 1% of the block in SLVT adds about 0.011 mW at TT, or roughly seven
+times that at SS. At the limit of 32% the standard cells would leak about 0.4 mW at TT,
+which is small against the 1.0 mW that the SRAM views give and the block's total power.
+
 Routing
 ^^^^^^^
 
