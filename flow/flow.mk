@@ -312,6 +312,7 @@ path-report: $(FLOW_OUT)/8_final.odb
 
 include flow/views.mk
 include flow/picture.mk
+include flow/abstract.mk
 
 # Pin table of the floorplan, from a released abstract: make pin-table PIN_TABLE_LEF=.../mcd.lef
 PIN_TABLE_LEF ?=
