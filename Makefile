@@ -65,6 +65,7 @@ SIGNOFF_JOBS ?= 8
 layout-checks:
 	$(MAKE) --no-print-directory finish views picture
 	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory abstract-check abstract-check-test
 	$(MAKE) --no-print-directory -j 4 views-check-test
 	$(MAKE) --no-print-directory target-checks target-checks-test
 	$(MAKE) --no-print-directory dft-checks SCAN_STAGE=8_final
