@@ -216,28 +216,75 @@ $(FLOW_OUT)/7_eco.odb: $(FLOW_DIR)/stamps/eco
 
 eco: $(FLOW_OUT)/7_eco.odb
 
-# Plant a setup miss in the functional mode (clk_core 120 ps shorter) and a hold miss in scan
-# shift (16 ps more hold uncertainty on clk_core) on a copy of the routed database, and expect
-# the stage to change the layout, route it clean, leave no miss and keep the netlist equal to
-# the RTL. The misses go into copies with the bodies in place, where only the clock line
-# changes, so that the bounds and budgets that follow from the period keep their values.
+# Plant a setup miss in the functional mode and a hold miss in scan shift on a copy of the
+# routed database, and expect the stage to report both before repair, change the layout, route
+# it clean, leave no miss and keep the netlist equal to the RTL. The copy is first timed as the
+# stage times it, then clk_core is shortened by its setup slack (functional, SS) plus
+# ECO_TEST_SETUP_MISS, and its hold uncertainty in scan shift is raised by its hold slack there
+# (FF) plus ECO_TEST_HOLD_MISS, so that the misses have those sizes on any layout and grade.
+# The misses go into copies with the bodies in place, where only the clock's period and hold
+# uncertainty lines change, so that the bounds and budgets that follow from the period keep
+# their values.
 ECO_TEST_DIR ?= $(FLOW_DIR)/eco_test
+ECO_TEST_SETUP_MISS ?= 40
+ECO_TEST_HOLD_MISS ?= 10
+ECO_TEST_TOLERANCE ?= 5
+
+# Stop unless an edit of a constraint copy changed exactly one line, and show that line
+define eco_test_edited
+	changed=$$(diff $(1) $(2) | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "eco-test: FAIL  the edit of $(2) changed $$changed lines, not one"; exit 1; fi
+	diff $(1) $(2) | sed -n 's/^> /eco-test: planted in $(notdir $(2)): /p'
+endef
+
+# Expect a figure of the stage's report near the planted miss before repair, and met after it
+define eco_test_miss
+	awk -v name="$(1)" -v miss=$(2) -v tolerance=$(ECO_TEST_TOLERANCE) \
+	    'index($$0, name " ") == 1 { found = 1; before = $$(NF - 1); after = $$NF } \
+	    END { \
+	        if (!found) { print "eco-test: FAIL  no " name " in the report"; exit 1 } \
+	        printf "eco-test: %s %s ps before repair for a planted miss of %s ps, %s ps after\n", name, before, miss, after; \
+	        if (before < -miss - tolerance || before > -miss + tolerance) { \
+	            print "eco-test: FAIL  " name " is not within " tolerance " ps of the planted miss"; exit 1 } \
+	        if (after == "-") { print "eco-test: FAIL  the stage repaired nothing"; exit 1 } \
+	        if (after < 0) { print "eco-test: FAIL  " name " misses after repair"; exit 1 } \
+	    }' $(ECO_TEST_DIR)/reports/7_eco.txt
+endef
 
 eco-test: $(FLOW_OUT)/7_route.odb
 	rm -rf $(ECO_TEST_DIR) && mkdir -p $(ECO_TEST_DIR)/reports
 	cp $(FLOW_OUT)/7_route.odb $(ECO_TEST_DIR)/7_route.odb
 	python3 flow/sdc_inline.py $(FLOW_SDC) $(ECO_TEST_DIR)/func_source.sdc
 	python3 flow/sdc_inline.py $(ECO_SHIFT_SDC) $(ECO_TEST_DIR)/shift_source.sdc
-	sed 's/^create_clock -name clk_core -period \$$core_period /create_clock -name clk_core -period [expr {$$core_period - 120}] /' \
-	    $(ECO_TEST_DIR)/func_source.sdc > $(ECO_TEST_DIR)/func.sdc
-	sed 's/^set_clock_uncertainty -hold 8 \[get_clocks clk_core\]/set_clock_uncertainty -hold 24 [get_clocks clk_core]/' \
+	FLOW_OUT=$(ECO_TEST_DIR) FLOW_SDC=$(ECO_TEST_DIR)/func_source.sdc ECO_SHIFT_SDC=$(ECO_TEST_DIR)/shift_source.sdc \
+	    ECO_SLACK=$(ECO_TEST_DIR)/slack.txt $(LAYOUT) -log $(ECO_TEST_DIR)/slack.log flow/eco_slack.tcl
+	setup=$$(sed -n 's/^setup //p' $(ECO_TEST_DIR)/slack.txt); \
+	hold=$$(sed -n 's/^hold //p' $(ECO_TEST_DIR)/slack.txt); \
+	period=$$(sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(ECO_TEST_DIR)/func_source.sdc); \
+	uncertainty=$$(sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) \[get_clocks clk_core\]$$/\1/p' $(ECO_TEST_DIR)/shift_source.sdc); \
+	[ -n "$$setup" ] && [ -n "$$hold" ] || { echo "eco-test: FAIL  no setup or hold slack in $(ECO_TEST_DIR)/slack.txt"; exit 1; }; \
+	[ -n "$$period" ] || { echo "eco-test: FAIL  no core_period in $(FLOW_SDC)"; exit 1; }; \
+	[ -n "$$uncertainty" ] || { echo "eco-test: FAIL  no hold uncertainty of clk_core in $(ECO_SHIFT_SDC)"; exit 1; }; \
+	shorten=$$(awk "BEGIN { printf \"%.2f\", $$setup + $(ECO_TEST_SETUP_MISS) }"); \
+	raise=$$(awk "BEGIN { printf \"%.2f\", $$hold + $(ECO_TEST_HOLD_MISS) }"); \
+	echo "eco-test: clk_core setup slack $$setup ps (func, SS): period $$period ps less $$shorten ps," \
+	    "$$(awk "BEGIN { printf \"%.2f\", $$period - $$shorten }") ps, plants a miss of $(ECO_TEST_SETUP_MISS) ps"; \
+	echo "eco-test: clk_core hold slack $$hold ps (shift, FF): hold uncertainty $$uncertainty ps plus $$raise ps," \
+	    "$$(awk "BEGIN { printf \"%.2f\", $$uncertainty + $$raise }") ps, plants a miss of $(ECO_TEST_HOLD_MISS) ps"; \
+	sed 's/^create_clock -name clk_core -period \$$core_period /create_clock -name clk_core -period [expr {$$core_period - '$$shorten'}] /' \
+	    $(ECO_TEST_DIR)/func_source.sdc > $(ECO_TEST_DIR)/func.sdc; \
+	sed 's/^set_clock_uncertainty -hold '$$uncertainty' \[get_clocks clk_core\]$$/set_clock_uncertainty -hold [expr {'$$uncertainty' + '$$raise'}] [get_clocks clk_core]/' \
 	    $(ECO_TEST_DIR)/shift_source.sdc > $(ECO_TEST_DIR)/shift.sdc
+	$(call eco_test_edited,$(ECO_TEST_DIR)/func_source.sdc,$(ECO_TEST_DIR)/func.sdc)
+	$(call eco_test_edited,$(ECO_TEST_DIR)/shift_source.sdc,$(ECO_TEST_DIR)/shift.sdc)
 	! cmp -s $(ECO_TEST_DIR)/func_source.sdc $(ECO_TEST_DIR)/func.sdc
 	! cmp -s $(ECO_TEST_DIR)/shift_source.sdc $(ECO_TEST_DIR)/shift.sdc
 	FLOW_OUT=$(ECO_TEST_DIR) FLOW_SDC=$(ECO_TEST_DIR)/func.sdc ECO_SHIFT_SDC=$(ECO_TEST_DIR)/shift.sdc \
 	    $(LAYOUT) -log $(ECO_TEST_DIR)/7_eco.log flow/eco.tcl
 	grep -q "^func slow setup WNS  *-" $(ECO_TEST_DIR)/reports/7_eco.txt
 	grep -q "^shift fast hold WNS  *-" $(ECO_TEST_DIR)/reports/7_eco.txt
+	$(call eco_test_miss,func slow setup WNS,$(ECO_TEST_SETUP_MISS))
+	$(call eco_test_miss,shift fast hold WNS,$(ECO_TEST_HOLD_MISS))
 	if cmp -s $(ECO_TEST_DIR)/7_route.odb $(ECO_TEST_DIR)/7_eco.odb; then \
 	    echo "eco-test: the stage left the layout unchanged"; exit 1; fi
 	if grep -q "^Cells: 0 inserted, 0 resized" $(ECO_TEST_DIR)/reports/7_eco.txt; then \
