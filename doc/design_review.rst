@@ -469,18 +469,25 @@ testbench locked.
        and is sized for +114 ps of slack, which matches neither the grade's constraints nor
        its slack.
      - minor
-     - The speed work derives the plant from the grade's period and slack. The test now
-       plants its miss as the core period less 120 ps in a copy of the constraints, and the
-       stage repairs to a 10 ps margin, which closes the 44 ps miss that this plant gives on
-       the folded design.
-     - ``make eco-test`` in every landing at 850 MHz. At 1 GHz open until the speed work.
+     - The test times the routed copy as the stage does and plants its misses from the
+       worst slack of ``clk_core``: the core period of the constraints in use is shortened
+       by the setup slack plus 40 ps, and the hold uncertainty in scan shift is raised by the
+       hold slack at FF plus 10 ps. The stage's report must show both misses before repair,
+       within 5 ps of those sizes, and none after. The stage repairs setup to a 10 ps margin.
+     - ``make eco-test`` in every landing at 850 MHz (-40.0 ps and -10.0 ps planted, +9.3 ps
+       and +4.6 ps after), and once with the 1 GHz constraints on the 850 MHz layout, where
+       the plant lengthened the period by 61.73 ps and gave the same misses. On the grade's
+       own layout open until the speed work.
    * - G7
      - A difference of pins or pin order in the grade's abstract against release 1.0's would
        only be listed, though the grade must drop into the same slot.
      - minor
-     - A pin or outline difference fails the speed work.
-     - The comparison of the head's abstract with release 1.0's in the run record of the
-       head's sign-off, and the same comparison in the speed work.
+     - A pin or outline difference fails ``make signoff`` and ``make release``: their
+       layout checks compare the built abstract with a table of release 1.0's
+       (``make abstract-check``).
+     - ``make abstract-check`` on the head's layout and on release 1.0's rebuilt abstract,
+       both equal to the table byte for byte, and ``make abstract-check-test`` (a moved pin
+       and a wider outline fail, a changed obstruction passes with a note).
    * - G8
      - ``cells = 100000`` can be read as the planned size, with a bar of 1.5 times it.
      - minor

@@ -124,6 +124,16 @@ leaves out or a row that names no port. The abstract of a layout built so equals
      - ``scan_*``, ``test_mode``
      - Between the two clusters, where no SRAM lies under their wires
 
+``make abstract-check`` compares the built abstract with release 1.0's, which a table
+(``flow/abstract.tsv``) holds statement by statement: every pin in file order with its
+direction, use and the layer and rectangle of each port, the supply pins, the header, the
+outline and the obstructions. An abstract with the table's SHA-256 passes. Any other
+abstract fails on a difference of a pin's name, order, direction, use, layer or rectangle,
+of the supply pins or of the outline, and passes with a note if only its obstructions
+differ. ``make signoff`` and ``make release`` run the check with its failure test, so a
+moved pin stops both. You can write the table again from a released abstract with
+``make abstract-table ABSTRACT_TABLE_LEF=<path to mcd.lef>``.
+
 Power grid
 ^^^^^^^^^^
 
@@ -266,6 +276,11 @@ longer than the estimates that repair works from. On the folded design's routed 
 planted miss of 44 ps ended at -0.2 ps with no margin, and at +10.0 ps with it. It stops if the router leaves a violation or a figure ends worse than it started. On
 the signed-off layout it has nothing to repair and passes the routed database on unchanged.
 ``make eco-test`` plants a setup miss and a shift hold miss on a copy to show it at work.
+It first times the copy as the stage does (``flow/eco_slack.tcl``), then shortens the core
+period by the worst setup slack of ``clk_core`` plus 40 ps and raises the hold uncertainty
+of ``clk_core`` in scan shift by its worst hold slack at FF plus 10 ps. The misses are
+therefore 40 ps and 10 ps on any layout and at either grade's constraints, and the stage's
+report must show them before repair and none after.
 
 Finish and hand-off views
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -164,6 +164,7 @@ Open or not verified:
 | `make unit-cells` | The cells of each unit and of the sweep's parts at synthesis. |
 | `make grade-sdc`, `make grade-timing` | The resolved difference of the two grades' constraints, and a placed database timed with both. |
 | `make pin-table` | Writes the floorplan's pin table from a released abstract (`PIN_TABLE_LEF`). |
+| `make abstract-check` | Compares the built abstract with release 1.0's table (`flow/abstract.tsv`) and fails on a difference of any pin, the supply pins or the outline, while obstructions alone only get a note. `make abstract-check-test` shows it failing on damaged copies, and `make abstract-table` writes the table from a released abstract (`ABSTRACT_TABLE_LEF`). `make signoff` and `make release` run the check and its test. |
 | `make extraction-compare` | After a sign-off: each clock's worst setup and hold slack at SS, TT and FF on the flow's and on sign-off's parasitics. |
 | `make mutant-proofs` | Equivalence proofs of the surviving mutants of the merge sorter against the design (undecided so far; `make mutant-proofs-test` shows the driver failing on an observable mutant). |
 | `make drc-draws` | After `make signoff`: ten more draws of the sign-off's DRC windows on the final layout (`--seed` 2 to 11), and the windows that all the draws covered (`make drc-windows`). |
