@@ -36,3 +36,7 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 14b,2026-12-23,281e37d,final,71596,,57.0,87.4,0.0,6.9,0,0,SIGNOFF PASS from a clean checkout of 99f3c31 with make signoff and --record; 3 gcell edges over their adjusted capacity with free tracks at global route; pins from release 1.0's table and the abstract equal to release 1.0's; wire bound on the reset and toggle lanes; ECO stage resized one cell for slew
 15,2026-12-23,281e37d,placement,67603,,,-76.4,-9906.4,31.0,,,1 GHz starting point: make grade-timing on the placed database of run 14 with the 1 GHz constraints; ideal clocks; placement estimates; +100.1 ps at 850 MHz
 14,2026-12-23,281e37d,final,71596,,57.0,87.4,0.0,6.9,0,0,SIGNOFF PASS from a clean checkout of 5ada14d with make signoff and --record; the same layout as run 14b; abstract equal to release 1.0's
+15,2026-12-24,281e37d,placement,67603,,,-76.4,-9906.4,31.0,,,run 15 repeated on a placement rebuilt at FLOW_THREADS=8 with make grade-timing GRADE_GROUPS=40: same figures; 33 failing groups listed
+16,2026-12-24,281e37d,placement,68766,,53.5,83.0,0.0,,,,first layout built against 1.000 ns (func_1g and shift_1g); ideal clocks; slow corner; SLVT 8.0%
+16,2026-12-24,281e37d,global route,72862,,,10.7,0.0,12.8,0,,4 gcell edges over their adjusted capacity with free tracks; worst the flow's scan enable bound into the fabric flops; core paths +58.1 ps
+16,2026-12-24,281e37d,final,72861,,53.5,71.1,0.0,8.6,,,1 GHz sign-off --only slack electrical clocks power ir: all passed; 0 router violations; DRC and LVS not run; hold in shift at FF; power 64.2 mW; IR drop 1.82%; insertion 281.5 ps; SLVT 9.6%
