@@ -5,7 +5,8 @@ FLOW_PLATFORM ?= $(FLOW_DIR)/platform
 FLOW_OUT ?= $(FLOW_DIR)/run
 FLOW_SYNTH ?= $(FLOW_DIR)/synth
 FLOW_SETTINGS ?= flow/settings.tcl
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= constraints/func_1g.sdc
+FLOW_SHIFT_SDC ?= constraints/shift_1g.sdc
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # Core outline fixed at RTL freeze (commit e654dcd): width and height in um
 FLOW_CORE_SIZE ?= 185.76 155.52
@@ -14,7 +15,7 @@ PLATFORM_SOURCE ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # Flops of the synchronizers, which stay off the scan chains
 FLOW_SYNCHRONIZERS ?= *u_reset_sync.* *sync*.stage*
 
-export FLOW_PLATFORM FLOW_OUT FLOW_SETTINGS FLOW_SDC FLOW_CORE_SIZE FLOW_SYNCHRONIZERS
+export FLOW_PLATFORM FLOW_OUT FLOW_SETTINGS FLOW_SDC FLOW_SHIFT_SDC FLOW_CORE_SIZE FLOW_SYNCHRONIZERS
 
 # Bodies that a constraint file sources from the project, which count among its stage's inputs
 sdc_bodies = $(shell sed -n 's|^source \([^/ ][^ ]*\)$$|\1|p' $(1))
@@ -121,11 +122,13 @@ macro-set-test: $(FLOW_PLATFORM)/macros.txt
 	grep fakeram_256x128 $(MACRO_TEST)/link.log
 	@echo "macro-set-test: synthesis and linking refuse fakeram_256x128, as they must"
 
-# Continuous integration: the flow through global placement with its checks, then the floorplan
-# check on the legal placement
+# Continuous integration: the flow through global placement with its checks under the
+# constraints of both grades, then the floorplan check on the legal placement
+CI_SDC = constraints/func_1g.sdc constraints/shift_1g.sdc constraints/func.sdc constraints/shift.sdc
+
 flow-ci: $(FLOW_OUT)/3_global_place.odb $(FLOW_OUT)/4_place.odb
 	$(LOG_CHECK) $(FLOW_OUT)/2_floorplan.log $(FLOW_OUT)/3_global_place.log
-	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	for sdc in $(CI_SDC); do \
 	    name=$$(basename $$sdc .sdc); \
 	    FLOW_CHECK_DB=$(FLOW_OUT)/3_global_place.odb FLOW_SDC=$$sdc \
 	        $(LAYOUT) -log $(FLOW_OUT)/ci_$$name.log flow/ci_checks.tcl || exit 1; \
@@ -133,30 +136,38 @@ flow-ci: $(FLOW_OUT)/3_global_place.odb $(FLOW_OUT)/4_place.odb
 	done
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DB=$(FLOW_OUT)/4_place.odb
 
-# Feed the CI checks a placed stage with a turned SRAM and a loose supply pin, and constraints
-# with the output delay of vtx_ready left out and a port that does not exist, and expect each
-# fault to be found
+# Feed the CI checks a placed stage with a turned SRAM and a loose supply pin, and each grade's
+# functional constraints with the output delay of vtx_ready left out and a port that does not
+# exist, and expect each fault to be found
 CI_TEST = $(FLOW_DIR)/ci_test
+
+define ci_fault
+	python3 flow/sdc_inline.py constraints/$(1).sdc $(CI_TEST)/$(1)_source.sdc
+	grep -v 'vtx_ready' $(CI_TEST)/$(1)_source.sdc > $(CI_TEST)/$(1).sdc
+	! cmp -s $(CI_TEST)/$(1)_source.sdc $(CI_TEST)/$(1).sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(CI_TEST)/$(1).sdc
+	if FLOW_CHECK_DB=$(CI_TEST)/fault.odb FLOW_SDC=$(CI_TEST)/$(1).sdc \
+	    $(LAYOUT) -log $(CI_TEST)/ci_$(1).log flow/ci_checks.tcl; then \
+	    echo "flow-ci-test: the checks passed a damaged layout under $(1).sdc"; exit 1; fi
+	grep -q "ci_checks: FAIL  check_setup is clean" $(CI_TEST)/ci_$(1).log
+	grep -q "ci_checks: FAIL  .* stands upright (R180)" $(CI_TEST)/ci_$(1).log
+	grep -q "ci_checks: FAIL  every supply pin is on VDD or VSS (1 loose)" $(CI_TEST)/ci_$(1).log
+	if $(LOG_CHECK) $(CI_TEST)/ci_$(1).log; then \
+	    echo "flow-ci-test: the log check missed the unmatched port under $(1).sdc"; exit 1; fi
+	@echo "flow-ci-test: the checks under $(1).sdc found the missing output delay and the unmatched port"
+endef
 
 flow-ci-test: $(FLOW_OUT)/3_global_place.odb
 	rm -rf $(CI_TEST) && mkdir -p $(CI_TEST)
 	FLOW_CHECK_DB=$(FLOW_OUT)/3_global_place.odb FLOW_FAULT_DB=$(CI_TEST)/fault.odb \
 	    $(LAYOUT) -log $(CI_TEST)/fault.log flow/ci_checks_fault.tcl
-	python3 flow/sdc_inline.py constraints/func.sdc $(CI_TEST)/func_source.sdc
-	grep -v 'vtx_ready' $(CI_TEST)/func_source.sdc > $(CI_TEST)/func.sdc
-	! cmp -s $(CI_TEST)/func_source.sdc $(CI_TEST)/func.sdc
-	echo 'set_false_path -from [get_ports no_such_port]' >> $(CI_TEST)/func.sdc
-	if FLOW_CHECK_DB=$(CI_TEST)/fault.odb FLOW_SDC=$(CI_TEST)/func.sdc \
-	    $(LAYOUT) -log $(CI_TEST)/ci.log flow/ci_checks.tcl; then \
-	    echo "flow-ci-test: the checks passed a damaged layout"; exit 1; fi
-	grep -q "ci_checks: FAIL  check_setup is clean" $(CI_TEST)/ci.log
-	grep -q "ci_checks: FAIL  .* stands upright (R180)" $(CI_TEST)/ci.log
-	grep -q "ci_checks: FAIL  every supply pin is on VDD or VSS (1 loose)" $(CI_TEST)/ci.log
-	if $(LOG_CHECK) $(CI_TEST)/ci.log; then echo "flow-ci-test: the log check missed the unmatched port"; exit 1; fi
-	@echo "flow-ci-test: the checks found the turned SRAM, the loose supply pin, the missing output delay and the unmatched port, as they must"
+	$(call ci_fault,func_1g)
+	$(call ci_fault,func)
+	@echo "flow-ci-test: the checks found the turned SRAM, the loose supply pin, the missing output delay and the unmatched port at both grades, as they must"
 
-# Early sign-off of the placed constraints and taps
+# Early sign-off of the placed constraints and taps in both configurations
 flow-early: $(FLOW_OUT)/3_global_place.odb
+	signoff run signoff/mcd_1g.toml --early $(FLOW_OUT)/3_global_place.def --out $(FLOW_DIR)/signoff_early_1g
 	signoff run signoff/mcd.toml --early $(FLOW_OUT)/3_global_place.def --out $(FLOW_DIR)/signoff_early
 
 # Equivalence with the RTL of the synthesized netlist, and of the netlist after global placement
@@ -177,7 +188,7 @@ equivalence-test: $(FLOW_OUT)/3_global_place.odb
 	@echo "equivalence-test: the proof failed on the netlist with a wrong gate, as it must"
 
 # Clock tree and repair at both corners
-$(FLOW_DIR)/stamps/cts: $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/hold_shift.tcl constraints/shift.sdc $(call sdc_bodies,constraints/shift.sdc) $(FLOW_SCRIPTS) FORCE
+$(FLOW_DIR)/stamps/cts: $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/hold_shift.tcl $(FLOW_SHIFT_SDC) $(call sdc_bodies,$(FLOW_SHIFT_SDC)) $(FLOW_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/5_cts.odb: $(FLOW_DIR)/stamps/cts
@@ -205,7 +216,7 @@ $(FLOW_OUT)/7_route.odb: $(FLOW_DIR)/stamps/route
 route: $(FLOW_OUT)/7_route.odb
 
 # Repair on extracted wires in both modes, and route the changed nets again
-ECO_SHIFT_SDC ?= constraints/shift.sdc
+ECO_SHIFT_SDC ?= $(FLOW_SHIFT_SDC)
 export ECO_SHIFT_SDC
 
 $(FLOW_DIR)/stamps/eco: $(FLOW_OUT)/7_route.odb flow/eco.tcl $(ECO_SHIFT_SDC) $(call sdc_bodies,$(ECO_SHIFT_SDC)) $(FLOW_SCRIPTS) FORCE

@@ -10,7 +10,7 @@ read_db $out/5_1_cts.odb
 # Repair hold under the shift constraints in a session of their own, since the functional
 # ones leave the core reset without a hold check and sign-off times both modes
 set ::clock_tree_built 1
-set ::env(FLOW_SDC) constraints/shift.sdc
+set ::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 source $flow_dir/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

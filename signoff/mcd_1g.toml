@@ -2,7 +2,7 @@ include = "signoff/mcd_1g.limits.toml"
 design = "design_1g.json"
 
 [vars]
-flow = "build/flow-1g"
+flow = "build/flow"
 layout = "8_final"
 
 [files]
