@@ -2,13 +2,14 @@
 
 FLOW_VIEWS ?= $(FLOW_DIR)/views
 VIEWS_CORNERS = slow typical fast
-VIEWS_MODES = func shift
+VIEWS_MODES = func shift func_1g shift_1g
 export FLOW_VIEWS
 
 .PHONY: views clock-balance views-check views-check-test
 
-# Timing views, abstract and hand-off constraints, each corner in sessions of its own, then the
-# layout, netlist, parasitics and clock balance figures
+# Timing views and abstract from the layout's own constraints, and hand-off constraints of both
+# grades, each corner in sessions of its own, then the layout, netlist, parasitics and clock
+# balance figures
 # The scripts take copies of the constraints with the bodies in place, because the model drops
 # the drivers from the file's text and the hand-off replay follows no source but the port
 # budget helper.
@@ -52,7 +53,7 @@ clock-balance: $(FLOW_OUT)/8_final.odb
 VIEWS_CHECK = $(FLOW_DIR)/views_check
 
 views-check:
-	bash flow/views_check.sh $(FLOW_VIEWS) $(FLOW_PLATFORM) $(VIEWS_CHECK)
+	VIEWS_MODES="$(VIEWS_MODES)" bash flow/views_check.sh $(FLOW_VIEWS) $(FLOW_PLATFORM) $(VIEWS_CHECK)
 
 # Damage a copy of the views six ways, and expect the read-back to fail on each: a port name
 # changed in a constraint, a clock's line deleted, the source constraints in place of the

@@ -6,7 +6,7 @@ views=$(realpath -m "$1")
 platform=$(realpath -m "$2")
 work=$(realpath -m "$3")
 corners=${VIEWS_CORNERS:-slow typical fast}
-modes=${VIEWS_MODES:-func shift}
+modes=${VIEWS_MODES:-func shift func_1g shift_1g}
 here=$(dirname "$(realpath "$0")")
 
 rm -rf "$work"
