@@ -69,7 +69,7 @@ cp -r "$synth/stages" "$work/in/stages"
     fi
     echo "hints: ['in/stages']"
     echo "budget_wall_s: 1800"
-    echo "threads: ${FLOW_THREADS:-6}"
+    echo "threads: ${EQUIVALENCE_THREADS:-6}"
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
 } > "$work/job.yaml"
@@ -81,4 +81,11 @@ eqcheck --config job.yaml > run.log 2>&1
 status=$?
 set -e
 grep -h "Verdict" run.log || tail -5 run.log
+
+# Say whether a difference was found or the search gave up, which both fail
+case $status in
+    0) echo "equivalence: equivalent" ;;
+    1) echo "equivalence: not equivalent" ;;
+    *) echo "equivalence: no answer (exit $status)" ;;
+esac
 exit $status

@@ -9,7 +9,7 @@ FLOW_THREADS ?= 6
 SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTHESIZE_UNITS = gatesyn tools/unit_cells.tcl
 LAYOUT = laypnr -threads $(FLOW_THREADS) -exit
-EQUIVALENCE = bash tools/equivalence.sh prove
+EQUIVALENCE = EQUIVALENCE_THREADS=$(FLOW_THREADS) bash tools/equivalence.sh prove
 EQUIVALENCE_REFERENCE = bash tools/equivalence.sh reference
 
 LOG_CHECK = bash tools/log_check.sh
