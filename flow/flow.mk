@@ -178,14 +178,18 @@ equivalence-synth: $(FLOW_SYNTH)/mcd.v
 equivalence-place: $(FLOW_OUT)/3_global_place.odb
 	$(EQUIVALENCE) $(FLOW_OUT)/3_global_place.v $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_DIR)/equivalence/place 1 $(FLOW_RTL)
 
-# Turn one AND gate of the placed netlist into an OR gate, and expect the proof to fail
+# Turn the gate that drives vtx_ready in the placed netlist into its complement, and expect the
+# proof to find the difference. A wrong gate deep in the state logic left the search without an
+# answer after 14 minutes, which fails too but shows less.
 equivalence-test: $(FLOW_OUT)/3_global_place.odb
 	mkdir -p $(FLOW_DIR)/equivalence
-	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(FLOW_OUT)/3_global_place.v > $(FLOW_DIR)/equivalence/wrong.v
-	! cmp -s $(FLOW_OUT)/3_global_place.v $(FLOW_DIR)/equivalence/wrong.v
-	if $(EQUIVALENCE) $(FLOW_DIR)/equivalence/wrong.v $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_DIR)/equivalence/wrong 1 $(FLOW_RTL); then \
-	    echo "equivalence-test: the proof passed a netlist with a wrong gate"; exit 1; fi
-	@echo "equivalence-test: the proof failed on the netlist with a wrong gate, as it must"
+	python3 flow/wrong_gate.py $(FLOW_OUT)/3_global_place.v vtx_ready $(FLOW_DIR)/equivalence/wrong.v
+	if $(EQUIVALENCE) $(FLOW_DIR)/equivalence/wrong.v $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_DIR)/equivalence/wrong 1 $(FLOW_RTL) \
+	    > $(FLOW_DIR)/equivalence/wrong.log 2>&1; then \
+	    cat $(FLOW_DIR)/equivalence/wrong.log; echo "equivalence-test: the proof passed a netlist with a wrong gate"; exit 1; fi
+	cat $(FLOW_DIR)/equivalence/wrong.log
+	grep -q "^equivalence: not equivalent" $(FLOW_DIR)/equivalence/wrong.log
+	@echo "equivalence-test: the proof found the wrong gate, as it must"
 
 # Clock tree and repair at both corners
 $(FLOW_DIR)/stamps/cts: $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/hold_shift.tcl $(FLOW_SHIFT_SDC) $(call sdc_bodies,$(FLOW_SHIFT_SDC)) $(FLOW_SCRIPTS) FORCE
