@@ -2,7 +2,21 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-SIGNOFF_OUT ?= build/signoff-full
+
+# Sign-off of each grade on the one layout: configuration, functional constraints and the
+# folder of the full run
+signoff_config_1g = signoff/mcd_1g.toml
+signoff_config_850 = signoff/mcd.toml
+signoff_sdc_1g = constraints/func_1g.sdc
+signoff_sdc_850 = constraints/func.sdc
+signoff_full_1g = build/signoff-full-1g
+signoff_full_850 = build/signoff-full
+
+# Grade whose full run the reports, the DRC draws and the extraction comparison read
+SIGNOFF_GRADE ?= 1g
+SIGNOFF_CONFIG ?= $(signoff_config_$(SIGNOFF_GRADE))
+SIGNOFF_SDC ?= $(signoff_sdc_$(SIGNOFF_GRADE))
+SIGNOFF_OUT ?= $(signoff_full_$(SIGNOFF_GRADE))
 
 .PHONY: all cases test ci signoff clean
 
@@ -69,17 +83,29 @@ layout-checks:
 	$(MAKE) --no-print-directory target-checks target-checks-test
 	$(MAKE) --no-print-directory dft-checks SCAN_STAGE=8_final
 
-# Full sign-off from a clean checkout, then the worst setup groups and each clock's slack
-# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
+# Full sign-off of both grades from a clean checkout, one run after the other because each
+# takes about 30 GB of memory, then the worst setup groups and each clock's slack of each run.
+# A failed run is noted and the other grade still runs, so that one sign-off shows both
+# verdicts.
+# SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv under its name.
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED = build/signoff-failed
 
 signoff: layout-checks
-	signoff run signoff/mcd.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory path-report clock-slack
+	rm -f $(SIGNOFF_FAILED)
+	signoff run $(signoff_config_1g) $(SIGNOFF_FLAGS) --out $(signoff_full_1g) -j $(SIGNOFF_JOBS) || echo $(signoff_config_1g) >> $(SIGNOFF_FAILED)
+	signoff run $(signoff_config_850) $(SIGNOFF_FLAGS) --out $(signoff_full_850) -j $(SIGNOFF_JOBS) || echo $(signoff_config_850) >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory path-report clock-slack SIGNOFF_GRADE=1g SIGNOFF_OUT=$(signoff_full_1g) \
+	    || echo "reports of $(signoff_full_1g)" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory path-report clock-slack SIGNOFF_GRADE=850 SIGNOFF_OUT=$(signoff_full_850) \
+	    || echo "reports of $(signoff_full_850)" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL  $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: both grades ran and reported"
 
 # Further draws of the sign-off's DRC windows on the final layout after make signoff, with
 # the sign-off command's --seed, one after another; then the windows of the die that these
-# draws and the sign-off run covered together
+# draws and the sign-off run of SIGNOFF_GRADE covered together. The checks of the layout are
+# the same in both configurations, so the draws use that grade's alone.
 DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11
 DRC_DRAWS = build/drc-draws
 
@@ -87,7 +113,7 @@ DRC_DRAWS = build/drc-draws
 
 drc-draws:
 	for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/mcd.toml --only drc --seed $$seed --out $(DRC_DRAWS)/seed$$seed -j $(SIGNOFF_JOBS) || exit 1; \
+	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_DRAWS)/seed$$seed -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 	$(MAKE) --no-print-directory drc-windows
 
@@ -96,10 +122,15 @@ drc-windows:
 	    -rd def=$(FLOW_OUT)/8_final.def -rd lef="$(wildcard $(FLOW_PLATFORM)/lef/fakeram_256x64.lef)"
 
 # Worst setup and hold slack of each clock, mode and corner in the sign-off report
+CLOCK_SLACK_TABLE = $(FLOW_DIR)/slack/clock_slack_$(SIGNOFF_GRADE).tsv
+
 .PHONY: clock-slack
 
 clock-slack:
-	$(PYTHON) flow/clock_slack.py $(SIGNOFF_OUT)
+	mkdir -p $(dir $(CLOCK_SLACK_TABLE))
+	$(PYTHON) flow/clock_slack.py $(SIGNOFF_OUT) > $(CLOCK_SLACK_TABLE).new
+	mv $(CLOCK_SLACK_TABLE).new $(CLOCK_SLACK_TABLE)
+	column -t -s "$$(printf '\t')" $(CLOCK_SLACK_TABLE)
 
 # Release: the sign-off with the release bars, then the views with their checksums
 release: layout-checks

@@ -5,7 +5,11 @@ EXTRACTION_CORNERS = slow typical fast
 EXTRACTION_FLOW_SPEF ?= $(FLOW_OUT)/8_final.spef
 EXTRACTION_SIGNOFF_SPEFS ?= $(SIGNOFF_OUT)/parasitics
 EXTRACTION_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
-export EXTRACTION_SIGNOFF_REPORT
+EXTRACTION_SDC ?= $(SIGNOFF_SDC)
+
+# Mode of the sign-off report whose figures are timed again, as the configurations name it
+EXTRACTION_MODE ?= func
+export EXTRACTION_SIGNOFF_REPORT EXTRACTION_SDC EXTRACTION_MODE
 
 .PHONY: extraction-compare extraction-compare-test
 

@@ -6,8 +6,8 @@ set corner $::env(EXTRACTION_CORNER)
 set source $::env(EXTRACTION_SOURCE)
 set spef $::env(EXTRACTION_SPEF)
 set folder $::env(EXTRACTION_DIR)
-set sdc $::env(FLOW_SDC)
-set mode [file rootname [file tail $sdc]]
+set sdc $::env(EXTRACTION_SDC)
+set mode $::env(EXTRACTION_MODE)
 set clocks {clk_core clk_fabric}
 
 proc fail {message} {

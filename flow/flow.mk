@@ -313,17 +313,20 @@ target-checks-test: $(TARGET_DB) $(FLOW_OUT)/2_floorplan.odb
 	grep -q "utilization: FAIL" $(TARGET_DIR)/test/utilization.log
 	@echo "target-checks-test: each check failed on its wrong input, as it must"
 
-# Worst setup endpoint groups at the slow corner, on the sign-off command's parasitics
+# Worst setup endpoint groups at the slow corner, on the sign-off command's parasitics of one
+# grade and with that grade's functional constraints
 PATH_REPORT_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+PATH_REPORT_SDC ?= $(SIGNOFF_SDC)
+PATH_REPORT_TABLE = $(FLOW_DIR)/paths/setup_groups_$(SIGNOFF_GRADE).tsv
 
 .PHONY: path-report
 
 path-report: $(FLOW_OUT)/8_final.odb
 	test -s $(PATH_REPORT_SPEF)
 	mkdir -p $(FLOW_DIR)/paths
-	PATH_REPORT_DB=$(FLOW_OUT)/8_final.odb PATH_REPORT_SPEF=$(PATH_REPORT_SPEF) PATH_REPORT_OUT=$(FLOW_DIR)/paths/setup_groups.tsv \
-	    $(LAYOUT) -log $(FLOW_DIR)/paths/path_report.log flow/path_report.tcl
-	column -t -s "$$(printf '\t')" $(FLOW_DIR)/paths/setup_groups.tsv
+	FLOW_SDC=$(PATH_REPORT_SDC) PATH_REPORT_DB=$(FLOW_OUT)/8_final.odb PATH_REPORT_SPEF=$(PATH_REPORT_SPEF) PATH_REPORT_OUT=$(PATH_REPORT_TABLE) \
+	    $(LAYOUT) -log $(FLOW_DIR)/paths/path_report_$(SIGNOFF_GRADE).log flow/path_report.tcl
+	column -t -s "$$(printf '\t')" $(PATH_REPORT_TABLE)
 
 include flow/views.mk
 include flow/picture.mk
