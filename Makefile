@@ -4,13 +4,15 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 # Sign-off of each grade on the one layout: configuration, functional constraints and the
-# folder of the full run
+# folders of the full and the release run
 signoff_config_1g = signoff/mcd_1g.toml
 signoff_config_850 = signoff/mcd.toml
 signoff_sdc_1g = constraints/func_1g.sdc
 signoff_sdc_850 = constraints/func.sdc
 signoff_full_1g = build/signoff-full-1g
 signoff_full_850 = build/signoff-full
+signoff_release_1g = build/signoff-release-1g
+signoff_release_850 = build/signoff-release
 
 # Grade whose full run the reports, the DRC draws and the extraction comparison read
 SIGNOFF_GRADE ?= 1g
@@ -132,10 +134,14 @@ clock-slack:
 	mv $(CLOCK_SLACK_TABLE).new $(CLOCK_SLACK_TABLE)
 	column -t -s "$$(printf '\t')" $(CLOCK_SLACK_TABLE)
 
-# Release: the sign-off with the release bars, then the views with their checksums
+# Release: the sign-off of both grades with the release bars, one after the other, then the
+# views with both reports and their checksums
+RELEASE_VERSION ?= 2.0
+
 release: layout-checks
-	signoff run signoff/mcd.toml --release --out build/signoff-release -j $(SIGNOFF_JOBS)
-	bash flow/release.sh build/signoff-release/report.json
+	signoff run $(signoff_config_1g) --release --out $(signoff_release_1g) -j $(SIGNOFF_JOBS)
+	signoff run $(signoff_config_850) --release --out $(signoff_release_850) -j $(SIGNOFF_JOBS)
+	RELEASE_VERSION=$(RELEASE_VERSION) bash flow/release.sh $(signoff_release_1g)/report.json $(signoff_release_850)/report.json
 
 clean:
 	rm -rf build/*
