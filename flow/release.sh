@@ -49,10 +49,12 @@ for name in $RELEASE_CONFIGS; do
         refused=1
     fi
 done
-if [ "${#reports[@]}" -ne "$(wc -w <<< "$RELEASE_CONFIGS")" ]; then
-    echo "release: reports of ${!reports[*]}, expected $RELEASE_CONFIGS"
-    refused=1
-fi
+for name in "${!reports[@]}"; do
+    if [[ " $RELEASE_CONFIGS " != *" $name "* ]]; then
+        echo "release: a report of $name, which is not one of $RELEASE_CONFIGS"
+        refused=1
+    fi
+done
 if [ "$refused" -ne 0 ]; then
     echo "release: refused"
     exit 1
