@@ -101,7 +101,7 @@ signoff: layout-checks
 	    || echo "reports of $(signoff_full_1g)" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory path-report clock-slack SIGNOFF_GRADE=850 SIGNOFF_OUT=$(signoff_full_850) \
 	    || echo "reports of $(signoff_full_850)" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL  $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
+	@if [ -s $(SIGNOFF_FAILED) ]; then sed 's/^/signoff: FAIL  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: both grades ran and reported"
 
 # Further draws of the sign-off's DRC windows on the final layout after make signoff, with
