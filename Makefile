@@ -36,16 +36,25 @@ cases:
 -include flow/grade.mk
 -include tests/scan.mk
 
-# Checks of every landing, in two sequences that share no files and run side by side: the
-# function checks, and the flow through placement with its checks and the ECO stage
-CHECKS_FUNCTION = check-models check-cases check-function check-function-1g
-CHECKS_FLOW = macro-set-test flow-ci flow-ci-test flow-check-test equivalence-place equivalence-test dft-checks flow-early eco-test
-CHECKS = $(CHECKS_FUNCTION) $(CHECKS_FLOW)
+# Checks of every landing, in five sequences side by side: the function checks at each grade,
+# the flow through placement with its checks, and the early sign-off and the ECO stage, which
+# start on the flow's build once the target named by after: has passed. The 1 GHz testbench
+# waits for check-cases, which writes the case files again.
+CHECKS_FUNCTION = check-models check-cases check-function
+CHECKS_FUNCTION_1G = after:check-cases check-function-1g
+CHECKS_FLOW = macro-set-test global-place flow-ci flow-ci-test flow-check-test equivalence-place equivalence-test dft-checks
+CHECKS_EARLY = after:global-place flow-early
+CHECKS_ECO = after:flow-ci eco-test
+
+# Threads pinned in CI, so that the sequences fit 15 cores: 4 jobs for each testbench run, 3
+# threads in each layout sequence, and 2 jobs for each grade's early sign-off
+CHECK_THREADS = FUNCTION_JOBS=4 FLOW_THREADS=3 EARLY_JOBS=2
 
 .PHONY: check check-models check-cases check-function check-function-1g
 
 check:
-	@MAKE="$(MAKE)" bash tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_FLOW)"
+	@MAKE="$(MAKE) $(CHECK_THREADS)" bash tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_FUNCTION_1G)" \
+	    "$(CHECKS_FLOW)" "$(CHECKS_EARLY)" "$(CHECKS_ECO)"
 
 # Reference model self-tests
 check-models:
@@ -57,17 +66,15 @@ check-cases: cases
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 
-# Testbench, coverage and mutants
+# Testbench, coverage and mutants at each grade's core period
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_JOBS ?= 8
 
 check-function:
-	signoff run signoff/mcd.toml --only $(FUNCTION_CHECKS) --out build/ci/function -j 8
-
-# Testbench at the 1 GHz grade's core period
-FUNCTION_CHECKS_1G ?= lock,design,bench
+	signoff run signoff/mcd.toml --only $(FUNCTION_CHECKS) --out build/ci/function -j $(FUNCTION_JOBS)
 
 check-function-1g:
-	signoff run signoff/mcd_1g.toml --only $(FUNCTION_CHECKS_1G) --out build/ci/function-1g -j 8
+	signoff run signoff/mcd_1g.toml --only $(FUNCTION_CHECKS) --out build/ci/function-1g -j $(FUNCTION_JOBS)
 
 # Continuous integration
 ci:

@@ -23,11 +23,12 @@ sdc_bodies = $(shell sed -n 's|^source \([^/ ][^ ]*\)$$|\1|p' $(1))
 FLOW_SCRIPTS = flow/platform.tcl flow/timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(call sdc_bodies,$(FLOW_SDC))
 
 # Rewrite a stamp only when the checksums of its inputs change, so that a stage runs again
-# after a change of content and not after a mere touch
+# after a change of content and not after a mere touch. Each make writes the sums to a file of
+# its own shell, because CI runs makes side by side on one build and a shared file raced.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "stamp: $@ changed"; fi
 endef
 
 .PHONY: macro-set macro-set-test synth floorplan global-place place cts global-route route eco eco-test finish picture flow-ci flow-ci-test flow-check flow-check-test flow-early
@@ -165,10 +166,16 @@ flow-ci-test: $(FLOW_OUT)/3_global_place.odb
 	$(call ci_fault,func)
 	@echo "flow-ci-test: the checks found the turned SRAM, the loose supply pin, the missing output delay and the unmatched port at both grades, as they must"
 
-# Early sign-off of the placed constraints and taps in both configurations
-flow-early: $(FLOW_OUT)/3_global_place.odb
-	signoff run signoff/mcd_1g.toml --early $(FLOW_OUT)/3_global_place.def --out $(FLOW_DIR)/signoff_early_1g
-	signoff run signoff/mcd.toml --early $(FLOW_OUT)/3_global_place.def --out $(FLOW_DIR)/signoff_early
+# Early sign-off of the placed constraints and taps in both configurations, side by side
+EARLY_JOBS ?= 4
+
+.PHONY: flow-early-1g flow-early-850
+
+flow-early:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target flow-early-1g flow-early-850
+
+flow-early-1g flow-early-850: flow-early-%: $(FLOW_OUT)/3_global_place.odb
+	signoff run $(signoff_config_$*) --early $(FLOW_OUT)/3_global_place.def --out $(FLOW_DIR)/signoff_early_$* -j $(EARLY_JOBS)
 
 # Equivalence with the RTL of the synthesized netlist, and of the netlist after global placement
 # with scan

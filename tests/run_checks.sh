@@ -6,10 +6,37 @@ set -u
 make_command=${MAKE:-make}
 results=$(mktemp -d)
 trap 'rm -rf "$results"' EXIT
+start_time=$(date +%s)
+
+# Print the result of a target once any sequence has one
+result_of() {
+    awk -v target="$1" '$1 == target { print $2 }' "$results"/*
+}
 
 run_sequence() {
     local index=$1
     shift
+
+    # Wait for the target that a sequence names with after:, so that two sequences can read one
+    # built stage without both making it. When that target fails, the sequence's targets fail
+    # unrun.
+    if [[ $1 == after:* ]]; then
+        local awaited=${1#after:}
+        shift
+        echo "=== waiting for $awaited"
+        while [ -z "$(result_of "$awaited")" ]; do
+            sleep 5
+        done
+        if [ "$(result_of "$awaited")" != pass ]; then
+            for target in "$@"; do
+                echo "=== $target: FAIL (not run, because $awaited failed)"
+                echo "$target FAIL" >> "$results/$index"
+            done
+            return
+        fi
+        echo "=== $awaited passed, starting at $(( $(date +%s) - start_time )) s"
+    fi
+
     for target in "$@"; do
         echo "=== $target"
         local start
@@ -20,6 +47,16 @@ run_sequence() {
     done
 }
 
+# Check that each awaited target is run by another sequence, since the wait would never end
+targets_run=" $* "
+for sequence in "$@"; do
+    read -r first _ <<< "$sequence"
+    if [[ $first == after:* ]] && [[ $targets_run != *" ${first#after:} "* ]]; then
+        echo "check: no sequence runs ${first#after:}"
+        exit 1
+    fi
+done
+
 expected=0
 index=0
 pids=()
@@ -27,6 +64,7 @@ for sequence in "$@"; do
     index=$((index + 1))
     read -r -a targets <<< "$sequence"
     expected=$((expected + ${#targets[@]}))
+    [[ ${targets[0]} == after:* ]] && expected=$((expected - 1))
     touch "$results/$index"
     run_sequence "$index" "${targets[@]}" 2>&1 | sed -u "s/^/[$index] /" &
     pids+=($!)
@@ -39,6 +77,7 @@ passed=$(cat "$results"/* | grep -c ' pass$')
 failed=$(cat "$results"/* | grep -c ' FAIL$')
 failures=$(cat "$results"/* | awk '$2 == "FAIL" { printf " %s", $1 }')
 [ -z "$failures" ] || echo "failed:$failures"
+echo "check: $(( $(date +%s) - start_time )) s in all"
 echo "check: $passed passed, $failed failed"
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "check: $((passed + failed)) results for $expected targets"
