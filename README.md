@@ -21,9 +21,11 @@ full run; CI covers them. The head also holds what a planned 1 GHz grade needs b
 job: `signoff/mcd_1g.toml` with `design_1g.json`, constraints from the same source as the
 850 MHz ones (`make grade-sdc` shows the difference), the idle-notice and reset windows as
 functions of both clock periods in the specification and the interface description, and a
-testbench that passes at both core periods. No 1 GHz layout is built; the head's placed
-database misses 1.000 ns by 76.4 ps at SS with ideal clocks (run 15, run record 1 GHz
-starting point).
+testbench that passes at both core periods. The placed database of run 14 missed 1.000 ns
+by 76.4 ps at SS with ideal clocks (run 15, run record 1 GHz starting point). The build now
+makes one layout with the 1 GHz constraints, which `make signoff` signs off with both
+configurations, and the flow's own timing of its final stage gives +29.9 ps. No sign-off of
+that layout has run yet.
 
 ## Releases
 
@@ -125,10 +127,11 @@ Closed in this work:
 - The windows of the idle notice and the resets as functions of both periods, with tables at
   850 MHz and 1 GHz, reviewed (design review rows W1 to W4 and H1 to H7, with G1 to G8 of
   the grade's plan).
-- The testbench at both core periods in twelve runs: `make check-function` (with coverage
-  and mutants) and `make check-function-1g` in every landing. The open tests of release 1.1
-  (counter wrap at the end of work, F3, F4, F6, F9, the fabric release at 22 phases at 850 MHz
-  and 19 at 1 GHz, one in each arc where the two clocks' edges change order) are in them.
+- The testbench at both core periods in twelve runs: `make check-function` and
+  `make check-function-1g`, each with coverage and mutants, in every landing. The open tests
+  of release 1.1 (counter wrap at the end of work, F3, F4, F6, F9, the fabric release at 22
+  phases at 850 MHz and 19 at 1 GHz, one in each arc where the two clocks' edges change
+  order) are in them.
 - The 1 GHz constraints from the same bodies as the 850 MHz ones, and the grade's starting
   timing (run 15).
 - The head signed off at 850 MHz (run 14) with its own checks, and its abstract equal to
@@ -143,9 +146,9 @@ Open or not verified:
   showed it equivalent in the testbench's runs but not in run 14), and the two of the merge
   sorter, each a run bound that every pass loads again before it is read (`make
   mutant-proofs` undecided).
-- The core-reset bound with a wrap is not tested, and gatesim, coverage and mutants were not
-  run at 1 GHz. The bound on the reset and toggle wires is held by timing, not simulated.
-- The 1 GHz grade misses its period by 76.4 ps at placement; no layout of it is built.
+- The core-reset bound with a wrap is not tested, and gatesim was not run at 1 GHz. The
+  bound on the reset and toggle wires is held by timing, not simulated.
+- The 1 GHz layout is built but not signed off.
 - SRAM timing and power rest on the single typical view and the assumed 3 mW, so SRAM slack,
   power and IR drop are estimates. The die level's share of the 2% drop is not allocated.
 - The DRC deck ran on the sign-off's draw of windows only; `make drc-draws` and
@@ -156,24 +159,25 @@ Open or not verified:
 
 | Command | What it does |
 | --- | --- |
-| `make check` | The test command: model self-tests, case traces, the testbench with coverage and mutants, the testbench at the 1 GHz period, the macro-set test, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the scan and reset simulations, the early sign-off, and the ECO stage on planted misses, as two sequences side by side (`tests/run_checks.sh`). CI runs it through `.ci/run`. |
+| `make check` | The test command: model self-tests, case traces, the testbench with coverage and mutants at both core periods, the macro-set test, the flow through placement with its checks under both grades' constraints, equivalence of the placed netlist with the RTL, the scan and reset simulations, the early sign-off of both configurations, and the ECO stage on planted misses, as five sequences side by side at pinned thread counts (`tests/run_checks.sh`). CI runs it through `.ci/run`. |
 | `make cases` | Writes the stimulus (`tests/stimulus.py`) and the expected traces (`model/make_cases.py`) of every case in `tests/cases/`. |
-| `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement under `build/flow/`. |
-| `make signoff` | Every stage to GDS with the ECO stage, the hand-off views and their read-back, the project's own checks of the final layout, then the full sign-off, the worst setup groups (`make path-report`) and each clock's slack (`make clock-slack`). |
-| `make release` | The same with the sign-off's release bars, then the views with their checksums under `build/release/mcd-1.0-<commit>/`. |
+| `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement under `build/flow/`, with the 1 GHz constraints (`FLOW_SDC`, `FLOW_SHIFT_SDC`). |
+| `make signoff` | Every stage to GDS with the ECO stage, the hand-off views of both grades and their read-back, the project's own checks of the final layout, then the full sign-off of the 1 GHz grade (`build/signoff-full-1g`) and of the 850 MHz grade (`build/signoff-full`), one after the other, and for each the worst setup groups (`make path-report`) and each clock's slack (`make clock-slack`). It fails if either run fails. |
+| `make release` | The same with the sign-off's release bars for both grades, then the views, both reports and their checksums under `build/release/mcd-2.0-<commit>/`. |
 | `make unit-cells` | The cells of each unit and of the sweep's parts at synthesis. |
 | `make grade-sdc`, `make grade-timing` | The resolved difference of the two grades' constraints, and a placed database timed with both. |
 | `make pin-table` | Writes the floorplan's pin table from a released abstract (`PIN_TABLE_LEF`). |
-| `make extraction-compare` | After a sign-off: each clock's worst setup and hold slack at SS, TT and FF on the flow's and on sign-off's parasitics. |
+| `make extraction-compare` | After a sign-off: each clock's worst setup and hold slack at SS, TT and FF on the flow's and on sign-off's parasitics, with the 1 GHz run and constraints (`SIGNOFF_GRADE=850` for the other grade). |
 | `make mutant-proofs` | Equivalence proofs of the surviving mutants of the merge sorter against the design (undecided so far; `make mutant-proofs-test` shows the driver failing on an observable mutant). |
-| `make drc-draws` | After `make signoff`: ten more draws of the sign-off's DRC windows on the final layout (`--seed` 2 to 11), and the windows that all the draws covered (`make drc-windows`). |
+| `make drc-draws` | After `make signoff`: ten more draws of the sign-off's DRC windows on the final layout (`--seed` 2 to 11) with the 1 GHz configuration, and the windows that these draws and the 1 GHz run covered (`make drc-windows`). |
 
 The project needs the machine's `signoff` command, which is the sign-off of this block and
 is configured in `signoff/mcd.toml` (850 MHz) and `signoff/mcd_1g.toml` (the 1 GHz grade) with
-the specification's limits in `signoff/mcd.limits.toml`. The synthesis, layout, simulation and equivalence tools, their
-versions and the step that each one runs are described in the Tools page in `tools/`. The ASAP7
-platform is read from `$FLOW_HOME/platforms/asap7`, and the flow builds its macro set under
-`build/` without the withdrawn `fakeram_256x128`.
+the specification's limits in `signoff/mcd.limits.toml` and `signoff/mcd_1g.limits.toml`.
+Both configurations read the one layout under `build/flow/`. The synthesis, layout, simulation
+and equivalence tools, their versions and the step that each one runs are described in the
+Tools page in `tools/`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`, and the
+flow builds its macro set under `build/` without the withdrawn `fakeram_256x128`.
 
 `build/` holds every result and is not committed. You can make it a link to a folder on a
 larger disk before the first run.
