@@ -2,7 +2,23 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-SIGNOFF_OUT ?= build/signoff-full
+
+# Sign-off of each grade on the one layout: configuration, functional constraints and the
+# folders of the full and the release run
+signoff_config_1g = signoff/mcd_1g.toml
+signoff_config_850 = signoff/mcd.toml
+signoff_sdc_1g = constraints/func_1g.sdc
+signoff_sdc_850 = constraints/func.sdc
+signoff_full_1g = build/signoff-full-1g
+signoff_full_850 = build/signoff-full
+signoff_release_1g = build/signoff-release-1g
+signoff_release_850 = build/signoff-release
+
+# Grade whose full run the reports, the DRC draws and the extraction comparison read
+SIGNOFF_GRADE ?= 1g
+SIGNOFF_CONFIG ?= $(signoff_config_$(SIGNOFF_GRADE))
+SIGNOFF_SDC ?= $(signoff_sdc_$(SIGNOFF_GRADE))
+SIGNOFF_OUT ?= $(signoff_full_$(SIGNOFF_GRADE))
 
 .PHONY: all cases test ci signoff clean
 
@@ -20,16 +36,25 @@ cases:
 -include flow/grade.mk
 -include tests/scan.mk
 
-# Checks of every landing, in two sequences that share no files and run side by side: the
-# function checks, and the flow through placement with its checks and the ECO stage
-CHECKS_FUNCTION = check-models check-cases check-function check-function-1g
-CHECKS_FLOW = macro-set-test flow-ci flow-ci-test flow-check-test equivalence-place equivalence-test dft-checks flow-early eco-test
-CHECKS = $(CHECKS_FUNCTION) $(CHECKS_FLOW)
+# Checks of every landing, in five sequences side by side: the function checks at each grade,
+# the flow through placement with its checks, and the early sign-off and the ECO stage, which
+# start on the flow's build once the target named by after: has passed. The 1 GHz testbench
+# waits for check-cases, which writes the case files again.
+CHECKS_FUNCTION = check-models check-cases check-function
+CHECKS_FUNCTION_1G = after:check-cases check-function-1g
+CHECKS_FLOW = macro-set-test global-place flow-ci flow-ci-test flow-check-test equivalence-place equivalence-test dft-checks
+CHECKS_EARLY = after:global-place flow-early
+CHECKS_ECO = after:flow-ci eco-test
+
+# Threads pinned in CI, so that the sequences fit 15 cores: 4 jobs for each testbench run, 3
+# threads in each layout sequence, and 2 jobs for each grade's early sign-off
+CHECK_THREADS = FUNCTION_JOBS=4 FLOW_THREADS=3 EARLY_JOBS=2
 
 .PHONY: check check-models check-cases check-function check-function-1g
 
 check:
-	@MAKE="$(MAKE)" bash tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_FLOW)"
+	@MAKE="$(MAKE) $(CHECK_THREADS)" bash tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_FUNCTION_1G)" \
+	    "$(CHECKS_FLOW)" "$(CHECKS_EARLY)" "$(CHECKS_ECO)"
 
 # Reference model self-tests
 check-models:
@@ -41,17 +66,15 @@ check-cases: cases
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 
-# Testbench, coverage and mutants
+# Testbench, coverage and mutants at each grade's core period
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_JOBS ?= 8
 
 check-function:
-	signoff run signoff/mcd.toml --only $(FUNCTION_CHECKS) --out build/ci/function -j 8
-
-# Testbench at the 1 GHz grade's core period
-FUNCTION_CHECKS_1G ?= lock,design,bench
+	signoff run signoff/mcd.toml --only $(FUNCTION_CHECKS) --out build/ci/function -j $(FUNCTION_JOBS)
 
 check-function-1g:
-	signoff run signoff/mcd_1g.toml --only $(FUNCTION_CHECKS_1G) --out build/ci/function-1g -j 8
+	signoff run signoff/mcd_1g.toml --only $(FUNCTION_CHECKS) --out build/ci/function-1g -j $(FUNCTION_JOBS)
 
 # Continuous integration
 ci:
@@ -70,17 +93,29 @@ layout-checks:
 	$(MAKE) --no-print-directory target-checks target-checks-test
 	$(MAKE) --no-print-directory dft-checks SCAN_STAGE=8_final
 
-# Full sign-off from a clean checkout, then the worst setup groups and each clock's slack
-# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
+# Full sign-off of both grades from a clean checkout, one run after the other because each
+# takes about 30 GB of memory, then the worst setup groups and each clock's slack of each run.
+# A failed run is noted and the other grade still runs, so that one sign-off shows both
+# verdicts.
+# SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv under its name.
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED = build/signoff-failed
 
 signoff: layout-checks
-	signoff run signoff/mcd.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory path-report clock-slack
+	rm -f $(SIGNOFF_FAILED)
+	signoff run $(signoff_config_1g) $(SIGNOFF_FLAGS) --out $(signoff_full_1g) -j $(SIGNOFF_JOBS) || echo $(signoff_config_1g) >> $(SIGNOFF_FAILED)
+	signoff run $(signoff_config_850) $(SIGNOFF_FLAGS) --out $(signoff_full_850) -j $(SIGNOFF_JOBS) || echo $(signoff_config_850) >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory path-report clock-slack SIGNOFF_GRADE=1g SIGNOFF_OUT=$(signoff_full_1g) \
+	    || echo "reports of $(signoff_full_1g)" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory path-report clock-slack SIGNOFF_GRADE=850 SIGNOFF_OUT=$(signoff_full_850) \
+	    || echo "reports of $(signoff_full_850)" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then sed 's/^/signoff: FAIL  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: both grades ran and reported"
 
 # Further draws of the sign-off's DRC windows on the final layout after make signoff, with
 # the sign-off command's --seed, one after another; then the windows of the die that these
-# draws and the sign-off run covered together
+# draws and the sign-off run of SIGNOFF_GRADE covered together. The checks of the layout are
+# the same in both configurations, so the draws use that grade's alone.
 DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11
 DRC_DRAWS = build/drc-draws
 
@@ -88,7 +123,7 @@ DRC_DRAWS = build/drc-draws
 
 drc-draws:
 	for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/mcd.toml --only drc --seed $$seed --out $(DRC_DRAWS)/seed$$seed -j $(SIGNOFF_JOBS) || exit 1; \
+	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(DRC_DRAWS)/seed$$seed -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 	$(MAKE) --no-print-directory drc-windows
 
@@ -97,15 +132,24 @@ drc-windows:
 	    -rd def=$(FLOW_OUT)/8_final.def -rd lef="$(wildcard $(FLOW_PLATFORM)/lef/fakeram_256x64.lef)"
 
 # Worst setup and hold slack of each clock, mode and corner in the sign-off report
+CLOCK_SLACK_TABLE = $(FLOW_DIR)/slack/clock_slack_$(SIGNOFF_GRADE).tsv
+
 .PHONY: clock-slack
 
 clock-slack:
-	$(PYTHON) flow/clock_slack.py $(SIGNOFF_OUT)
+	mkdir -p $(dir $(CLOCK_SLACK_TABLE))
+	$(PYTHON) flow/clock_slack.py $(SIGNOFF_OUT) > $(CLOCK_SLACK_TABLE).new
+	mv $(CLOCK_SLACK_TABLE).new $(CLOCK_SLACK_TABLE)
+	column -t -s "$$(printf '\t')" $(CLOCK_SLACK_TABLE)
 
-# Release: the sign-off with the release bars, then the views with their checksums
+# Release: the sign-off of both grades with the release bars, one after the other, then the
+# views with both reports and their checksums
+RELEASE_VERSION ?= 2.0
+
 release: layout-checks
-	signoff run signoff/mcd.toml --release --out build/signoff-release -j $(SIGNOFF_JOBS)
-	bash flow/release.sh build/signoff-release/report.json
+	signoff run $(signoff_config_1g) --release --out $(signoff_release_1g) -j $(SIGNOFF_JOBS)
+	signoff run $(signoff_config_850) --release --out $(signoff_release_850) -j $(SIGNOFF_JOBS)
+	RELEASE_VERSION=$(RELEASE_VERSION) bash flow/release.sh $(signoff_release_1g)/report.json $(signoff_release_850)/report.json
 
 clean:
 	rm -rf build/*
