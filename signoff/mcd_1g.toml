@@ -1,6 +1,11 @@
 include = "signoff/mcd_1g.limits.toml"
 design = "design_1g.json"
 
+# Allow each tool three times its time-out, because the gate-level runs of the idle test take
+# up to 34 minutes on the final netlist while other jobs share the machine, and a default
+# time-out of 20 minutes cut two of them off at 1 GHz
+patience = 3
+
 [vars]
 flow = "build/flow"
 layout = "8_final"
