@@ -46,9 +46,11 @@ CHECKS_FLOW = macro-set-test global-place flow-ci flow-ci-test flow-check-test e
 CHECKS_EARLY = after:global-place flow-early
 CHECKS_ECO = after:flow-ci eco-test
 
-# Threads pinned in CI, so that the sequences fit 15 cores: 4 jobs for each testbench run, 3
-# threads in each layout sequence, and 2 jobs for each grade's early sign-off
-CHECK_THREADS = FUNCTION_JOBS=4 FLOW_THREADS=3 EARLY_JOBS=2
+# Threads pinned in CI: 4 jobs for each testbench run, 3 for each grade's early sign-off and 3
+# threads in each layout sequence. The layout tools and the proof keep about half their threads
+# busy, so these fill the 15 cores. With 2 jobs the early sign-off ran its six timing sessions
+# in three rounds and became the longest sequence.
+CHECK_THREADS = FUNCTION_JOBS=4 FLOW_THREADS=3 EARLY_JOBS=3
 
 .PHONY: check check-models check-cases check-function check-function-1g
 

@@ -30,7 +30,7 @@ run_sequence() {
         if [ "$(result_of "$awaited")" != pass ]; then
             for target in "$@"; do
                 echo "=== $target: FAIL (not run, because $awaited failed)"
-                echo "$target FAIL" >> "$results/$index"
+                echo "$target FAIL 0" >> "$results/$index"
             done
             return
         fi
@@ -42,8 +42,9 @@ run_sequence() {
         local start
         start=$(date +%s)
         if $make_command --no-print-directory "$target"; then result=pass; else result=FAIL; fi
-        echo "=== $target: $result ($(( $(date +%s) - start )) s)"
-        echo "$target $result" >> "$results/$index"
+        local seconds=$(( $(date +%s) - start ))
+        echo "=== $target: $result ($seconds s)"
+        echo "$target $result $seconds" >> "$results/$index"
     done
 }
 
@@ -73,8 +74,12 @@ for pid in "${pids[@]}"; do
     wait "$pid"
 done
 
-passed=$(cat "$results"/* | grep -c ' pass$')
-failed=$(cat "$results"/* | grep -c ' FAIL$')
+# Report each target's result and time, sequence by sequence
+for file in $(ls "$results" | sort -n); do
+    awk -v sequence="$file" '{ printf "check: [%s] %-20s %-4s %5d s\n", sequence, $1, $2, $3 }' "$results/$file"
+done
+passed=$(cat "$results"/* | awk '$2 == "pass"' | wc -l)
+failed=$(cat "$results"/* | awk '$2 == "FAIL"' | wc -l)
 failures=$(cat "$results"/* | awk '$2 == "FAIL" { printf " %s", $1 }')
 [ -z "$failures" ] || echo "failed:$failures"
 echo "check: $(( $(date +%s) - start_time )) s in all"
