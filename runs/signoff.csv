@@ -1,19 +1,34 @@
 name,figure,value
 mcd,bench_cycles_per_event,3.438
 mcd,bench_event_to_trap_cycles,5
-mcd,cell_area_um2,10725.9
+mcd,cell_area_um2,10821.2
 mcd,core_area_um2,28889.4
 mcd,die_area_um2,30382.4
 mcd,excepted_endpoints,1192
 mcd,exceptions,15
-mcd,hold_slack_ns,0.006871
+mcd,hold_slack_ns,0.008563
 mcd,max_delays_ns,1.764
 mcd,period_ns,1.1765
-mcd,power_mw,54.3091
-mcd,setup_slack_ns,0.087421
-mcd,synth_cells,61896
+mcd,power_mw,54.8135
+mcd,setup_slack_ns,0.247605
+mcd,synth_cells,62307
 mcd,timed_endpoints,47755
-mcd,wire_length_um,550941
+mcd,wire_length_um,579230
+mcd_1g,bench_cycles_per_event,3.438
+mcd_1g,bench_event_to_trap_cycles,5
+mcd_1g,cell_area_um2,10821.2
+mcd_1g,core_area_um2,28889.4
+mcd_1g,die_area_um2,30382.4
+mcd_1g,excepted_endpoints,1192
+mcd_1g,exceptions,15
+mcd_1g,hold_slack_ns,0.008563
+mcd_1g,max_delays_ns,1.5
+mcd_1g,period_ns,1
+mcd_1g,power_mw,64.2206
+mcd_1g,setup_slack_ns,0.071105
+mcd_1g,synth_cells,62307
+mcd_1g,timed_endpoints,47755
+mcd_1g,wire_length_um,579230
 mcd_eco1,bench_cycles_per_event,3.438
 mcd_eco1,bench_event_to_trap_cycles,5
 mcd_eco1,cell_area_um2,10693.5
