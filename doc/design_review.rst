@@ -447,15 +447,17 @@ testbench locked.
      - moderate
      - The speed work prefers threshold swaps, which keep the footprint, to restructuring
        and upsizing, and reports the starting utilization of every attempt.
-     - Open until the speed work: the floorplan check of utilization in each run of the
-       grade.
+     - The run record 1 GHz grade: synthesis against 1.000 ns gave 53.5% at the floorplan
+       (``make utilization-check``), and the period was met with threshold swaps and sizing
+       by repair alone, without a change to the RTL.
    * - G4
      - At 1 GHz every power term grows by 1000/850, so 54.5 mW becomes about 64 mW and the
        drop about 1.82% of the 2% limit.
      - moderate
      - None. The requirements give 2% for each rail to this flat block, the die's share
        stays an open item, and the grade's limits scale the assumed SRAM power to 3.53 mW.
-     - Open until the speed work: the sign-off ``ir`` check on the grade's layout.
+     - The sign-off ``ir`` check on the grade's layout: 1.82% at 64.2 mW (run 16, an
+       estimate).
    * - G5
      - After the fold the bench has twelve runs, the sign-off maximum, so the open tests of
        release 1.1 cannot be added as runs, and mutants redrawn by a later RTL change could

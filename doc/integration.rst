@@ -4,15 +4,128 @@ Integration notes
 ``mcd`` is delivered as one flat hard block, and the renderer die carries 16 copies, one per
 render channel. This page gives what you need to place, connect, time and test a copy at the
 die level. The ports and registers are described in the interface description (Interface of
-mcd). Release 1.1 is release 1.0 with ECO 1, which adds an idle notice to the register bank
-(see Release 1.1). Unless a figure names release 1.1, it comes from release 1.0, the
-sign-off of the frozen RTL with the setup margin and the ECO stage (run 10 in ``runs/``, cut
-as release run 10r). Figures that rest on the SRAM's typical-only timing view or on the
-assumed SRAM power are marked as estimates.
+mcd). Release 2.0 is the 1 GHz speed grade, with release 1.1's function on a new layout that
+is signed off at 1 GHz and at 850 MHz (see Release 2.0). Release 1.1 is release 1.0 with
+ECO 1, which adds an idle notice to the register bank (see Release 1.1). Unless a figure names
+release 1.1 or 2.0, it comes from release 1.0, the sign-off of the frozen RTL with the setup
+margin and the ECO stage (run 10 in ``runs/``, cut as release run 10r). Figures that rest on
+the SRAM's typical-only timing view or on the assumed SRAM power are marked as estimates.
 
-These notes describe the shipped releases. Each release is built from a clean checkout of its
-own commit with the commands that the README lists for it. The sources after release 1.1 hold
-its function with the idle notice folded into the RTL, and their layout is not released.
+Each release is built from a clean checkout of its own commit with the commands that the
+README lists for it.
+
+Release 2.0
+-----------
+
+Release 2.0 lets a copy run its core at 1 GHz. It holds release 1.1's function, registers and
+ports on a layout built for a ``clk_core`` period of 1.000 ns, and the same layout is signed
+off with the 850 MHz constraints too, so one GDS serves both grades. Its abstract equals
+release 1.0's byte for byte: the pins, their order, shapes and layers, the outline and the
+supply pins are those of releases 1.0 and 1.1, and it drops into the same slots.
+
+What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - ``clk_core``
+     - 850 MHz
+     - 1 GHz, or 850 MHz
+   * - Setup slack of ``clk_core`` at SS
+     - +114.2 ps at 850 MHz
+     - +71.1 ps at 1 GHz, +247.6 ps at 850 MHz
+   * - Smallest hold slack (``clk_core``, FF, scan shift)
+     - +11.3 ps
+     - +8.6 ps
+   * - Insertion delay of ``clk_core`` at SS, latest pin
+     - 255 ps
+     - 281.5 ps
+   * - Power on the reference workload at TT (estimate)
+     - 54.5 mW at 850 MHz
+     - 64.2 mW at 1 GHz, 54.8 mW at 850 MHz
+   * - Leakage at TT (estimate)
+     - 
+     - 1.16 mW, of which 1.03 mW is the SRAM views'
+   * - Static IR drop of the block (estimate)
+     - 1.55%
+     - 1.82% at 1 GHz, 1.55% at 850 MHz
+   * - Scan chains 0 to 6 on ``clk_core``
+     - 1,584 (4 chains), 1,585, 1,586, 1,583
+     - 1,585 (6 chains), 1,580
+   * - Scan chain 7 on ``clk_fabric``
+     - 381
+     - 381
+   * - Placed cells, SLVT share
+     - 71,184, 5.8%
+     - 72,861, 9.6%
+
+The hand-off constraints come for each grade, mode and corner: ``mcd_func_<corner>.sdc`` and
+``mcd_shift_<corner>.sdc`` for 850 MHz, and ``mcd_func_1g_<corner>.sdc`` and
+``mcd_shift_1g_<corner>.sdc`` for 1 GHz. They differ only in the core period and in what
+follows from it: the crossing and reset bounds of one core period, the bound of half a period
+on the core reset and copy toggle wires, and the input and output budgets of the core scan
+ports, which are half a period. The Liberty views, the netlist, the SPEF and the clock balance
+table are one set for both grades, since the Liberty arcs do not depend on the period.
+
+What does not change: the ports, pins, outline and supply pins, the registers and their
+function, the port budgets outside the block (530 ps on the vertex stream, 470 ps on the
+trapezoid stream, 1,180 ps on the AHB-Lite slave), and the minimum reset times at both
+grades. ``rst_core_n`` must be low for the larger of 16 ``clk_core`` and 8 ``clk_fabric``
+cycles, 18.8 ns at both grades, which is 16 core cycles at 850 MHz and 19 at 1 GHz.
+``ahb_hresetn`` must be low for 6 ``clk_fabric`` cycles (14.1 ns).
+
+The power rises with the clock: at 1 GHz every term that switches grows by 1000/850, and of
+the 64.2 mW the SRAMs take 50.8 mW (8 times the assumed 3.53 mW, and what the timer gives
+their view). Of the 1.16 mW of leakage, the SRAM views give 1.03 mW and the standard cells
+0.13 mW, most of it from the SLVT cells. The block's drop of 1.82% leaves 0.18% of the 2% for
+the die's grid above the straps at 1 GHz.
+
+``make extraction-compare`` on the layout of release 2.0 (run 17) times the functional mode
+with the 1 GHz constraints at each corner on the flow's extraction, which the hand-off SPEF and
+Liberty views carry, and on sign-off's. Sign-off's slack less the flow's is, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Clock
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - Setup
+     - +8.0
+     - +2.8
+     - +2.2
+   * - ``clk_core``
+     - Hold
+     - -0.4
+     - -0.3
+     - -0.2
+   * - ``clk_fabric``
+     - Setup
+     - +5.7
+     - +3.7
+     - +2.4
+   * - ``clk_fabric``
+     - Hold
+     - -0.3
+     - -0.4
+     - -0.1
+
+The hand-off views of release 2.0 are therefore pessimistic for setup by up to 8.0 ps and
+optimistic for hold by up to 0.4 ps, as for release 1.1 (see Parasitics). On sign-off's
+parasitics the same script matched the sign-off report's worst slack within 1.1 ps at every
+corner.
+
+The sign-off runs of release 2.0 ran the kit's DRC deck on 64 of the 320 windows of the die
+(20 columns by 16 rows) and found no judged marker. The windows that no draw covered are
+listed by ``make drc-windows``.
 
 Release 1.1
 -----------

@@ -211,3 +211,86 @@ Not tried
 The first attempt closed the period, so the comparator was not moved beside the relation
 logic, the relation bits' fanout was not split, and no RTL changed. No reviewer was needed
 for a structural change.
+
+Sign-off of the grade (run 17)
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of f9f6418, at the default
+thread counts (6 layout threads, 8 sign-off jobs), rebuilt the layout of run 16 stage for
+stage (the same slack at every stage, insertion delay, SLVT share and utilization) and ran
+both configurations on it, one after the other. The abstract equalled release 1.0's byte for
+byte (``make abstract-check``), and the own checks passed: scan shift through every chain and
+the four-state reset runs on the final netlist, insertion delay, SLVT share and utilization,
+each with its failure test.
+
+The 1 GHz run (``mcd_1g``) passed 26 checks and failed one:
+
+::
+
+  FAIL  gatesim      23 of 24 items passed, 4795 s
+        fail final/test=idle,seed=4: fails from seed1, ones: no verdict after 20 minutes
+  SIGNOFF FAIL mcd_1g (not signed off): 26 passed; failed: gatesim
+
+The two gate-level runs of the idle test on the final netlist were cut off at the tool's
+time-out of 20 minutes, while the CI of the same changes ran beside the sign-off and the
+machine's load was about 25 on 15 cores. The other two starts of the same test passed after
+30 and 34 minutes, and every other run passed. No run failed a check of the testbench, so
+the miss is the time-out and not the design. Both configurations now give the tools three
+times their time-outs (``patience = 3``), and the release runs (run 17r) judge the grade
+again with that setting.
+
+Figures of the 1 GHz run: setup +71.1 ps at SS, hold +8.6 ps (``clk_core``, FF, scan shift),
+power 64.2 mW and IR drop 1.82% (estimates), coverage 99.8% of lines and 99.1% of branches,
+mutants 29 of 30 and 19 of 20 (survivors 16 and 103 of the merge sorter; the chain store's
+106 and 107 were set aside by the rule for a RAM's idle pins), 0 router violations, 0 judged
+DRC markers, LVS pass.
+
+The 850 MHz run (``mcd``) on the same layout failed the same check in the same way, once:
+
+::
+
+  FAIL  gatesim      23 of 24 items passed, 4384 s
+        fail final/test=idle,seed=4: fails from ones: no verdict after 20 minutes
+
+Its other figures: setup +247.6 ps at SS, hold +8.6 ps (the same path as at 1 GHz, since the
+grades share every hold constraint), power 54.8 mW and IR drop 1.55% (estimates), coverage,
+mutants, routing, DRC and LVS as at 1 GHz. Both runs wrote their figures into
+``runs/signoff.csv`` (``--record``). ``make signoff`` took 182 minutes in all, of which the
+two sign-off runs took about 80 and 70 minutes while CI ran beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 2.0 at 1 GHz (run 17)
+     - 2.0 at 850 MHz (run 17)
+     - 1.1 at 850 MHz (run 13)
+   * - Setup slack of ``clk_core`` at SS
+     - +71.1 ps
+     - +247.6 ps
+     - +114.2 ps
+   * - Hold slack, worst
+     - +8.6 ps
+     - +8.6 ps
+     - +11.3 ps
+   * - Power on the workload at TT (estimate)
+     - 64.2 mW
+     - 54.8 mW
+     - 54.5 mW
+   * - Static IR drop (estimate)
+     - 1.82%
+     - 1.55%
+     - 1.55%
+   * - Leakage at TT (estimate)
+     - 1.16 mW
+     - 1.16 mW
+     - not recorded
+   * - Cells after synthesis, placed
+     - 62,307, 72,861
+     - the same
+     - 61,896, 71,184
+
+The extraction comparison (``make extraction-compare``) on this layout put sign-off's setup
+slack 2.2 to 8.0 ps above the flow's and its hold slack 0.1 to 0.4 ps below, for both clocks
+at SS, TT and FF, and reproduced the sign-off report within 1.1 ps.

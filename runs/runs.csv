@@ -40,3 +40,5 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 16,2026-12-24,281e37d,placement,68766,,53.5,83.0,0.0,,,,first layout built against 1.000 ns (func_1g and shift_1g); ideal clocks; slow corner; SLVT 8.0%
 16,2026-12-24,281e37d,global route,72862,,,10.7,0.0,12.8,0,,4 gcell edges over their adjusted capacity with free tracks; worst the flow's scan enable bound into the fabric flops; core paths +58.1 ps
 16,2026-12-24,281e37d,final,72861,,53.5,71.1,0.0,8.6,,,1 GHz sign-off --only slack electrical clocks power ir: all passed; 0 router violations; DRC and LVS not run; hold in shift at FF; power 64.2 mW; IR drop 1.82%; insertion 281.5 ps; SLVT 9.6%
+17,2026-12-24,281e37d,final,72861,,53.5,71.1,0.0,8.6,0,0,SIGNOFF FAIL of mcd_1g from a clean checkout of f9f6418 with make signoff and --record: 26 passed; gatesim cut two gate-level runs of the idle test off at the 20 minute time-out under load; layout of run 16 again; abstract equal to release 1.0's; power 64.2 mW; IR drop 1.82%
+17,2026-12-24,281e37d,final,72861,,53.5,247.6,0.0,8.6,0,0,SIGNOFF FAIL of mcd (850 MHz) on the same layout in the same make signoff: 26 passed; gatesim cut one run of the idle test off at the time-out; power 54.8 mW; IR drop 1.55%
