@@ -48,8 +48,9 @@ CHECKS_ECO = after:flow-ci eco-test
 
 # Threads pinned in CI: 4 jobs for each testbench run and for each grade's early sign-off, and
 # 3 threads in each layout sequence. The layout tools and the proof keep about half their
-# threads busy, so these about fill the 15 cores. The early sign-off gets 4 jobs because with
-# fewer it runs its two audit sessions one after the other, and each takes 4 to 7 minutes.
+# threads busy, so the load stays near the 15 cores (17 to 20 while all five sequences run).
+# The early sign-off gets 4 jobs because with fewer it runs its two audit sessions one after
+# the other, and each takes 4 to 7 minutes.
 CHECK_THREADS = FUNCTION_JOBS=4 FLOW_THREADS=3 EARLY_JOBS=4
 
 .PHONY: check check-models check-cases check-function check-function-1g
