@@ -123,9 +123,13 @@ optimistic for hold by up to 0.4 ps, as for release 1.1 (see Parasitics). On sig
 parasitics the same script matched the sign-off report's worst slack within 1.1 ps at every
 corner.
 
-The sign-off runs of release 2.0 ran the kit's DRC deck on 64 of the 320 windows of the die
-(20 columns by 16 rows) and found no judged marker. The windows that no draw covered are
-listed by ``make drc-windows``.
+The sign-off runs of release 2.0 (run 17, both grades) ran the kit's DRC deck on the same 64
+of the 320 windows of the die (20 columns by 16 rows of 9.5 x 10.0 um). ``make drc-draws``
+was started on the layout with three further draws and stopped after the first (``--seed 2``)
+to leave the machine to the release runs. That draw passed, and the three draws together
+covered 107 windows with no judged marker. Never drawn: 66 windows half or more over an SRAM,
+14 partly over one, 39 standard-cell windows on the die's edge and 94 inside the die. The
+windows are listed by ``make drc-windows``.
 
 Release 1.1
 -----------

@@ -121,7 +121,10 @@ Open or not verified:
 - SRAM timing and power rest on the single typical view and the assumed SRAM power (3.53 mW at
   1 GHz), so SRAM slack, power and IR drop are estimates. The block's drop of 1.82% at 1 GHz
   leaves 0.18% of the 2% for the die's grid, and that share is not allocated.
-- The DRC deck ran on the sign-off runs' draw of 64 of 320 windows; the further draws of `make drc-draws` on the 2.0 layout are listed in the integration notes.
+- The DRC deck covered 107 of 320 windows on the 2.0 layout: the sign-off runs' draw and one
+  further draw of `make drc-draws`, which was stopped after its first of three draws to leave
+  the machine to the release runs. 94 standard-cell windows inside the die were never drawn
+  (integration notes, section Release 2.0).
 - No die-level design has used the views. The planned size is corrected, not reduced, and the
   clock tree is the stock builder's.
 
