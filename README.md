@@ -106,7 +106,9 @@ Closed in this work:
 - `make signoff` and `make release` sign off the one layout with both configurations, and
   the hand-off views carry the constraints of both grades.
 - Gatesim, coverage and mutants at 1 GHz; CI runs the testbench with coverage and mutants at
-  both grades.
+  both grades. `make check` from a clean clone with an empty HOME took 943 s on an otherwise
+  idle machine (at a0b7db9), and 2,707 s with all 14 targets passing at c7d9e9d, where it ran
+  at low priority beside a sign-off run.
 
 Open or not verified:
 
