@@ -294,3 +294,24 @@ two sign-off runs took about 80 and 70 minutes while CI ran beside them.
 The extraction comparison (``make extraction-compare``) on this layout put sign-off's setup
 slack 2.2 to 8.0 ps above the flow's and its hold slack 0.1 to 0.4 ps below, for both clocks
 at SS, TT and FF, and reproduced the sign-off report within 1.1 ps.
+
+Release (run 17r)
+-----------------
+
+``make release`` ran at 97211f1, which adds ``patience = 3`` and the recorded figures of run
+17, in the checkout of run 17 moved to that commit with a clean work tree. No layout stage was
+redone, since their inputs were unchanged. It ran layout-checks (the abstract again equal to
+release 1.0's) and both configurations with the release bars, one after the other:
+
+::
+
+  SIGNOFF PASS mcd_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mcd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  release: 24 files in build/release/mcd-2.0-97211f167439
+
+Every gate-level run passed within the longer time-out, with the same figures as run 17. The
+``lock`` check is not applicable in a checkout outside the project's folder. The folder holds
+the GDS, LEF, three Liberty views, netlist, SPEF, clock balance table, twelve hand-off
+constraint files, both sign-off reports, ``SHA256SUMS`` and a ``RELEASE`` file naming version
+2.0, the commit and both verdicts. ``make drc-draws`` ran one further draw only (see the
+integration notes, section Release 2.0).

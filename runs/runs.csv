@@ -42,3 +42,4 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 16,2026-12-24,281e37d,final,72861,,53.5,71.1,0.0,8.6,,,1 GHz sign-off --only slack electrical clocks power ir: all passed; 0 router violations; DRC and LVS not run; hold in shift at FF; power 64.2 mW; IR drop 1.82%; insertion 281.5 ps; SLVT 9.6%
 17,2026-12-24,281e37d,final,72861,,53.5,71.1,0.0,8.6,0,0,SIGNOFF FAIL of mcd_1g from a clean checkout of f9f6418 with make signoff and --record: 26 passed; gatesim cut two gate-level runs of the idle test off at the 20 minute time-out under load; layout of run 16 again; abstract equal to release 1.0's; power 64.2 mW; IR drop 1.82%
 17,2026-12-24,281e37d,final,72861,,53.5,247.6,0.0,8.6,0,0,SIGNOFF FAIL of mcd (850 MHz) on the same layout in the same make signoff: 26 passed; gatesim cut one run of the idle test off at the time-out; power 54.8 mW; IR drop 1.55%
+17r,2026-12-24,281e37d,release,72861,,53.5,71.1,0.0,8.6,0,0,release 2.0: make release at 97211f1 in the checkout of run 17; SIGNOFF PASS with the release bars for mcd_1g (28 checks) and mcd (28 checks); folder mcd-2.0-97211f167439 with 24 files and checksums; mcd.lef equal to release 1.0's

@@ -11,7 +11,7 @@ the sort buffer).
 Release 2.0 is the 1 GHz speed grade: release 1.1's function and pins on one layout built for
 1.000 ns, which is signed off at 1 GHz (`signoff/mcd_1g.toml`) and at 850 MHz
 (`signoff/mcd.toml`). Its abstract equals release 1.0's byte for byte, so it drops into the
-die's channel slots in place of release 1.1. `make signoff` from a clean checkout (run 17) met every figure at both grades and failed only on the sign-off's 20-minute time-out of two gate-level runs of one test; both configurations now allow the tools three times their time-outs, and `make release` (run 17r) judges both grades again with the release bars.
+die's channel slots in place of release 1.1. `make release` at 97211f1 (run 17r) gave SIGNOFF PASS with the release bars at both grades and wrote `mcd-2.0-97211f167439`. `make signoff` from a clean checkout (run 17) had met every figure and failed only on the sign-off's 20-minute time-out of gate-level runs of one test; both configurations now allow the tools three times their time-outs.
 
 ## Releases
 
@@ -21,7 +21,7 @@ Each release is rebuilt from a clean checkout of its own commit with its own com
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 12fb5d7 | `make signoff`, `make release` | SIGNOFF PASS (850 MHz) | 10, 10r, 11, 11r | run 12, SIGNOFF PASS, the same layout as run 10 |
 | 1.1 | 2542473 | `make signoff-eco1`, `make release-eco1` | SIGNOFF PASS (850 MHz) | 13, 13r | run 13r, SIGNOFF PASS with the release bars |
-| 2.0 | 97211f1 | `make signoff`, `make release` | run 17r pending | 17, 17r | run 17: SIGNOFF FAIL at both grades on the gatesim time-out alone |
+| 2.0 | 97211f1 | `make signoff`, `make release` | SIGNOFF PASS at 1 GHz and 850 MHz, with the release bars | 17, 17r | run 17r, SIGNOFF PASS at both grades |
 
 ![Layout of mcd release 2.0: standard cells coloured by unit, the eight SRAMs along the south edge with their names, and the port groups on each edge](runs/layout.png)
 
@@ -81,7 +81,7 @@ integrator is in the integration notes (section Release 2.0): the core clock of 
 the hand-off constraints of each grade, power, the IR drop and the chain lengths. The pins,
 outline, supply pins, registers, function and minimum reset times stay as in release 1.1.
 
-`make release` (run 17r) runs in the checkout of run 17 moved to 97211f1, whose layout stages are not redone because their inputs are unchanged.
+`make release` (run 17r) ran in the checkout of run 17 moved to 97211f1, whose layout stages were not redone because their inputs were unchanged. It gave SIGNOFF PASS with the release bars for `mcd_1g` (28 checks) and `mcd` and wrote `mcd-2.0-97211f167439` with the GDS, LEF, three Liberty views, netlist, SPEF, the clock balance table, twelve hand-off constraint files, both sign-off reports, their checksums and a `RELEASE` file naming version 2.0, the commit and both verdicts.
 
 ## Release 1.1
 
