@@ -112,7 +112,7 @@ Closed in this work:
 
 Open or not verified:
 
-- Run 17 (`make signoff` from a clean checkout of f9f6418) failed `gatesim` at both grades: the sign-off cut two gate-level runs of the idle test off at 1 GHz and one at 850 MHz at its time-out of 20 minutes, while CI shared the machine. Every other check passed and every figure met its target. The configurations now give the tools three times their time-outs.
+- Run 17 (`make signoff` from a clean checkout of f9f6418) failed `gatesim` at both grades: the sign-off cut two gate-level runs of the idle test off at 1 GHz and one at 850 MHz at its time-out of 20 minutes, while CI shared the machine. Every other check passed and every figure met its target. The configurations now give the tools three times their time-outs, and the release runs (17r) passed every gate-level run with that setting. `make signoff` itself was not run again at 97211f1.
 - Two mutants survive at both grades, each a run bound of the merge sorter that every pass
   loads again before it is read (`make mutant-proofs` undecided). The chain store's
   `read_pending` mutant is now set aside by the sign-off's rule for a RAM's idle pins.
