@@ -24,13 +24,23 @@ proc um {value} {
 }
 
 # Settings against the specification's limits
-set limits [read [open signoff/mcd.limits.toml]]
+set limits_path signoff/mcd.limits.toml
+if {[info exists ::env(FLOW_LIMITS)]} {
+    set limits_path $::env(FLOW_LIMITS)
+}
+set limits [read [open $limits_path]]
 regexp {top_layer = "M(\d+)"} $limits -> top_layer
 regexp {M(\d+)-M(\d+)} $signal_layers -> low high
 check {$high <= $top_layer} "signal layers $signal_layers end at or below M$top_layer"
 regexp {M(\d+)-M(\d+)} $clock_layers -> low high
 check {$high <= $top_layer} "clock layers $clock_layers end at or below M$top_layer"
-check {$utilization == 0.54} "starting utilization $utilization is 0.54"
+# The compact outline has a window of its own for the starting utilization, 63.0% to 64.0%;
+# every other outline starts at the requirements' 54%
+if {[info exists utilization_low]} {
+    check {$utilization_low == 0.63 && $utilization == 0.64} "starting utilization window $utilization_low to $utilization is 0.63 to 0.64"
+} else {
+    check {$utilization == 0.54} "starting utilization $utilization is 0.54"
+}
 check {$aspect >= 1.0 && $aspect <= 1.5} "aspect ratio $aspect lies within 1 to 1.5"
 check {$sram_channel >= 18.0} "SRAM channel $sram_channel um is 18 um or wider"
 check {$sram_channel - 2 * $sram_halo >= 14.0} "rows in the SRAM channel are 14 um or longer after halos"
@@ -42,6 +52,16 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {double(max([$die dx], [$die dy])) / min([$die dx], [$die dy])}]
 check {$ratio >= 1.0 && $ratio <= 1.5} [format "outline %.2f x %.2f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $ratio]
+
+# Die area against the limits' goal, the upper bound and the lower one where there is one
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {![regexp {figure = "die_area_um2"[^\[]*max = ([0-9.]+)} $limits -> area_max]} {
+    check 0 "the limits in $limits_path bound the die area"
+} else {
+    set area_min 0.0
+    regexp {figure = "die_area_um2"[^\[]*min = ([0-9.]+)} $limits -> area_min
+    check {$die_area <= $area_max && $die_area >= $area_min} [format "die area %.2f um2 within %.2f to %.2f um2 ($limits_path)" $die_area $area_min $area_max]
+}
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -164,8 +184,40 @@ check {[llength $misplaced] == 0} "every port on its edge [lrange $misplaced 0 4
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 foreach name {clk_core rst_core_n} {
     set box [[$block findBTerm $name] getBBox]
-    check {abs(([$box yMin] + [$box yMax]) / 2 - $middle) <= round(5 * $dbu)} "$name enters at the middle of the west edge"
+    set offset [um [expr {([$box yMin] + [$box yMax]) / 2 - $middle}]]
+    check {abs($offset) <= 2.0} [format "%s enters within 2 um of the middle of the west edge (%.3f um)" $name $offset]
 }
+
+# Pin spans against the SRAM clusters: the vertex stream above the sort buffer cluster's halo,
+# scan and test pins in the gap between the clusters less the halos
+set sort_top 0
+set sort_east 0
+set chain_west [$die xMax]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[string match *sort_buffer* [$inst getName]]} {
+        set sort_top [expr {max($sort_top, [$box yMax] + $halo)}]
+        set sort_east [expr {max($sort_east, [$box xMax] + $halo)}]
+    } else {
+        set chain_west [expr {min($chain_west, [$box xMin] - $halo)}]
+    }
+}
+set low_vertex {}
+set outside_gap {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    if {[string match vtx_* $name] && [$box yMin] < $sort_top} {
+        lappend low_vertex [format "%s at %.3f um" $name [um [$box yMin]]]
+    }
+    if {([string match scan_* $name] || $name eq "test_mode") && ([$box xMin] < $sort_east || [$box xMax] > $chain_west)} {
+        lappend outside_gap [format "%s at %.3f um" $name [um [$box xMin]]]
+    }
+}
+check {[llength $low_vertex] == 0} [format "every vtx_* pin above the sort buffer cluster's halo at %.3f um (%d below: %s)" \
+    [um $sort_top] [llength $low_vertex] [lrange $low_vertex 0 4]]
+check {[llength $outside_gap] == 0} [format "every scan_* pin and test_mode within %.3f to %.3f um (%d outside: %s)" \
+    [um $sort_east] [um $chain_west] [llength $outside_gap] [lrange $outside_gap 0 4]]
 
 # Scan chains
 set chains [scan_chains $block]

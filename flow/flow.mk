@@ -4,6 +4,10 @@ FLOW_DIR ?= build/flow
 FLOW_PLATFORM ?= $(FLOW_DIR)/platform
 FLOW_OUT ?= $(FLOW_DIR)/run
 FLOW_SYNTH ?= $(FLOW_DIR)/synth
+# Stamps of the macro set and the synthesis, which a layout in another folder can share
+FLOW_SYNTH_STAMPS ?= $(FLOW_DIR)/stamps
+# Pin table that the floorplan reads
+FLOW_PIN_TABLE ?= flow/pins.tsv
 FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_SDC ?= constraints/func_1g.sdc
 FLOW_SHIFT_SDC ?= constraints/shift_1g.sdc
@@ -15,7 +19,8 @@ PLATFORM_SOURCE ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # Flops of the synchronizers, which stay off the scan chains
 FLOW_SYNCHRONIZERS ?= *u_reset_sync.* *sync*.stage*
 
-export FLOW_PLATFORM FLOW_OUT FLOW_SETTINGS FLOW_SDC FLOW_SHIFT_SDC FLOW_CORE_SIZE FLOW_SYNCHRONIZERS
+FLOW_PINS = $(FLOW_PIN_TABLE)
+export FLOW_PLATFORM FLOW_OUT FLOW_SETTINGS FLOW_SDC FLOW_SHIFT_SDC FLOW_CORE_SIZE FLOW_SYNCHRONIZERS FLOW_PINS
 
 # Bodies that a constraint file sources from the project, which count among its stage's inputs
 sdc_bodies = $(shell sed -n 's|^source \([^/ ][^ ]*\)$$|\1|p' $(1))
@@ -31,24 +36,24 @@ define content_stamp
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: macro-set macro-set-test synth floorplan global-place place cts global-route route eco eco-test finish picture flow-ci flow-ci-test flow-check flow-check-test flow-early
+.PHONY: macro-set macro-set-test synth floorplan global-place place cts global-route route eco eco-test finish picture flow-ci flow-ci-test flow-check flow-check-test flow-check-pins-test flow-early
 .PHONY: equivalence-synth equivalence-place equivalence-test FORCE
 FORCE:
 
 # Macro set
-$(FLOW_DIR)/stamps/platform: flow/macro_set.tcl FORCE
+$(FLOW_SYNTH_STAMPS)/platform: flow/macro_set.tcl FORCE
 	$(content_stamp)
 
-$(FLOW_PLATFORM)/macros.txt: $(FLOW_DIR)/stamps/platform
+$(FLOW_PLATFORM)/macros.txt: $(FLOW_SYNTH_STAMPS)/platform
 	tclsh flow/macro_set.tcl $(PLATFORM_SOURCE) $(FLOW_PLATFORM)
 
 macro-set: $(FLOW_PLATFORM)/macros.txt
 
 # Synthesis
-$(FLOW_DIR)/stamps/synth: $(FLOW_RTL) tools/synth.tcl tools/synth_setup.tcl $(FLOW_SDC) $(call sdc_bodies,$(FLOW_SDC)) $(FLOW_PLATFORM)/macros.txt FORCE
+$(FLOW_SYNTH_STAMPS)/synth: $(FLOW_RTL) tools/synth.tcl tools/synth_setup.tcl $(FLOW_SDC) $(call sdc_bodies,$(FLOW_SDC)) $(FLOW_PLATFORM)/macros.txt FORCE
 	$(content_stamp)
 
-$(FLOW_SYNTH)/mcd.v: $(FLOW_DIR)/stamps/synth
+$(FLOW_SYNTH)/mcd.v: $(FLOW_SYNTH_STAMPS)/synth
 	rm -rf $(FLOW_SYNTH) && mkdir -p $(FLOW_SYNTH)
 	$(SYNTHESIZE) mcd $(FLOW_PLATFORM) $(FLOW_SDC) $(FLOW_SYNTH) $(FLOW_THREADS) $(FLOW_RTL) 2>&1 | tee $(FLOW_SYNTH)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	$(EQUIVALENCE_REFERENCE) $(FLOW_SYNTH) $(FLOW_PLATFORM) $(FLOW_RTL) > $(FLOW_SYNTH)/reference.log 2>&1
@@ -56,7 +61,7 @@ $(FLOW_SYNTH)/mcd.v: $(FLOW_DIR)/stamps/synth
 synth: $(FLOW_SYNTH)/mcd.v
 
 # Floorplan, power grid and scan swap
-$(FLOW_DIR)/stamps/floorplan: $(FLOW_SYNTH)/mcd.v flow/floorplan.tcl flow/pins.tsv flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
+$(FLOW_DIR)/stamps/floorplan: $(FLOW_SYNTH)/mcd.v flow/floorplan.tcl $(FLOW_PIN_TABLE) flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan
@@ -102,6 +107,23 @@ flow-check-test: $(FLOW_CHECK_DB)
 	grep -q "check: FAIL  SRAM channel 12.0" $(FLOW_DIR)/check_test/check.log
 	grep -q "check: FAIL  signal layers M2-M8" $(FLOW_DIR)/check_test/check.log
 	@echo "flow-check-test: the check failed on the wrong settings, as it must"
+
+# Move a vertex pin beside the sort buffer cluster in a copy of the placed stage, and expect the
+# check to fail on its span
+FAULT_PIN ?= vtx_data[0]
+
+flow-check-pins-test: $(FLOW_CHECK_DB)
+	mkdir -p $(FLOW_DIR)/check_test
+	FLOW_CHECK_DB=$(FLOW_CHECK_DB) FLOW_FAULT_DB=$(FLOW_DIR)/check_test/pin_fault.odb FAULT_PIN='$(FAULT_PIN)' \
+	    $(LAYOUT) -log $(FLOW_DIR)/check_test/pin_fault.log flow/check_floorplan_fault.tcl
+	grep -q "check_floorplan_fault: moved" $(FLOW_DIR)/check_test/pin_fault.log
+	if FLOW_CHECK_DB=$(FLOW_DIR)/check_test/pin_fault.odb \
+	    $(LAYOUT) -log $(FLOW_DIR)/check_test/pins.log flow/check_floorplan.tcl; then \
+	    echo "flow-check-pins-test: the check passed a vertex pin beside the sort buffer cluster"; exit 1; \
+	fi
+	grep "check: FAIL" $(FLOW_DIR)/check_test/pins.log
+	grep -q "check: FAIL  every vtx_\* pin above the sort buffer cluster's halo" $(FLOW_DIR)/check_test/pins.log
+	@echo "flow-check-pins-test: the check failed on the moved vertex pin, as it must"
 
 # Show that a reference to the withdrawn SRAM fails synthesis and linking
 MACRO_TEST = $(FLOW_DIR)/macro_test
@@ -389,6 +411,7 @@ path-report: $(FLOW_OUT)/8_final.odb
 include flow/views.mk
 include flow/picture.mk
 include flow/abstract.mk
+include flow/compact.mk
 
 # Pin table of the floorplan, from a released abstract: make pin-table PIN_TABLE_LEF=.../mcd.lef
 PIN_TABLE_LEF ?=

@@ -4,6 +4,7 @@ set -euo pipefail
 
 RELEASE_VERSION=${RELEASE_VERSION:-2.0}
 RELEASE_CONFIGS=${RELEASE_CONFIGS:-mcd_1g mcd}
+RELEASE_MODES=${RELEASE_MODES:-func shift func_1g shift_1g}
 
 views=${FLOW_VIEWS:-build/flow/views}
 if [ $# -eq 0 ]; then
@@ -67,7 +68,7 @@ mkdir -p "$release"
 files="mcd.gds mcd.lef mcd.v mcd.spef mcd_clock_balance.txt"
 for corner in slow typical fast; do
     files="$files mcd_$corner.lib"
-    for mode in func shift func_1g shift_1g; do
+    for mode in $RELEASE_MODES; do
         files="$files mcd_${mode}_$corner.sdc"
     done
 done
@@ -82,9 +83,15 @@ for name in $RELEASE_CONFIGS; do
     cp "${reports[$name]}" "$release/signoff_report_$name.json"
 done
 
-# Record the version, commit, verdicts and checksums
+# Record the version, outline, commit, verdicts and checksums
+outline=$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;$/\1 x \2 um/p' "$release/mcd.lef")
+if [ -z "$outline" ]; then
+    echo "release: no SIZE in $release/mcd.lef"
+    exit 1
+fi
 {
     echo "version $RELEASE_VERSION"
+    echo "outline $outline"
     echo "commit $(git rev-parse HEAD)"
     for name in $RELEASE_CONFIGS; do
         echo "verdict $name ${verdicts[$name]}"

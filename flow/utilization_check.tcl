@@ -9,8 +9,15 @@ if {[info exists ::env(UTILIZATION_TARGET)]} {
     set target $::env(UTILIZATION_TARGET)
 }
 
-# Rounding each side of the core up to 2.16 um may lower the share by up to 1.5 points
+# Rounding each side of the core up to 2.16 um may lower the share by up to 1.5 points; an
+# outline fixed under a cap on the die has a window of its own in the settings
 set lowest [expr {$target - 1.5}]
+if {[info exists utilization_low]} {
+    set lowest [expr {100.0 * $utilization_low}]
+}
+if {[info exists ::env(UTILIZATION_LOW)]} {
+    set lowest $::env(UTILIZATION_LOW)
+}
 puts "utilization: [file tail $::env(FLOW_CHECK_DB)], target $target%, at least $lowest%"
 
 # Sum the areas of the cells and SRAMs, taps and fill aside

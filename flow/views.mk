@@ -2,7 +2,7 @@
 
 FLOW_VIEWS ?= $(FLOW_DIR)/views
 VIEWS_CORNERS = slow typical fast
-VIEWS_MODES = func shift func_1g shift_1g
+VIEWS_MODES ?= func shift func_1g shift_1g
 export FLOW_VIEWS
 
 .PHONY: views clock-balance views-check views-check-test
@@ -60,6 +60,7 @@ views-check:
 # resolved ones, a loaded net dropped from the parasitics, a pin renamed in a timing view, and a
 # missing netlist. The copies are independent, so make -j runs them side by side.
 VIEWS_TEST = $(FLOW_DIR)/views_check_test
+VIEWS_TEST_MODE ?= func
 VIEWS_FAULTS = port line source net pin file
 
 .PHONY: $(addprefix views-check-test-,$(VIEWS_FAULTS))
@@ -72,7 +73,7 @@ define views_copy
 endef
 
 define views_expect_failure
-	if VIEWS_CORNERS=slow VIEWS_MODES=func bash flow/views_check.sh $(VIEWS_TEST)/$(1)/views $(FLOW_PLATFORM) \
+	if VIEWS_CORNERS=slow VIEWS_MODES=$(VIEWS_TEST_MODE) bash flow/views_check.sh $(VIEWS_TEST)/$(1)/views $(FLOW_PLATFORM) \
 	    $(VIEWS_TEST)/$(1)/check > $(VIEWS_TEST)/$(1)/check.log 2>&1; then \
 	    echo "views-check-test: the read-back passed $(2)"; exit 1; fi
 	grep -rq $(3) $(VIEWS_TEST)/$(1)/check
@@ -83,20 +84,20 @@ views-check-test: $(addprefix views-check-test-,$(VIEWS_FAULTS))
 	@echo "views-check-test: the read-back failed on each damaged copy, as it must"
 
 views-check-test-port:
-	$(call views_copy,port,mcd_func_slow.sdc)
-	sed 's/\[get_ports vtx_ready\]/[get_ports vtx_ready_q]/' $(FLOW_VIEWS)/mcd_func_slow.sdc > $(VIEWS_TEST)/port/views/mcd_func_slow.sdc
-	! cmp -s $(FLOW_VIEWS)/mcd_func_slow.sdc $(VIEWS_TEST)/port/views/mcd_func_slow.sdc
+	$(call views_copy,port,mcd_$(VIEWS_TEST_MODE)_slow.sdc)
+	sed 's/\[get_ports vtx_ready\]/[get_ports vtx_ready_q]/' $(FLOW_VIEWS)/mcd_$(VIEWS_TEST_MODE)_slow.sdc > $(VIEWS_TEST)/port/views/mcd_$(VIEWS_TEST_MODE)_slow.sdc
+	! cmp -s $(FLOW_VIEWS)/mcd_$(VIEWS_TEST_MODE)_slow.sdc $(VIEWS_TEST)/port/views/mcd_$(VIEWS_TEST_MODE)_slow.sdc
 	$(call views_expect_failure,port,a renamed port in the constraints,"port 'vtx_ready_q' not found")
 
 views-check-test-line:
-	$(call views_copy,line,mcd_func_slow.sdc)
-	grep -v '^create_clock -name clk_fabric ' $(FLOW_VIEWS)/mcd_func_slow.sdc > $(VIEWS_TEST)/line/views/mcd_func_slow.sdc
-	! cmp -s $(FLOW_VIEWS)/mcd_func_slow.sdc $(VIEWS_TEST)/line/views/mcd_func_slow.sdc
+	$(call views_copy,line,mcd_$(VIEWS_TEST_MODE)_slow.sdc)
+	grep -v '^create_clock -name clk_fabric ' $(FLOW_VIEWS)/mcd_$(VIEWS_TEST_MODE)_slow.sdc > $(VIEWS_TEST)/line/views/mcd_$(VIEWS_TEST_MODE)_slow.sdc
+	! cmp -s $(FLOW_VIEWS)/mcd_$(VIEWS_TEST_MODE)_slow.sdc $(VIEWS_TEST)/line/views/mcd_$(VIEWS_TEST_MODE)_slow.sdc
 	$(call views_expect_failure,line,a deleted clock in the constraints,"clock 'clk_fabric' not found")
 
 views-check-test-source:
-	$(call views_copy,source,mcd_func_slow.sdc)
-	python3 flow/sdc_inline.py constraints/func.sdc $(VIEWS_TEST)/source/views/mcd_func_slow.sdc
+	$(call views_copy,source,mcd_$(VIEWS_TEST_MODE)_slow.sdc)
+	python3 flow/sdc_inline.py constraints/$(VIEWS_TEST_MODE).sdc $(VIEWS_TEST)/source/views/mcd_$(VIEWS_TEST_MODE)_slow.sdc
 	$(call views_expect_failure,source,the source constraints,"the constraints source")
 
 views-check-test-net:

@@ -1,0 +1,77 @@
+# Compact derivative of mcd: the 1 GHz grade on a smaller outline
+#
+# The derivative shares the synthesis, the macro set and the constraints with the 1 GHz layout
+# in build/flow, and builds its own floorplan and layout in build/flow-compact. Any target of
+# the flow runs on the compact layout as compact-TARGET, for example make compact-global-place.
+
+COMPACT_DIR ?= build/flow-compact
+COMPACT_SHARED = build/flow
+COMPACT_SETTINGS ?= flow/settings_compact.tcl
+COMPACT_PINS ?= flow/pins_compact.tsv
+COMPACT_SPANS ?= flow/pin_spans_compact.tsv
+# Core outline of the derivative, width and height in um: the largest under the cap on the die
+COMPACT_CORE_SIZE ?= 166.32 146.88
+COMPACT_LIMITS = signoff/mcd_compact.limits.toml
+COMPACT_CONFIG = signoff/mcd_compact.toml
+COMPACT_SIGNOFF = build/signoff-compact
+
+# Every folder is named on the command line, because the first make exports the ones of
+# build/flow and a sub-make would take those from its environment
+COMPACT_VARS = FLOW_DIR=$(COMPACT_DIR) FLOW_OUT=$(COMPACT_DIR)/run FLOW_VIEWS=$(COMPACT_DIR)/views \
+    FLOW_SYNTH=$(COMPACT_SHARED)/synth FLOW_PLATFORM=$(COMPACT_SHARED)/platform FLOW_SYNTH_STAMPS=$(COMPACT_SHARED)/stamps \
+    FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_CORE_SIZE="$(COMPACT_CORE_SIZE)" FLOW_PIN_TABLE=$(COMPACT_PINS) \
+    FLOW_SDC=constraints/func_1g.sdc FLOW_SHIFT_SDC=constraints/shift_1g.sdc ECO_SHIFT_SDC=constraints/shift_1g.sdc \
+    FLOW_LIMITS=$(COMPACT_LIMITS) SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_SDC=constraints/func_1g.sdc \
+    SIGNOFF_OUT=$(COMPACT_SIGNOFF) EXTRACTION_SIGNOFF_REPORT=$(COMPACT_SIGNOFF)/report.json \
+    EXTRACTION_SDC=constraints/func_1g.sdc VIEWS_MODES="func_1g shift_1g" VIEWS_TEST_MODE=func_1g \
+    DRC_DRAWS=$(COMPACT_DIR)/drc-draws
+
+.PHONY: pin-table-compact ci-compact early-compact utilization-window-test layout-checks-compact
+
+# Pin table of the compact outline from release 1.0's
+pin-table-compact:
+	python3 flow/pin_compact.py --table flow/pins.tsv --old-settings flow/settings.tcl --settings $(COMPACT_SETTINGS) \
+	    --core $(COMPACT_CORE_SIZE) --out $(COMPACT_PINS) --spans $(COMPACT_SPANS)
+
+compact-%:
+	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
+
+# Compact placement for CI: the flow through legal placement with its checks under the 1 GHz
+# constraints, then the tests of the floorplan check and of the utilization window
+ci-compact:
+	$(MAKE) --no-print-directory flow-ci utilization-check flow-check-test flow-check-pins-test $(COMPACT_VARS) \
+	    CI_SDC="constraints/func_1g.sdc constraints/shift_1g.sdc"
+	$(MAKE) --no-print-directory utilization-window-test
+
+# Early sign-off of the compact placement's constraints and taps
+early-compact:
+	test -s $(COMPACT_DIR)/run/3_global_place.def
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_DIR)/run/3_global_place.def --out $(COMPACT_DIR)/signoff_early -j $(EARLY_JOBS)
+
+# Hold each floorplan to the other outline's window, and expect both checks to fail: release
+# 2.0's 53.5% under the compact window, and the compact 63.3% under the window up to 54%
+WINDOW_TEST = $(COMPACT_DIR)/targets/window_test
+
+utilization-window-test: $(COMPACT_SHARED)/run/2_floorplan.odb $(COMPACT_DIR)/run/2_floorplan.odb
+	mkdir -p $(WINDOW_TEST)
+	if FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_CHECK_DB=$(COMPACT_SHARED)/run/2_floorplan.odb \
+	    $(LAYOUT) -log $(WINDOW_TEST)/below.log flow/utilization_check.tcl; then \
+	    echo "utilization-window-test: the compact window passed release 2.0's floorplan"; exit 1; fi
+	grep "utilization: FAIL" $(WINDOW_TEST)/below.log
+	if FLOW_SETTINGS=flow/settings.tcl FLOW_CHECK_DB=$(COMPACT_DIR)/run/2_floorplan.odb \
+	    $(LAYOUT) -log $(WINDOW_TEST)/above.log flow/utilization_check.tcl; then \
+	    echo "utilization-window-test: the window of release 2.0 passed the compact floorplan"; exit 1; fi
+	grep "utilization: FAIL" $(WINDOW_TEST)/above.log
+	@echo "utilization-window-test: each window failed the other outline's floorplan, as it must"
+
+# Own checks of the final compact layout: views and their read-back, the compact abstract rule,
+# the targets, the floorplan and pin spans on the legal placement, and scan and reset on the
+# final netlist
+layout-checks-compact:
+	$(MAKE) --no-print-directory compact-finish compact-views compact-picture
+	$(MAKE) --no-print-directory compact-views-check
+	$(MAKE) --no-print-directory compact-abstract-check-compact compact-abstract-check-compact-test
+	$(MAKE) --no-print-directory -j 4 compact-views-check-test
+	$(MAKE) --no-print-directory compact-target-checks compact-target-checks-test utilization-window-test
+	$(MAKE) --no-print-directory compact-flow-check compact-flow-check-pins-test
+	$(MAKE) --no-print-directory compact-dft-checks SCAN_STAGE=8_final
