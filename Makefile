@@ -36,15 +36,17 @@ cases:
 -include flow/grade.mk
 -include tests/scan.mk
 
-# Checks of every landing, in five sequences side by side: the function checks at each grade,
-# the flow through placement with its checks, and the early sign-off and the ECO stage, which
-# start on the flow's build once the target named by after: has passed. The 1 GHz testbench
+# Checks of every landing, in six sequences side by side: the function checks at each grade,
+# the flow through placement with its checks, the early sign-off and the ECO stage, which start
+# on the flow's build once the target named by after: has passed, and the compact placement
+# with its checks and early sign-off, which starts from the shared synthesis. The 1 GHz testbench
 # waits for check-cases, which writes the case files again.
 CHECKS_FUNCTION = check-models check-cases check-function
 CHECKS_FUNCTION_1G = after:check-cases check-function-1g
 CHECKS_FLOW = macro-set-test global-place flow-ci flow-ci-test flow-check-test equivalence-place equivalence-test dft-checks
 CHECKS_EARLY = after:global-place flow-early
 CHECKS_ECO = after:flow-ci eco-test
+CHECKS_COMPACT = after:global-place ci-compact early-compact
 
 # Threads pinned in CI: 4 jobs for each testbench run and for each grade's early sign-off, and
 # 3 threads in each layout sequence. The layout tools and the proof keep about half their
@@ -57,7 +59,7 @@ CHECK_THREADS = FUNCTION_JOBS=4 FLOW_THREADS=3 EARLY_JOBS=4
 
 check:
 	@MAKE="$(MAKE) $(CHECK_THREADS)" bash tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_FUNCTION_1G)" \
-	    "$(CHECKS_FLOW)" "$(CHECKS_EARLY)" "$(CHECKS_ECO)"
+	    "$(CHECKS_FLOW)" "$(CHECKS_EARLY)" "$(CHECKS_ECO)" "$(CHECKS_COMPACT)"
 
 # Reference model self-tests
 check-models:
@@ -153,6 +155,27 @@ release: layout-checks
 	signoff run $(signoff_config_1g) --release --out $(signoff_release_1g) -j $(SIGNOFF_JOBS)
 	signoff run $(signoff_config_850) --release --out $(signoff_release_850) -j $(SIGNOFF_JOBS)
 	RELEASE_VERSION=$(RELEASE_VERSION) bash flow/release.sh $(signoff_release_1g)/report.json $(signoff_release_850)/report.json
+
+# Sign-off of the compact derivative from a clean checkout: its own layout from the shared
+# synthesis, its checks, the run with its figures recorded, and its worst paths and clock slack
+COMPACT_RELEASE_VERSION = 3.0
+signoff_release_compact = build/signoff-release-compact
+
+.PHONY: signoff-compact release-compact
+
+signoff-compact: layout-checks-compact
+	rm -f $(COMPACT_SIGNOFF).failed
+	signoff run $(COMPACT_CONFIG) --record --out $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) || touch $(COMPACT_SIGNOFF).failed
+	$(MAKE) --no-print-directory compact-path-report compact-clock-slack SIGNOFF_GRADE=compact
+	@if [ -e $(COMPACT_SIGNOFF).failed ]; then rm $(COMPACT_SIGNOFF).failed; echo "signoff-compact: FAIL  $(COMPACT_CONFIG)"; exit 1; fi
+	@echo "signoff-compact: $(COMPACT_CONFIG) ran and reported"
+
+# Release of the compact derivative: its sign-off with the release bars, then its views and
+# report with their checksums
+release-compact: layout-checks-compact
+	signoff run $(COMPACT_CONFIG) --release --out $(signoff_release_compact) -j $(SIGNOFF_JOBS)
+	RELEASE_VERSION=$(COMPACT_RELEASE_VERSION) RELEASE_CONFIGS=mcd_compact RELEASE_MODES="func_1g shift_1g" \
+	    FLOW_VIEWS=$(COMPACT_DIR)/views bash flow/release.sh $(signoff_release_compact)/report.json
 
 clean:
 	rm -rf build/*
