@@ -5,7 +5,9 @@ The plan of ``mcd`` was reviewed twice before design work, by reading only. Each
 worked concrete cases through the plan and reported the faults that it could show. Every
 fault below was fixed in the plan or in the specification, and each one has a test or a run
 that covers it, or is marked open. A third review read the signed-off block and its records.
-Reviews of the idle notice, of its specification and of the plan for a 1 GHz grade follow. Bench runs are named as in the design description (``+test=NAME``).
+Reviews of the idle notice, of its specification, of the plan for a 1 GHz grade and of the
+plan for the compact derivative follow. Bench runs are named as in the design description
+(``+test=NAME``).
 
 First review
 ------------
@@ -605,3 +607,82 @@ or in the constraints where named. The runs that cover them run at both core per
      - 7 to 12 core cycles, and the acknowledge falls within ``4 Tc`` of the first fabric
        reset edge. No figure changed.
      - None needed.
+
+Review of the compact derivative's plan
+---------------------------------------
+
+The plan of the compact derivative's floorplan (Pinfish-MCD specification, section Compact
+outline) was reviewed by reading only, before it was filed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Release 1.0's abstract has 17 ``VDD`` and 18 ``VSS`` straps on M9, 155.5 um long. No
+       grid on a core of 146.88 um can match them, so a comparison with release 1.0's
+       abstract fails every compact layout.
+     - serious
+     - Signal pins are compared with release 1.0's. Supply pins are checked against the
+       compact grid's own rule (M9, 1.6 um wide, at a pitch of 10.8 um, across the core, both
+       nets present).
+     - ``make compact-abstract-check-compact`` and its test
+       ``compact-abstract-check-compact-test`` (a missing supply strap, two swapped signal
+       pins, a ``vtx_*`` pin below its span, a die over the cap and a missing abstract fail).
+       Attempt A's abstract passes.
+   * - D2
+     - At the requirements' 54% the cells and SRAMs need 28,646 um2 of core. The largest core
+       under the cap has 24,429 um2 and gives 63.3%, so a check of 54% fails every compact
+       floorplan.
+     - serious
+     - The derivative has its own window of 63.0% to 64.0%, in the specification, the
+       utilization check and the README's column for 3.0. Releases 1.0 to 2.0 keep 54%.
+     - ``make compact-utilization-check`` and ``make utilization-window-test`` (release 2.0's
+       floorplan fails the compact window, and the compact floorplan fails release 2.0's).
+   * - D3
+     - A check of the order alone passes all 130 ``vtx_*`` pins placed in order beside the
+       sort buffer cluster, with the SRAMs between them and ingest.
+     - moderate
+     - The spans are kept and checked. ``clk_core`` and ``rst_core_n`` enter within 2 um of
+       the middle of the west edge, every ``vtx_*`` pin lies above the sort buffer cluster's
+       halo, and ``scan_*`` and ``test_mode`` lie in the gap between the clusters less the
+       halos.
+     - The floorplan check (``make compact-flow-check``) and
+       ``make compact-flow-check-pins-test`` (a ``vtx_*`` pin moved to y = 40 um fails, as it
+       did on attempt A's placement), and the spans of the abstract check.
+   * - D4
+     - A further layout sequence with its own synthesis would take ``make check`` past 20
+       minutes.
+     - moderate
+     - CI runs the compact placement and its early sign-off from the shared synthesis
+       (``make ci-compact early-compact``), as a sixth sequence that starts after release
+       2.0's global placement.
+     - CI's time (see the README).
+   * - D5
+     - The limits of the derivative gave the cap on the die area without its origin.
+     - minor
+     - The comments of the locked limits say that the cap is 85% of release 2.0's die of
+       30,382.39 um2.
+     - None needed.
+
+Four budgets were found tight but not shown to fail. Attempt A, the first layout of the
+derivative, gives the following figures for them:
+
+* The placed utilization ends near 68% against the floorplan check's ceiling of 70%. Attempt
+  A's floorplan check measured 66.2% after placement repair, and its final design area of
+  16,476 um2 fills 67.4% of the core.
+* The density of the free rows after repair comes near release 2.0's target of 0.62. On
+  attempt A the cells fill 61.1% of the free rows after placement repair and 62.9% at the end,
+  against its target of 0.68.
+* The post-route ECO stage closes about 20 ps on the 1 GHz layout (``make eco-test``, run
+  16). On attempt A the stage found nothing to repair, with a setup slack of +63.4 ps at SS and
+  hold slacks of +11.8 ps (functional) and +9.1 ps (scan shift) at FF. ``make eco-test`` has
+  not been run on the compact layout.
+* The standard cells' current per um2 of row is about 1.26 times release 2.0's. The static
+  drop is estimated at 1.69% on ``VDD`` and 1.94% on ``VSS`` against 2% per rail, and has not
+  been measured on attempt A.

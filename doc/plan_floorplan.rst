@@ -415,3 +415,403 @@ and ``make target-checks-test`` feeds each check an input that must fail.
    * - ``utilization-check``
      - Starting utilization of the floorplan from 52.5% to 54%
      - The final database in place of the floorplan
+
+Compact outline
+^^^^^^^^^^^^^^^
+
+The compact derivative is the 1 GHz grade of the block on a smaller outline, for a die
+revision that packs its 16 channel slots tighter. It has release 2.0's netlist, constraints,
+clocks, modes and registers and is built from the same synthesis, with its own floorplan and
+layout in ``build/flow-compact`` (``flow/compact.mk``, settings in
+``flow/settings_compact.tcl``). The floorplan and grid scripts are those of release 2.0.
+Every target of the 1 GHz grade applies to it. The specification's limits add a die of at most
+25,825 um2 (85% of release 2.0's 30,382.39 um2), an aspect ratio of 1:1 to 1.5:1, a starting
+utilization of 63.0% to 64.0%, and release 1.0's signal pins with their edges, layers, shapes
+and order along each edge, at new places.
+
+Figures named attempt A come from the first layout of the derivative. Release 2.0's come from
+its layout in ``build/flow`` and its sign-off run 17. Figures called estimates have not been
+measured on any layout.
+
+Core and die
+""""""""""""
+
+The 1 GHz synthesis measures 9,850.7 um2 of standard cells at the floorplan, every flop counted
+as its scan flop, and 5,617.9 um2 of SRAMs (attempt A's floorplan log, the same as release
+2.0's). At the requirements' 54% these need 28,646 um2 of core, which the cap can't hold, so
+the derivative has its own window. The core is the largest that fits under the cap. Each side
+is a multiple of 2.16 um as on release 2.0, the die adds the 2.16 um margin on each side, and
+the die's aspect ratio must lie within 1.0 to 1.5. An enumeration of every such core gives
+these as the largest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 20 15 15
+
+   * - Core
+     - Die
+     - Die area
+     - Aspect
+     - Utilization
+   * - 166.32 x 146.88 um
+     - 170.64 x 151.20 um
+     - 25,800.77 um2
+     - 1.129
+     - 63.3%
+   * - 179.28 x 136.08 um
+     - 183.60 x 140.40 um
+     - 25,777.44 um2
+     - 1.308
+     - 63.4%
+   * - 168.48 x 144.72 um
+     - 172.80 x 149.04 um
+     - 25,754.11 um2
+     - 1.159
+     - 63.4%
+   * - 187.92 x 129.60 um
+     - 192.24 x 133.92 um
+     - 25,744.78 um2
+     - 1.436
+     - 63.5%
+
+The first row is the largest core (24,429.08 um2) and is the outline of the derivative:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Note
+   * - Standard cells, scan flops counted
+     - 9,850.7 um2
+     - 1 GHz synthesis
+   * - SRAMs
+     - 5,617.9 um2
+     - 8 x 16.72 x 42 um
+   * - Core (largest under the cap)
+     - 166.32 x 146.88 um
+     - 63.3% used
+   * - Die (2.16 um margin on each side)
+     - 170.64 x 151.20 um
+     - 25,800.77 um2, aspect 1.129
+
+The core is fixed by ``COMPACT_CORE_SIZE`` in ``flow/compact.mk``, which the flow passes on as
+``FLOW_CORE_SIZE``. The window of 63.0% to 64.0% leaves a later synthesis of the same RTL
+room for 166 um2 more cell area or 78 um2 less. ``make compact-utilization-check`` holds the
+floorplan to the window (63.3% on attempt A), and ``make utilization-window-test`` shows that
+each outline's floorplan fails the other outline's window.
+
+SRAM places
+"""""""""""
+
+The SRAMs are placed from the data flow, as on release 2.0. The vertex stream enters at the
+west pins into ingest, which writes head records into the sort buffer and vertex records into
+the chain store. The merge sorter reads the sort buffer, the sweep and its active table take the
+sorted heads and read the chain store, and the emitter sends the trapezoids out at the east
+pins. This gives the same order from west to east as before, so both clusters keep release
+2.0's places, flush with the south core edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cluster
+     - West edge
+     - Neighbours
+   * - Sort buffer
+     - 0 um (core)
+     - Merge sorter above it, ingest at the vertex pins
+   * - Chain store
+     - 73.44 um (core)
+     - Ingest to the west, the sweep and active table to the east and above
+
+The clusters did not move, for three reasons:
+
+* The scan and test pins stand on the south edge in the gap between the clusters, where no
+  SRAM lies under their wires. With the clusters in place the gap stays at 57.6 to 73.6 um
+  from the die's west edge, and those pins keep release 1.0's places exactly.
+* The vertex pins stand on the west edge above the sort buffer cluster, next to ingest. The
+  cluster keeps its height, so its halo still ends at 90.32 um and the pins keep their
+  clearance above it.
+* The chain store is written from the west by ingest and read from the east by the sweep.
+  Standing between the sort side and the sweep, it keeps both paths short.
+
+The smaller core therefore takes its width out of the strip east of the chain store and its
+height out of the band above the clusters. Both hold only standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Space
+     - Release 2.0
+     - Compact
+     - Rows after halos
+   * - Channel inside a cluster
+     - 20 um
+     - 20 um
+     - 16 um
+   * - Gap between the clusters
+     - 20 um
+     - 20 um
+     - 16 um
+   * - East of the chain store cluster
+     - 58.9 um
+     - 39.44 um
+     - 37.44 um
+   * - Above the clusters
+     - 69.4 um high
+     - 60.72 um high
+     - 58.72 um high, full width
+
+The channel and the gap keep their 16 um of rows, above the 14 um that the placer needs to
+put taps in a row.
+
+The trapezoid bus leaves the emitter on 258 east pins (256 data bits, ``trap_valid`` and
+``trap_ready``). On the compact die 180 of them lie above 90.32 um, beside the band above the
+clusters, and 78 lie lower, beside the east strip (39 within 10 um of the south-east corner,
+29 between 60 and 70 um and 10 between 80 and 90 um). Attempt A placed the emitter in the
+north-east corner, so the upper bits have a short way to their pins, and the lower bits must
+run down the east strip. After the router's reserve the strip has about 1,250 vertical tracks
+on M5 and M7 (release 2.0: about 1,870), of which the 78 bits take 6% (release 2.0: 68 bits,
+4%). The band above the clusters has about 1,930 horizontal tracks on M4 and M6 (release 2.0:
+about 2,200), and the bus shares it with the sweep, the active table and the register bank.
+
+Each row of the sort buffer reads 128 bits (two SRAMs of 64 bits) into the read registers in
+the channel, and the data goes up to the merge sorter's leaves, which attempt A placed above
+the west cluster. The channel keeps its width and its tracks. The band
+above the west cluster loses 8.64 um of height and is shared with ingest, the register bank
+and the vertex pins. Attempt A's tightest area of global routing lies at (39.9, 39.9) to
+(42.2, 42.2) um, beside the pins of the lower SRAM on the channel's east side, near its top
+corner.
+
+Placement density
+"""""""""""""""""
+
+The SRAMs and their halos take the same area on both outlines, so the rows left for standard
+cells shrink by more than the core. The rows of release 2.0's floorplan sum to 21,728.4 um2
+and those of attempt A's to 17,268.1 um2 (20.5% less, against 15.4% less core). The cell
+area of each stage is its design area (``reports/*.area.txt``) less the SRAMs, with taps
+included on both sides of the division.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage
+     - Release 2.0 cells
+     - Of free rows
+     - Attempt A cells
+     - Of free rows
+   * - Floorplan
+     - 9,976 um2
+     - 45.9%
+     - 9,963 um2
+     - 57.7%
+   * - Global placement
+     - 10,431 um2
+     - 48.0%
+     - 10,422 um2
+     - 60.4%
+   * - After placement repair
+     - 10,469 um2
+     - 48.2%
+     - 10,553 um2
+     - 61.1%
+   * - Final
+     - 10,947 um2
+     - 50.4%
+     - 10,858 um2
+     - 62.9%
+
+The target density bounds how tightly the placer may pack any region. It must stay above the
+average that the cells reach once repair has added its buffers, or the placer spreads the
+cells evenly over every row and repair finds no whitespace near the paths that need it.
+Release 2.0's 0.62 was 14 points above its density after placement repair and 12 above its
+final density. On the compact rows 0.62 would lie at the density after placement repair and
+below the final one. A much higher target lets the densest regions pack tighter, and since
+the router has the same tracks per um2 on both outlines, those regions set the congestion.
+The target is therefore 0.68 (``place_density``), 7 points above attempt A's density after
+placement repair and 5 above its final density. The placer reports a minimum feasible density
+of 0.601 at the end of attempt A's global placement (release 2.0: 0.477).
+
+The router's reserve on each layer is that of release 2.0 (see Routing). Attempt A's global
+routing shows what the denser rows cost and that the reserve still leaves room:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Global routing
+     - Release 2.0
+     - Attempt A
+   * - Overflow of the first routes
+     - 4,122 tracks on 2,485 gcell edges
+     - 8,060 tracks on 4,442 gcell edges
+   * - Overflow after the router's iterations
+     - None
+     - None
+   * - Tightest area, of what detailed routing can fill
+     - 113%
+     - 118%
+   * - Share of the die above 100%
+     - 0.9%
+     - 2.2%
+   * - Usage of the routing resources
+     - 23.5%
+     - 27.9%
+   * - After repair on the global routes
+     - No edge at its full capacity
+     - One gcell edge at 17 of 17 tracks
+   * - Detailed routing violations
+     - 0
+     - 0
+
+Pin places
+""""""""""
+
+``make pin-table-compact`` writes the pin table of the compact die (``flow/pins_compact.tsv``)
+and the spans that the checks hold (``flow/pin_spans_compact.tsv``) from release 1.0's table.
+Each pin keeps its edge, layer and shape. Each group of pins is mapped linearly from its span
+on release 1.0's die into its span on the compact die, where the span keeps release 1.0's
+clearances to the ends of the edge and to the sort buffer cluster's halo. Clock and reset keep
+their offsets from the middle of the west edge, and the scan group moves with the west end of
+the gap, which stays put.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 30 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span on the compact die
+     - Pins placed
+   * - West
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - 73.60 to 77.60 um, within 2 um of the middle
+     - 77.484 and 77.580 um, 4.32 um lower than on release 1.0
+   * - West
+     - ``vtx_*``
+     - 130
+     - 90.32 to 151.20 um, above the sort buffer cluster's halo
+     - 92.364 to 149.196 um, scale 0.868
+   * - East
+     - ``trap_*``
+     - 258
+     - Whole edge
+     - 2.028 to 149.196 um, scale 0.945
+   * - North
+     - ``ahb_*``, ``clk_fabric``
+     - 89
+     - Whole edge
+     - 0.780 to 169.356 um, scale 0.896
+   * - South
+     - ``scan_*``, ``test_mode``
+     - 18
+     - 57.60 to 73.60 um, the gap less the halos
+     - 57.612 to 73.548 um, unmoved
+
+After the map each pin is put on the nearest pin track (every second M4 or M5 track, at a
+pitch of 0.096 um from 0.012 um). A pin that lands on or below the pin before it goes one
+track above it, so the order along the edge holds. Pins pushed past the end of the span are
+pulled back, each one track below the pin after it. The floorplan reads the table as it reads
+release 1.0's and stops on a port that the table leaves out.
+
+Supply straps
+"""""""""""""
+
+The grid of ``flow/pdn.tcl`` is used unchanged. Its M9 straps, 1.6 um wide at a pitch of
+10.8 um from an offset of 1.0 um, run across the core, and on the shorter core they are both
+fewer and shorter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - M9 straps (abstracts)
+     - Release 2.0
+     - Attempt A
+   * - ``VDD``
+     - 17
+     - 16
+   * - ``VSS``
+     - 18
+     - 16
+   * - Length
+     - 155.54 um
+     - 146.90 um
+
+Release 2.0's sign-off run 17 measured a static drop of 1.68% on ``VDD`` and 1.82% on
+``VSS`` at 1 GHz, both worst at the upper east SRAM of the chain store. The block is taken to
+draw the same current on the compact outline. Scaled by the current per strap and by the strap
+length, the drop becomes an estimate of 1.68% x 17/16 x 146.90/155.54 = 1.69% on ``VDD`` and
+1.82% x 18/16 x 146.90/155.54 = 1.94% on ``VSS``. A second estimate starts from the current
+density. The standard cells' current per um2 of row is 1.26 times release 2.0's (21,728.4
+against 17,268.1 um2 of rows), while each SRAM keeps its 3.53 mW and its own grid. If the drop
+at the worst point divided like the power of run 17 (50.8 of 64.2 mW in the SRAMs), only the
+cells' share would grow, and ``VSS`` would reach 1.82% x (0.79 + 0.21 x 1.26) = 1.92%. Both
+are estimates until the sign-off's ``ir`` check runs on the compact layout, and both leave
+less than 0.1 point of the specification's 2% per rail. Note that the ``ir`` check holds
+every M9 strap at the supply, so the count and length of the straps weigh less in it than
+in the first estimate.
+
+Clock root
+""""""""""
+
+``clk_core`` enters the west edge at y = 77.484 um, 1.884 um above the middle as on release
+1.0, and the tree is built as on release 2.0. Release 2.0 measured an insertion delay of
+281.5 ps at the slow corner (``make clock-check``), latest at an SRAM of the sort buffer. The
+farthest corner of the die lies 248.1 um from the root in Manhattan distance (170.64 um across
+and 77.48 um down), against 271.9 um on release 2.0. If the delay followed that span it would
+fall to about 257 ps. The buffer stages do not shrink with the span, so expect a figure
+between 257 and 281.5 ps. On attempt A's final layout the clock check
+(``make compact-clock-check``) measured 227.4 to 259.5 ps at the slow corner, latest at an SRAM
+of the chain store, within the specification's 350 ps. The registers at the vertex and
+trapezoid ports arrive within -5.0 to +8.9 ps of their mean of 236.5 ps (release 2.0: -6.7
+to +7.8 ps about 249.9 ps).
+
+Scan chains
+"""""""""""
+
+The netlist and the scan settings are release 2.0's, so the scan flops are stitched into the
+same seven core chains and one fabric chain, only in the order of the new placement. The
+floorplan check of attempt A counts the same lengths as release 2.0: 1,585 flops in each of
+chains 0 to 5, 1,580 in chain 6 and 381 in chain 7, 11,471 in all, each chain on one clock.
+
+Checks of the derivative
+""""""""""""""""""""""""
+
+The checks of release 2.0 run on the compact layout as ``compact-`` targets, with the compact
+settings, limits and pin table. The floorplan check (``make compact-flow-check``) holds the
+window of 63.0% to 64.0% and the spans of the table above.
+``make compact-flow-check-pins-test`` moves a vertex pin to y = 40 um and expects the check
+to fail. The abstract can't match release 1.0's, because the supply straps differ.
+``make compact-abstract-check-compact`` compares its signal pins with release 1.0's in order
+and within their spans, holds its supply pins to the compact grid's own rule (both nets on M9,
+1.6 um wide, at a pitch of 10.8 um across the core) and its die to the cap.
+``make layout-checks-compact`` runs it with its test on the final layout. On attempt A the
+floorplan check passed on the placement with a placed utilization of 66.2%, and its pin test
+failed on the moved pin as it must. The abstract check passed attempt A's abstract (32 straps
+on M9, the 497 signal pins in order within their spans, 25,800.77 um2 under the cap), and its
+test failed on each damaged copy. The targets that sign-off does not measure gave these
+figures on attempt A's final layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 2.0
+     - Attempt A
+   * - ``clock-check``, latest clock pin at SS
+     - 281.5 ps
+     - 259.5 ps
+   * - ``vt-check``, SLVT share of the cells
+     - 9.6% of 72,861
+     - 9.1% of 71,807
+   * - ``utilization-check``, at the floorplan
+     - 53.5%
+     - 63.3%

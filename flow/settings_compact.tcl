@@ -19,8 +19,8 @@ set clock_layers M5-M7
 
 # Placement
 # The cells take about 61% of the rows that the SRAMs and halos leave free after placement
-# repair, against 52% on release 2.0's outline, so the target density is raised to leave the
-# placer room to group the units and still keep whitespace for repair
+# repair, against 48% on release 2.0's outline, so the target density is raised to stay above
+# that and leave whitespace for repair
 set place_density 0.68
 
 # Scan
