@@ -26,12 +26,24 @@ COMPACT_VARS = FLOW_DIR=$(COMPACT_DIR) FLOW_OUT=$(COMPACT_DIR)/run FLOW_VIEWS=$(
     EXTRACTION_SDC=constraints/func_1g.sdc VIEWS_MODES="func_1g shift_1g" VIEWS_TEST_MODE=func_1g \
     DRC_DRAWS=$(COMPACT_DIR)/drc-draws
 
-.PHONY: pin-table-compact ci-compact early-compact utilization-window-test layout-checks-compact
+.PHONY: pin-table-compact pin-table-compact-test ci-compact early-compact utilization-window-test layout-checks-compact
 
 # Pin table of the compact outline from release 1.0's
 pin-table-compact:
 	python3 flow/pin_compact.py --table flow/pins.tsv --old-settings flow/settings.tcl --settings $(COMPACT_SETTINGS) \
 	    --core $(COMPACT_CORE_SIZE) --out $(COMPACT_PINS) --spans $(COMPACT_SPANS)
+
+# Map the pins onto a core whose middle falls between tracks, and expect the script to refuse
+# a reset pin that lands outside 2 um of the middle of the west edge
+pin-table-compact-test:
+	mkdir -p $(COMPACT_DIR)/pin_test
+	if python3 flow/pin_compact.py --table flow/pins.tsv --old-settings flow/settings.tcl --settings $(COMPACT_SETTINGS) \
+	    --core 179.28 136.08 --out $(COMPACT_DIR)/pin_test/pins.tsv --spans $(COMPACT_DIR)/pin_test/spans.tsv \
+	    > $(COMPACT_DIR)/pin_test/pins.log 2>&1; then \
+	    echo "pin-table-compact-test: the script placed the reset pin outside its span"; exit 1; fi
+	cat $(COMPACT_DIR)/pin_test/pins.log
+	grep -q "FAIL  rst_core_n lands .* outside 2 um" $(COMPACT_DIR)/pin_test/pins.log
+	@echo "pin-table-compact-test: the script refused the reset pin outside its span, as it must"
 
 compact-%:
 	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
@@ -41,7 +53,7 @@ compact-%:
 ci-compact:
 	$(MAKE) --no-print-directory flow-ci utilization-check flow-check-test flow-check-pins-test $(COMPACT_VARS) \
 	    CI_SDC="constraints/func_1g.sdc constraints/shift_1g.sdc"
-	$(MAKE) --no-print-directory utilization-window-test
+	$(MAKE) --no-print-directory utilization-window-test pin-table-compact-test
 
 # Early sign-off of the compact placement's constraints and taps
 early-compact:

@@ -177,6 +177,9 @@ def main():
     shift = track(new_die[1] / 2) - track(old_die[1] / 2)
     for row in groups["west_clock"]:
         row["y"] = round(place(track(row["y"]) + shift), 4)
+        offset = row["y"] - new_die[1] / 2
+        if abs(offset) + row["height"] / 2 > 2.0:
+            fail(f"{row['name']} lands {offset:.3f} um from the middle of the west edge, outside 2 um")
 
     low, high = span("west_vertex", "y")
     map_group(groups["west_vertex"], "y", (low, high),
