@@ -12,8 +12,8 @@
 #                          to the north end less release 1.0's clearance
 #   trap_*                 the east edge, with release 1.0's clearances at both ends
 #   ahb_*, clk_fabric      the north edge, with release 1.0's clearances at both ends
-#   scan_*, test_mode      the gap between the two clusters less the halos, the pins moved by
-#                          as much as the gap's west end moves
+#   scan_*, test_mode      the gap between the two clusters less the halos, with release 1.0's
+#                          clearances to its ends
 
 import argparse
 import re
@@ -113,9 +113,12 @@ def map_group(rows, axis, old_span, new_span):
     if len({row[axis] for row in ordered}) != len(ordered):
         fail("two pins of one group share a place")
     scale = (new_high - new_low) / (old_high - old_low) if old_high > old_low else 1.0
+    floor = track(new_low)
+    if place(floor) < new_low - 1e-6:
+        floor += 1
     tracks = []
     for row in ordered:
-        wanted = track(new_low + (row[axis] - old_low) * scale)
+        wanted = max(floor, track(new_low + (row[axis] - old_low) * scale))
         if tracks and wanted <= tracks[-1]:
             wanted = tracks[-1] + 1
         tracks.append(wanted)
@@ -126,7 +129,7 @@ def map_group(rows, axis, old_span, new_span):
     for index in range(len(tracks) - 1, -1, -1):
         tracks[index] = min(tracks[index], ceiling)
         ceiling = tracks[index] - 1
-    if place(tracks[0]) < new_low - TRACK_PITCH / 2:
+    if place(tracks[0]) < new_low - 1e-6:
         fail(f"the group from {ordered[0]['name']} does not fit between {new_low:.3f} and {new_high:.3f} um")
     for row, value in zip(ordered, tracks):
         row[axis] = round(place(value), 4)
@@ -189,8 +192,8 @@ def main():
     low, high = span("north", "x")
     map_group(groups["north"], "x", (low, high), (low, new_die[0] - (old_die[0] - high)))
     low, high = span("south", "x")
-    move = new["gap"][0] - old_layout["gap"][0]
-    map_group(groups["south"], "x", (low, high), (low + move, high + move))
+    map_group(groups["south"], "x", (low, high),
+              (new["gap"][0] + (low - old_layout["gap"][0]), new["gap"][1] - (old_layout["gap"][1] - high)))
     if min(row["x"] for row in groups["south"]) < new["gap"][0] or max(row["x"] for row in groups["south"]) > new["gap"][1]:
         fail("the scan pins do not fit in the gap between the clusters")
 

@@ -8,9 +8,14 @@ set utilization_low 0.63
 set aspect 1.2
 set core_margin 2.16
 set sram_halo 2.0
-set sram_channel 20.0
+# The channel and the gap are narrowed so that the core grid's M5 straps, which the SRAM halos
+# cut, fall near both ends of the rows in the gap and the sort buffer's channel, and within
+# 7.4 um of every cell in the chain store's channel. At 20 um the rails carried cells up to
+# 10.7 um to a strap there, and the static drop on VDD reached 2.06% (attempt A). Each SRAM
+# origin stays on the 0.054 um site grid.
+set sram_channel 18.38
 set sram_row_gap 2.16
-set cluster_gap 20.0
+set cluster_gap 19.946
 set tap_distance 25
 
 # Routing
@@ -20,8 +25,9 @@ set clock_layers M5-M7
 # Placement
 # The cells take about 61% of the rows that the SRAMs and halos leave free after placement
 # repair, against 48% on release 2.0's outline, so the target density is raised to stay above
-# that and leave whitespace for repair
-set place_density 0.68
+# that and leave whitespace for repair. At 0.68 global routing left three gcell edges one
+# track over the reserve beside the core grid's via stacks, and at 0.66 two.
+set place_density 0.66
 
 # Scan
 set scan_chains_core 7
