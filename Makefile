@@ -39,18 +39,18 @@ cases:
 # Checks of every landing, in six sequences side by side: the function checks at each grade,
 # the flow through placement with its checks, the early sign-off and the ECO stage, which start
 # on the flow's build once the target named by after: has passed, and the compact placement
-# with its checks and early sign-off, which starts from the shared synthesis. The 1 GHz testbench
+# with its checks and early sign-off, which starts once the shared synthesis is built. The 1 GHz testbench
 # waits for check-cases, which writes the case files again.
 CHECKS_FUNCTION = check-models check-cases check-function
 CHECKS_FUNCTION_1G = after:check-cases check-function-1g
-CHECKS_FLOW = macro-set-test global-place flow-ci flow-ci-test flow-check-test equivalence-place equivalence-test dft-checks
+CHECKS_FLOW = macro-set-test synth global-place flow-ci flow-ci-test flow-check-test equivalence-place equivalence-test dft-checks
 CHECKS_EARLY = after:global-place flow-early
 CHECKS_ECO = after:flow-ci eco-test
-CHECKS_COMPACT = after:global-place ci-compact early-compact
+CHECKS_COMPACT = after:synth ci-compact early-compact
 
 # Threads pinned in CI: 4 jobs for each testbench run and for each grade's early sign-off, and
 # 3 threads in each layout sequence. The layout tools and the proof keep about half their
-# threads busy, so the load stays near the 15 cores (17 to 20 while all five sequences run).
+# threads busy, so the load stays near the 15 cores (about 20 while all six sequences run).
 # The early sign-off gets 4 jobs because with fewer it runs its two audit sessions one after
 # the other, and each takes 4 to 7 minutes.
 CHECK_THREADS = FUNCTION_JOBS=4 FLOW_THREADS=3 EARLY_JOBS=4

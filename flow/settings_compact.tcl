@@ -25,8 +25,8 @@ set clock_layers M5-M7
 # Placement
 # The cells take about 61% of the rows that the SRAMs and halos leave free after placement
 # repair, against 48% on release 2.0's outline, so the target density is raised to stay above
-# that and leave whitespace for repair. At 0.68 global routing left three gcell edges one
-# track over the reserve beside the core grid's via stacks, and at 0.66 two.
+# that and leave whitespace for repair. After repair on the global routes, 0.68 left 12 gcell
+# edges one track over the reserve beside the core grid's via stacks, and 0.66 left two.
 set place_density 0.66
 
 # Scan
