@@ -612,7 +612,10 @@ Review of the compact derivative's plan
 ---------------------------------------
 
 The plan of the compact derivative's floorplan (Pinfish-MCD specification, section Compact
-outline) was reviewed by reading only, before it was filed.
+outline) was reviewed by reading only, before it was filed, with findings D1 to D5. The rows
+are numbered from D because the closure review's rows are C1 to C8. The plan's sections on
+the floorplan were then reviewed once more by reading and by measuring attempt A's layout, by
+a reviewer who had no part in them, with findings D6 to D11.
 
 .. list-table::
    :header-rows: 1
@@ -668,6 +671,61 @@ outline) was reviewed by reading only, before it was filed.
      - minor
      - The comments of the locked limits say that the cap is 85% of release 2.0's die of
        30,382.39 um2.
+     - None needed.
+   * - D6
+     - The plan placed the merge sorter's leaves above the west cluster and kept the channel's
+       tracks as on release 2.0. On attempt A's placement 833 of the 1,044 leaf cells lay in
+       the sort buffer's channel and 211 in the gap, none above the cluster, and the cells
+       filled 68.8% of the channel's rows and 64.0% of the gap's (release 2.0: 61.7% and
+       45.2%). Attempt A's tightest area of global routing lay in that channel.
+     - moderate
+     - The plan places the leaves where the layouts put them, gives the channel's vertical
+       tracks against the read data and names the channel and the gap as the densest rows.
+     - Global and detailed routing of the final layout (run record Compact derivative):
+       no gcell edge short of its full tracks and 0 violations, and the sign-off
+       ``routing`` and ``drc`` checks.
+   * - D7
+     - The IR estimate scaled release 2.0's drop by the count and length of the M9 straps,
+       but the sign-off ``ir`` check feeds every M9 strap over its full length, so neither
+       weighs in it. Attempt A, estimated at 1.69% on ``VDD``, measured 2.06% at a clock
+       buffer at the east end of the chain store's channel, 10.7 um of rail from the only
+       M5 strap in those rows, over the specification's 2%.
+     - moderate
+     - The drop is derived from the way down from the straps, above all the rails between
+       the M5 straps that the SRAM halos cut. The channels (18.38 um) and the gap
+       (19.946 um) are set so that a strap reaches both ends of the rows in the gap and in
+       the sort buffer's channel, and no cell of the chain store's channel is more than
+       7.4 um from its strap.
+     - The sign-off ``ir`` check on attempt A (2.06%, failed) and on the final layout in
+       ``make signoff-compact`` (run record Compact derivative).
+   * - D8
+     - The insertion delay was estimated by scaling release 2.0's 281.5 ps with the distance
+       to the die's far corner, but release 2.0's latest clock pin is an SRAM of the sort
+       buffer near the root's edge, so the scaling has no basis.
+     - minor
+     - The plan gives the measured figure only.
+     - ``make compact-clock-check`` in ``make layout-checks-compact``.
+   * - D9
+     - ``flow/pin_compact.py`` moved clock and reset by a whole number of tracks and did not
+       check their 2 um window. On a core of 179.28 x 136.08 um ``rst_core_n`` would land
+       2.004 um from the middle, and only the floorplan check after placement would find
+       it.
+     - minor
+     - The script stops on a clock or reset pin outside 2 um of the middle.
+     - ``make pin-table-compact-test`` in CI (the script refuses that core).
+   * - D10
+     - The plan said that the floorplan check holds the utilization window and the spans
+       table. It checks the settings' window and the placed utilization, and takes its pin
+       bounds from the SRAMs' places. The measured share is held only by the utilization
+       check, and the spans table only by the abstract check.
+     - minor
+     - The plan says which check holds which bound.
+     - None needed. The bounds agree on the final layout (both checks pass).
+   * - D11
+     - ``set aspect 1.2`` in the compact settings has no effect on an outline fixed by
+       ``FLOW_CORE_SIZE``, yet the floorplan check prints it as the aspect ratio.
+     - minor
+     - None. The same check measures the die's aspect ratio (1.129) on its own line.
      - None needed.
 
 Four budgets were found tight but not shown to fail. Attempt A, the first layout of the
