@@ -9,6 +9,8 @@ FLOW_SYNTH_STAMPS ?= $(FLOW_DIR)/stamps
 # Pin table that the floorplan reads
 FLOW_PIN_TABLE ?= flow/pins.tsv
 FLOW_SETTINGS ?= flow/settings.tcl
+# Settings that FLOW_SETTINGS sources, which count among every stage's inputs too
+FLOW_SETTINGS_BASE ?=
 FLOW_SDC ?= constraints/func_1g.sdc
 FLOW_SHIFT_SDC ?= constraints/shift_1g.sdc
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -25,7 +27,7 @@ export FLOW_PLATFORM FLOW_OUT FLOW_SETTINGS FLOW_SDC FLOW_SHIFT_SDC FLOW_CORE_SI
 # Bodies that a constraint file sources from the project, which count among its stage's inputs
 sdc_bodies = $(shell sed -n 's|^source \([^/ ][^ ]*\)$$|\1|p' $(1))
 
-FLOW_SCRIPTS = flow/platform.tcl flow/timing.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(call sdc_bodies,$(FLOW_SDC))
+FLOW_SCRIPTS = flow/platform.tcl flow/timing.tcl $(FLOW_SETTINGS) $(FLOW_SETTINGS_BASE) $(FLOW_SDC) $(call sdc_bodies,$(FLOW_SDC))
 
 # Rewrite a stamp only when the checksums of its inputs change, so that a stage runs again
 # after a change of content and not after a mere touch. Each make writes the sums to a file of
