@@ -174,7 +174,7 @@ signoff-compact: layout-checks-compact
 # report with their checksums
 release-compact: layout-checks-compact
 	signoff run $(COMPACT_CONFIG) --release --out $(signoff_release_compact) -j $(SIGNOFF_JOBS)
-	RELEASE_VERSION=$(COMPACT_RELEASE_VERSION) RELEASE_CONFIGS=mcd_compact RELEASE_MODES="func_1g shift_1g" \
+	RELEASE_VERSION=$(COMPACT_RELEASE_VERSION) RELEASE_CONFIGS=mcd_compact RELEASE_MODES="$(COMPACT_MODES)" \
 	    FLOW_VIEWS=$(COMPACT_DIR)/views bash flow/release.sh $(signoff_release_compact)/report.json
 
 clean:
