@@ -424,14 +424,18 @@ revision that packs its 16 channel slots tighter. It has release 2.0's netlist, 
 clocks, modes and registers and is built from the same synthesis, with its own floorplan and
 layout in ``build/flow-compact`` (``flow/compact.mk``, settings in
 ``flow/settings_compact.tcl``). The floorplan and grid scripts are those of release 2.0.
+Sign-off and the hand-off views take ``constraints/func_1g_compact.sdc``, which is the 1 GHz
+grade's functional file with the budgets of the fabric chain's scan ports restated at exactly
+half the fabric period (1176.45 ps), since the grade's body truncates them to 1176 ps.
 Every target of the 1 GHz grade applies to it. The specification's limits add a die of at most
 25,825 um2 (85% of release 2.0's 30,382.39 um2), an aspect ratio of 1:1 to 1.5:1, a starting
 utilization of 63.0% to 64.0%, and release 1.0's signal pins with their edges, layers, shapes
 and order along each edge, at new places.
 
-Figures named attempt A come from the first layout of the derivative. Release 2.0's come from
-its layout in ``build/flow`` and its sign-off run 17. Figures called estimates have not been
-measured on any layout.
+Figures named attempt A come from the first layout of the derivative, and run 19 is the
+sign-off of the final layout (``make signoff-compact``). Release 2.0's come from its layout in
+``build/flow`` and its sign-off run 17. Figures called estimates have not been measured on
+any layout.
 
 Core and die
 """"""""""""
@@ -509,8 +513,33 @@ The SRAMs are placed from the data flow, as on release 2.0. The vertex stream en
 west pins into ingest, which writes head records into the sort buffer and vertex records into
 the chain store. The merge sorter reads the sort buffer, the sweep and its active table take the
 sorted heads and read the chain store, and the emitter sends the trapezoids out at the east
-pins. This gives the same order from west to east as before, so both clusters keep release
-2.0's places, flush with the south core edge:
+pins. This gives the same order from west to east as before, so both clusters stay flush with
+the south core edge in release 2.0's order, the sort buffer at the west core edge and the
+chain store east of it.
+
+The clusters keep their order and rows for three reasons:
+
+* The scan and test pins stand on the south edge in the gap between the clusters, where no
+  SRAM lies under their wires.
+* The vertex pins stand on the west edge above the sort buffer cluster, next to ingest. The
+  cluster keeps its height, so its halo still ends at 90.32 um and the pins keep their
+  clearance above it.
+* The chain store is written from the west by ingest and read from the east by the sweep.
+  Standing between the sort side and the sweep, it keeps both paths short.
+
+The widths of the channels and of the gap are set by the power grid. The core grid's M5
+straps stand every 10.8 um from x = 2.46 um, and the grid cuts those that fall in an SRAM's
+2 um halo, so a row between two SRAMs is fed only by the straps that lie inside it. With
+release 2.0's channel and gap of 20 um, the rows of the gap had one strap, 9.7 um from their
+west end, and the rows of the chain store's channel had one, 10.7 um from their east end. The
+first compact layout (attempt A) placed its cells in those rows about a third denser than
+release 2.0 did, and its static drop on ``VDD`` reached 2.06% at a clock buffer at the east
+end of the chain store's channel (sign-off ``ir`` check on attempt A, 14.4 mV at
+(109.67, 44.01) um). The channels are therefore 18.38 um and the gap 19.946 um, which puts two
+straps in the rows of the gap and of the sort buffer's channel, so that no cell there is more
+than 5.4 um of rail from a strap, and leaves no cell of the chain store's channel more than
+7.4 um from its strap. Every SRAM origin stays on
+the 0.054 um site grid.
 
 .. list-table::
    :header-rows: 1
@@ -521,79 +550,80 @@ pins. This gives the same order from west to east as before, so both clusters ke
      - Neighbours
    * - Sort buffer
      - 0 um (core)
-     - Merge sorter above it, ingest at the vertex pins
+     - Merge sorter in its channel and in the gap, ingest at the vertex pins
    * - Chain store
-     - 73.44 um (core)
+     - 71.766 um (core)
      - Ingest to the west, the sweep and active table to the east and above
-
-The clusters did not move, for three reasons:
-
-* The scan and test pins stand on the south edge in the gap between the clusters, where no
-  SRAM lies under their wires. With the clusters in place the gap stays at 57.6 to 73.6 um
-  from the die's west edge, and those pins keep release 1.0's places exactly.
-* The vertex pins stand on the west edge above the sort buffer cluster, next to ingest. The
-  cluster keeps its height, so its halo still ends at 90.32 um and the pins keep their
-  clearance above it.
-* The chain store is written from the west by ingest and read from the east by the sweep.
-  Standing between the sort side and the sweep, it keeps both paths short.
-
-The smaller core therefore takes its width out of the strip east of the chain store and its
-height out of the band above the clusters. Both hold only standard cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Space
      - Release 2.0
      - Compact
      - Rows after halos
-   * - Channel inside a cluster
+     - M5 straps in the rows (x, um)
+   * - Channel of the sort buffer
      - 20 um
-     - 20 um
-     - 16 um
+     - 18.38 um
+     - 14.38 um
+     - 24.06, 34.86
    * - Gap between the clusters
      - 20 um
+     - 19.946 um
+     - 15.946 um
+     - 56.46, 67.26
+   * - Channel of the chain store
      - 20 um
-     - 16 um
+     - 18.38 um
+     - 14.38 um
+     - 99.66
    * - East of the chain store cluster
      - 58.9 um
-     - 39.44 um
-     - 37.44 um
+     - 42.734 um
+     - 40.734 um
+     - 132.06 and every 10.8 um
    * - Above the clusters
      - 69.4 um high
      - 60.72 um high
      - 58.72 um high, full width
+     - Every 10.8 um
 
-The channel and the gap keep their 16 um of rows, above the 14 um that the placer needs to
-put taps in a row.
+Every row in a channel or the gap is 14 um or longer after the halos, so it gets its taps.
+The smaller core takes its width out of the strip east of the chain store and its height out
+of the band above the clusters. Both hold only standard cells.
 
 The trapezoid bus leaves the emitter on 258 east pins (256 data bits, ``trap_valid`` and
 ``trap_ready``). On the compact die 180 of them lie above 90.32 um, beside the band above the
 clusters, and 78 lie lower, beside the east strip (39 within 10 um of the south-east corner,
-29 between 60 and 70 um and 10 between 80 and 90 um). Attempt A placed the emitter in the
-north-east corner, so the upper bits have a short way to their pins, and the lower bits must
-run down the east strip. After the router's reserve the strip has about 1,250 vertical tracks
-on M5 and M7 (release 2.0: about 1,870), of which the 78 bits take 6% (release 2.0: 68 bits,
-4%). The band above the clusters has about 1,930 horizontal tracks on M4 and M6 (release 2.0:
-about 2,200), and the bus shares it with the sweep, the active table and the register bank.
+29 between 60 and 70 um and 10 between 80 and 90 um). The layouts place the emitter in the
+north-east corner, so the upper bits have a short way to their pins, and the lower bits run
+down the east strip. After the router's reserve the strip of attempt A had about 1,250
+vertical tracks on M5 and M7 (release 2.0: about 1,870), of which the 78 bits take 6%; the
+final strip is 3.3 um wider. The band above the clusters has about 1,930 horizontal tracks on
+M4 and M6 (release 2.0: about 2,200), and the bus shares it with the sweep, the active table
+and the register bank.
 
 Each row of the sort buffer reads 128 bits (two SRAMs of 64 bits) into the read registers in
-the channel, and the data goes up to the merge sorter's leaves, which attempt A placed above
-the west cluster. The channel keeps its width and its tracks. The band
-above the west cluster loses 8.64 um of height and is shared with ingest, the register bank
-and the vertex pins. Attempt A's tightest area of global routing lies at (39.9, 39.9) to
-(42.2, 42.2) um, beside the pins of the lower SRAM on the channel's east side, near its top
-corner.
+its channel. The merge sorter's leaves that take this data are placed in the channel and in
+the gap, not above the cluster: on attempt A's placement 833 of the 1,044 leaf cells lay in
+the channel and 211 in the gap, as on release 2.0. The read data therefore stays in the
+channel on its vertical layers. Scaled from attempt A's 16 um of rows, the 14.38 um channel
+has about 770 vertical tracks on M3, M5 and M7 after the router's reserve, for the 256 read
+bits and the SRAMs' write data and address. The channel and the gap are where the cells are
+densest. At attempt A's final layout the placed cells filled 68.8% of the channel's rows
+(release 2.0: 61.7%) and 64.0% of the gap's (45.2%), and attempt A's tightest area of global
+routing lay in the channel, at (39.9, 39.9) to (42.2, 42.2) um.
 
 Placement density
 """""""""""""""""
 
 The SRAMs and their halos take the same area on both outlines, so the rows left for standard
 cells shrink by more than the core. The rows of release 2.0's floorplan sum to 21,728.4 um2
-and those of attempt A's to 17,268.1 um2 (20.5% less, against 15.4% less core). The cell
-area of each stage is its design area (``reports/*.area.txt``) less the SRAMs, with taps
-included on both sides of the division.
+and those of the compact floorplan to 17,268.1 um2 (20.5% less, against 15.4% less core),
+with either width of the channels. The cell area of each stage is its design area
+(``reports/*.area.txt``) less the SRAMs, with taps included on both sides of the division.
 
 .. list-table::
    :header-rows: 1
@@ -602,42 +632,44 @@ included on both sides of the division.
    * - Stage
      - Release 2.0 cells
      - Of free rows
-     - Attempt A cells
+     - Compact cells
      - Of free rows
    * - Floorplan
      - 9,976 um2
      - 45.9%
-     - 9,963 um2
+     - 9,962 um2
      - 57.7%
    * - Global placement
      - 10,431 um2
      - 48.0%
-     - 10,422 um2
-     - 60.4%
+     - 10,420 um2
+     - 60.3%
    * - After placement repair
      - 10,469 um2
      - 48.2%
-     - 10,553 um2
-     - 61.1%
+     - 10,422 um2
+     - 60.4%
    * - Final
      - 10,947 um2
      - 50.4%
-     - 10,858 um2
-     - 62.9%
+     - 10,917 um2
+     - 63.2%
 
 The target density bounds how tightly the placer may pack any region. It must stay above the
 average that the cells reach once repair has added its buffers, or the placer spreads the
 cells evenly over every row and repair finds no whitespace near the paths that need it.
 Release 2.0's 0.62 was 14 points above its density after placement repair and 12 above its
 final density. On the compact rows 0.62 would lie at the density after placement repair and
-below the final one. A much higher target lets the densest regions pack tighter, and since
-the router has the same tracks per um2 on both outlines, those regions set the congestion.
-The target is therefore 0.68 (``place_density``), 7 points above attempt A's density after
-placement repair and 5 above its final density. The placer reports a minimum feasible density
-of 0.601 at the end of attempt A's global placement (release 2.0: 0.477).
+below the final one. A higher target lets the densest regions pack tighter, and since the
+router has the same tracks per um2 on both outlines, those regions set the congestion. The
+target is 0.66 (``place_density``), 6 points above the density after placement repair and 3
+above the final density. With the final channels, the congestion report after repair on the
+global routes listed 12 gcell edges one track over the router's reserve at 0.68 (attempt B)
+and two at 0.66. Each lies in a gcell column of a core M5 strap, whose via stacks take tracks
+on the layers below.
 
-The router's reserve on each layer is that of release 2.0 (see Routing). Attempt A's global
-routing shows what the denser rows cost and that the reserve still leaves room:
+The router's reserve on each layer is that of release 2.0 (see Routing). Global routing shows
+what the denser rows cost and that the reserve still leaves room:
 
 .. list-table::
    :header-rows: 1
@@ -645,25 +677,22 @@ routing shows what the denser rows cost and that the reserve still leaves room:
 
    * - Global routing
      - Release 2.0
-     - Attempt A
+     - Compact
    * - Overflow of the first routes
      - 4,122 tracks on 2,485 gcell edges
-     - 8,060 tracks on 4,442 gcell edges
-   * - Overflow after the router's iterations
-     - None
-     - None
+     - 6,958 tracks on 3,626 gcell edges
    * - Tightest area, of what detailed routing can fill
      - 113%
-     - 118%
+     - 113%
    * - Share of the die above 100%
      - 0.9%
      - 2.2%
-   * - Usage of the routing resources
-     - 23.5%
-     - 27.9%
    * - After repair on the global routes
-     - No edge at its full capacity
-     - One gcell edge at 17 of 17 tracks
+     - No edge over the reserve
+     - Two gcell edges one track over the reserve, none short of its full tracks
+   * - Worst setup slack at SS, global routes after repair
+     - +10.7 ps
+     - +34.8 ps
    * - Detailed routing violations
      - 0
      - 0
@@ -675,9 +704,8 @@ Pin places
 and the spans that the checks hold (``flow/pin_spans_compact.tsv``) from release 1.0's table.
 Each pin keeps its edge, layer and shape. Each group of pins is mapped linearly from its span
 on release 1.0's die into its span on the compact die, where the span keeps release 1.0's
-clearances to the ends of the edge and to the sort buffer cluster's halo. Clock and reset keep
-their offsets from the middle of the west edge, and the scan group moves with the west end of
-the gap, which stays put.
+clearances to the ends of the edge, to the sort buffer cluster's halo and to the ends of the
+gap. Clock and reset keep their offsets from the middle of the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -711,14 +739,16 @@ the gap, which stays put.
    * - South
      - ``scan_*``, ``test_mode``
      - 18
-     - 57.60 to 73.60 um, the gap less the halos
-     - 57.612 to 73.548 um, unmoved
+     - 55.98 to 71.93 um, the gap less the halos
+     - 56.076 to 71.820 um
 
 After the map each pin is put on the nearest pin track (every second M4 or M5 track, at a
-pitch of 0.096 um from 0.012 um). A pin that lands on or below the pin before it goes one
-track above it, so the order along the edge holds. Pins pushed past the end of the span are
-pulled back, each one track below the pin after it. The floorplan reads the table as it reads
-release 1.0's and stops on a port that the table leaves out.
+pitch of 0.096 um from 0.012 um), and never below the span's start. A pin that lands on or
+below the pin before it goes one track above it, so the order along the edge holds. Pins
+pushed past the end of the span are pulled back, each one track below the pin after it. The
+script stops if clock or reset lands outside 2 um of the middle of the west edge, as it does
+on a core of 179.28 x 136.08 um (``make pin-table-compact-test``). The floorplan reads the
+table as it reads release 1.0's and stops on a port that the table leaves out.
 
 Supply straps
 """""""""""""
@@ -733,7 +763,7 @@ fewer and shorter:
 
    * - M9 straps (abstracts)
      - Release 2.0
-     - Attempt A
+     - Compact
    * - ``VDD``
      - 17
      - 16
@@ -744,74 +774,50 @@ fewer and shorter:
      - 155.54 um
      - 146.90 um
 
-Release 2.0's sign-off run 17 measured a static drop of 1.68% on ``VDD`` and 1.82% on
-``VSS`` at 1 GHz, both worst at the upper east SRAM of the chain store. The block is taken to
-draw the same current on the compact outline. Scaled by the current per strap and by the strap
-length, the drop becomes an estimate of 1.68% x 17/16 x 146.90/155.54 = 1.69% on ``VDD`` and
-1.82% x 18/16 x 146.90/155.54 = 1.94% on ``VSS``. A second estimate starts from the current
-density. The standard cells' current per um2 of row is 1.26 times release 2.0's (21,728.4
-against 17,268.1 um2 of rows), while each SRAM keeps its 3.53 mW and its own grid. If the drop
-at the worst point divided like the power of run 17 (50.8 of 64.2 mW in the SRAMs), only the
-cells' share would grow, and ``VSS`` would reach 1.82% x (0.79 + 0.21 x 1.26) = 1.92%. Both
-are estimates until the sign-off's ``ir`` check runs on the compact layout, and both leave
-less than 0.1 point of the specification's 2% per rail. Note that the ``ir`` check holds
-every M9 strap at the supply, so the count and length of the straps weigh less in it than
-in the first estimate.
+The sign-off ``ir`` check feeds every M9 strap over its full length, so the count and length
+of the straps weigh little in it. What sets the drop is the way from the straps down to the
+cells, and above all the M1 and M2 rails between two M5 straps. Release 2.0's sign-off run 17
+measured 1.68% on ``VDD`` and 1.82% on ``VSS`` at 1 GHz. The compact block draws about the
+same power (63.9 mW on attempt A against 64.2 mW), of which the SRAMs take 50.8 mW, and its
+standard cells draw about 1.26 times the current per um2 of row. On attempt A the drop was
+2.06% on ``VDD`` and 1.82% on ``VSS``, worst in the rows that reached an M5 strap only after
+up to 10.7 um of rail (see SRAM places). With the channels and the gap of the final
+floorplan, the sign-off run of the compact layout measured 1.70% on ``VDD``, worst at a clock buffer in the chain store's channel at
+(105.68, 28.35) um, 6.0 um of rail from its strap, and 1.42% on ``VSS``, worst at an SRAM of
+the chain store (run 19).
 
 Clock root
 """"""""""
 
 ``clk_core`` enters the west edge at y = 77.484 um, 1.884 um above the middle as on release
 1.0, and the tree is built as on release 2.0. Release 2.0 measured an insertion delay of
-281.5 ps at the slow corner (``make clock-check``), latest at an SRAM of the sort buffer. The
-farthest corner of the die lies 248.1 um from the root in Manhattan distance (170.64 um across
-and 77.48 um down), against 271.9 um on release 2.0. If the delay followed that span it would
-fall to about 257 ps. The buffer stages do not shrink with the span, so expect a figure
-between 257 and 281.5 ps. On attempt A's final layout the clock check
-(``make compact-clock-check``) measured 227.4 to 259.5 ps at the slow corner, latest at an SRAM
-of the chain store, within the specification's 350 ps. The registers at the vertex and
-trapezoid ports arrive within -5.0 to +8.9 ps of their mean of 236.5 ps (release 2.0: -6.7
-to +7.8 ps about 249.9 ps).
+281.5 ps at the slow corner (``make clock-check``), latest at an SRAM of the sort buffer,
+which lies near the root's edge. The delay is set by the buffer stages of the tree more than
+by the span, so no estimate is given from the outline. On the final compact layout the clock
+check measured 229.9 to 269.1 ps at the slow corner, latest at an SRAM of the chain store,
+within the specification's 350 ps (run 19; attempt A: 259.5 ps).
 
 Scan chains
 """""""""""
 
 The netlist and the scan settings are release 2.0's, so the scan flops are stitched into the
 same seven core chains and one fabric chain, only in the order of the new placement. The
-floorplan check of attempt A counts the same lengths as release 2.0: 1,585 flops in each of
-chains 0 to 5, 1,580 in chain 6 and 381 in chain 7, 11,471 in all, each chain on one clock.
+floorplan check counts the same lengths as release 2.0: 1,585 flops in each of chains 0 to 5,
+1,580 in chain 6 and 381 in chain 7, 11,471 in all, each chain on one clock.
 
 Checks of the derivative
 """"""""""""""""""""""""
 
 The checks of release 2.0 run on the compact layout as ``compact-`` targets, with the compact
 settings, limits and pin table. The floorplan check (``make compact-flow-check``) holds the
-window of 63.0% to 64.0% and the spans of the table above.
+settings to the window of 63.0% to 64.0%, the placed utilization to 50% to 70%, the die to the
+limits' area, ``clk_core`` and ``rst_core_n`` to 2 um of the middle of the west edge, every
+``vtx_*`` pin to above the sort buffer cluster's halo and the scan and test pins to the gap
+less the halos. It takes those bounds from the SRAMs' places, not from the spans table.
+``make compact-utilization-check`` holds the floorplan's measured share to the window.
 ``make compact-flow-check-pins-test`` moves a vertex pin to y = 40 um and expects the check
 to fail. The abstract can't match release 1.0's, because the supply straps differ.
 ``make compact-abstract-check-compact`` compares its signal pins with release 1.0's in order
-and within their spans, holds its supply pins to the compact grid's own rule (both nets on M9,
-1.6 um wide, at a pitch of 10.8 um across the core) and its die to the cap.
-``make layout-checks-compact`` runs it with its test on the final layout. On attempt A the
-floorplan check passed on the placement with a placed utilization of 66.2%, and its pin test
-failed on the moved pin as it must. The abstract check passed attempt A's abstract (32 straps
-on M9, the 497 signal pins in order within their spans, 25,800.77 um2 under the cap), and its
-test failed on each damaged copy. The targets that sign-off does not measure gave these
-figures on attempt A's final layout:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Check
-     - Release 2.0
-     - Attempt A
-   * - ``clock-check``, latest clock pin at SS
-     - 281.5 ps
-     - 259.5 ps
-   * - ``vt-check``, SLVT share of the cells
-     - 9.6% of 72,861
-     - 9.1% of 71,807
-   * - ``utilization-check``, at the floorplan
-     - 53.5%
-     - 63.3%
+and within the spans table, holds its supply pins to the compact grid's own rule (both nets on
+M9, 1.6 um wide, at a pitch of 10.8 um across the core) and its die to the cap.
+``make layout-checks-compact`` runs these with their tests on the final layout.
