@@ -100,8 +100,8 @@ flow-check: $(FLOW_CHECK_DB)
 # and expect it to fail
 flow-check-test: $(FLOW_CHECK_DB)
 	mkdir -p $(FLOW_DIR)/check_test
-	sed -e 's/^set sram_channel .*/set sram_channel 12.0/' -e 's/^set signal_layers .*/set signal_layers M2-M8/' \
-	    $(FLOW_SETTINGS) > $(FLOW_DIR)/check_test/settings.tcl
+	cp $(FLOW_SETTINGS) $(FLOW_DIR)/check_test/settings.tcl
+	printf '%s\n' 'set sram_channel 12.0' 'set signal_layers M2-M8' >> $(FLOW_DIR)/check_test/settings.tcl
 	if FLOW_SETTINGS=$(FLOW_DIR)/check_test/settings.tcl FLOW_CHECK_DB=$(FLOW_CHECK_DB) \
 	    $(LAYOUT) -log $(FLOW_DIR)/check_test/check.log flow/check_floorplan.tcl; then \
 	    echo "flow-check-test: the check passed a wrong setting"; exit 1; \

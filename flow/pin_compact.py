@@ -36,9 +36,9 @@ def read_settings(path):
     # Follow a settings file that sources another, taking the later value of each name
     values = {}
     for line in Path(path).read_text().splitlines():
-        source = re.match(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$", line)
+        source = re.match(r"^source (\S+)\s*$", line)
         if source:
-            values.update(read_settings(Path(path).parent / source.group(1)))
+            values.update(read_settings(source.group(1)))
         match = re.match(r"^set (\w+) ([0-9.]+)\s*$", line)
         if match:
             values[match.group(1)] = float(match.group(2))

@@ -1,7 +1,9 @@
 # mcd flow settings of the compact outline
 
-# Take release 2.0's settings, then change the floorplan and placement
-source [file join [file dirname [info script]] settings.tcl]
+# Take release 2.0's settings, then change the floorplan and placement. The path counts from
+# the project's root, as the scripts run there, so that a copy of this file elsewhere still
+# reads them.
+source flow/settings.tcl
 
 # Floorplan
 # The core is fixed by FLOW_CORE_SIZE at the largest outline under the specification's cap on
