@@ -728,19 +728,19 @@ a reviewer who had no part in them, with findings D6 to D11.
      - None. The same check measures the die's aspect ratio (1.129) on its own line.
      - None needed.
 
-Four budgets were found tight but not shown to fail. Attempt A, the first layout of the
-derivative, gives the following figures for them:
+Four budgets were found tight but not shown to fail. The final layout (attempt C, signed off
+in run 19) and attempt A give the following figures for them:
 
-* The placed utilization ends near 68% against the floorplan check's ceiling of 70%. Attempt
-  A's floorplan check measured 66.2% after placement repair, and its final design area of
-  16,476 um2 fills 67.4% of the core.
-* The density of the free rows after repair comes near release 2.0's target of 0.62. On
-  attempt A the cells fill 61.1% of the free rows after placement repair and 62.9% at the end,
-  against its target of 0.68.
+* The placed utilization ends near 68% against the floorplan check's ceiling of 70%. The
+  floorplan check measured 65.7% after placement repair, and the final design area of
+  16,535 um2 fills 67.7% of the core (attempt A: 66.2% and 67.4%).
+* The density of the free rows after repair comes near release 2.0's target of 0.62. The cells
+  fill 60.4% of the free rows after placement repair and 63.2% at the end, against the
+  target of 0.66.
 * The post-route ECO stage closes about 20 ps on the 1 GHz layout (``make eco-test``, run
-  16). On attempt A the stage found nothing to repair, with a setup slack of +63.4 ps at SS and
-  hold slacks of +11.8 ps (functional) and +9.1 ps (scan shift) at FF. ``make eco-test`` has
+  16). On the final layout the stage found nothing to repair, with +59.3 ps of setup at SS and
+  +12.7 ps of hold at FF, and sign-off measured +79.0 ps and +12.5 ps. ``make eco-test`` has
   not been run on the compact layout.
-* The standard cells' current per um2 of row is about 1.26 times release 2.0's. The static
-  drop is estimated at 1.69% on ``VDD`` and 1.94% on ``VSS`` against 2% per rail, and has not
-  been measured on attempt A.
+* The standard cells' current per um2 of row is about 1.26 times release 2.0's. Attempt A's
+  drop was 2.06% on ``VDD`` and failed (row D7). With the channels and gap set from the strap
+  positions, run 19 measured 1.70% on ``VDD`` and 1.42% on ``VSS``.

@@ -43,3 +43,8 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 17,2026-12-24,281e37d,final,72861,,53.5,71.1,0.0,8.6,0,0,SIGNOFF FAIL of mcd_1g from a clean checkout of f9f6418 with make signoff and --record: 26 passed; gatesim cut two gate-level runs of the idle test off at the 20 minute time-out under load; layout of run 16 again; abstract equal to release 1.0's; power 64.2 mW; IR drop 1.82%
 17,2026-12-24,281e37d,final,72861,,53.5,247.6,0.0,8.6,0,0,SIGNOFF FAIL of mcd (850 MHz) on the same layout in the same make signoff: 26 passed; gatesim cut one run of the idle test off at the time-out; power 54.8 mW; IR drop 1.55%
 17r,2026-12-24,281e37d,release,72861,,53.5,71.1,0.0,8.6,0,0,release 2.0: make release at 97211f1 in the checkout of run 17; SIGNOFF PASS with the release bars for mcd_1g (28 checks) and mcd (28 checks); folder mcd-2.0-97211f167439 with 24 files and checksums; mcd.lef equal to release 1.0's
+18a,2026-12-24,281e37d,final,71807,16476,63.3,64.4,0.0,11.8,0,0,compact attempt A: channel and gap 20 um; density 0.68; flow figures at SS; signoff --only power ir grid placement: ir FAILED 2.06% VDD at the east end of the chain store's channel; VSS 1.82%; insertion 259.5 ps; SLVT 9.1%
+18b,2026-12-24,281e37d,final,73180,,63.3,32.3,0.0,10.3,12,0,compact attempt B: channel 18.38 um; gap 19.946 um; density 0.68; 12 gcell edges one track over the reserve after repair; signoff --only power ir: VDD 1.83%; VSS 1.63%
+18c,2026-12-24,281e37d,final,72579,16535,63.3,57.2,0.0,12.7,2,0,compact attempt C: channel 18.38 um; gap 19.946 um; density 0.66; 2 gcell edges one track over the reserve; flow figures at SS; ECO stage found nothing to repair
+19,2026-12-24,281e37d,final,72579,16535,63.3,79.0,0.0,12.5,2,0,SIGNOFF FAIL of mcd_compact: make signoff-compact from a clean checkout of cb83622 with --record; 26 passed; sdc failed on scan_in[7] budget 1.176 ns against 1.17645; layout of attempt C again; IR 1.70% VDD 1.42% VSS; insertion 269.1 ps; SLVT 9.8%; power 63.8 mW
+19s,2026-12-24,281e37d,final,72579,16535,63.3,79.0,0.0,12.5,2,0,signoff --only sdc with constraints/func_1g_compact.sdc on the layout of run 19: sdc 23 of 23 passed
