@@ -4,15 +4,175 @@ Integration notes
 ``mcd`` is delivered as one flat hard block, and the renderer die carries 16 copies, one per
 render channel. This page gives what you need to place, connect, time and test a copy at the
 die level. The ports and registers are described in the interface description (Interface of
-mcd). Release 2.0 is the 1 GHz speed grade, with release 1.1's function on a new layout that
-is signed off at 1 GHz and at 850 MHz (see Release 2.0). Release 1.1 is release 1.0 with
+mcd). Release 3.0 is the compact derivative of the 1 GHz grade on a die of 85% of release
+2.0's area (see Release 3.0). Release 2.0 is the 1 GHz speed grade, with release 1.1's
+function on a new layout that is signed off at 1 GHz and at 850 MHz (see Release 2.0). Release 1.1 is release 1.0 with
 ECO 1, which adds an idle notice to the register bank (see Release 1.1). Unless a figure names
-release 1.1 or 2.0, it comes from release 1.0, the sign-off of the frozen RTL with the setup
+release 1.1, 2.0 or 3.0, it comes from release 1.0, the sign-off of the frozen RTL with the setup
 margin and the ECO stage (run 10 in ``runs/``, cut as release run 10r). Figures that rest on
 the SRAM's typical-only timing view or on the assumed SRAM power are marked as estimates.
 
 Each release is built from a clean checkout of its own commit with the commands that the
 README lists for it.
+
+Release 3.0
+-----------
+
+Release 3.0 is the compact derivative of the 1 GHz grade, for the die revision that packs the
+16 channel slots tighter. It is release 2.0's netlist, function, registers, clocks, modes and
+constraints on a smaller outline, with its own floorplan and layout. Its die takes 85% of
+release 2.0's area, and its signal pins keep release 1.0's edges, layers, shapes and order
+along each edge at new places. It is signed off at 1 GHz only (``signoff/mcd_compact.toml``).
+
+What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - Die
+     - 190.08 x 159.84 um (30,382.39 um2)
+     - 170.64 x 151.20 um (25,800.77 um2)
+   * - Core
+     - 185.76 x 155.52 um
+     - 166.32 x 146.88 um
+   * - Starting utilization
+     - 53.5%
+     - 63.3%
+   * - M9 supply straps
+     - 17 ``VDD``, 18 ``VSS``, 155.54 um
+     - 16 ``VDD``, 16 ``VSS``, 146.90 um
+   * - Setup slack of ``clk_core`` at SS, 1 GHz
+     - +71.1 ps
+     - +79.0 ps
+   * - Smallest hold slack
+     - +8.6 ps (``clk_core``, FF, scan shift)
+     - +12.5 ps (``clk_core``, FF, both modes)
+   * - Insertion delay of ``clk_core`` at SS, latest pin
+     - 281.5 ps
+     - 269.1 ps
+   * - Power on the reference workload at TT (estimate)
+     - 64.2 mW
+     - 63.8 mW
+   * - Leakage at TT (estimate)
+     - 1.16 mW
+     - 1.17 mW
+   * - Static IR drop of the block (estimate)
+     - 1.82% (``VSS``), 1.68% (``VDD``)
+     - 1.70% (``VDD``), 1.42% (``VSS``)
+   * - Scan chains 0 to 6 on ``clk_core``, chain 7 on ``clk_fabric``
+     - 1,585 (6 chains), 1,580, 381
+     - 1,585 (6 chains), 1,580, 381
+   * - Placed cells, SLVT share
+     - 72,861, 9.6%
+     - 72,578, 9.8%
+
+The supply pins are the 32 M9 straps of the compact grid, 1.6 um wide and 146.90 um long (y
+2.151 to 149.049 um): ``VSS`` at x = 2.36 um and every 10.8 um to 164.36 um, and ``VDD``
+2.6 um east of each, from 4.96 um to 166.96 um. The last ``VDD`` strap ends 0.08 um east of
+the core, inside the die.
+
+The signal pins keep release 1.0's edge, layer, shape and order along the edge. Their places
+are in ``flow/pins_compact.tsv`` (port, layer, centre and size), which the floorplan reads,
+and in the release's ``mcd.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Edge
+     - Ports
+     - Release 2.0
+     - Release 3.0
+   * - West
+     - ``clk_core``, ``rst_core_n``
+     - 81.804 and 81.900 um
+     - 77.484 and 77.580 um, 1.884 and 1.980 um above the middle as before
+   * - West
+     - ``vtx_*`` (130)
+     - 92.364 to 157.836 um
+     - 92.364 to 149.196 um
+   * - East
+     - ``trap_*`` (258)
+     - 2.028 to 157.836 um
+     - 2.028 to 149.196 um
+   * - North
+     - ``ahb_*``, ``clk_fabric`` (89)
+     - 0.780 to 188.844 um
+     - 0.780 to 169.356 um
+   * - South
+     - ``scan_*``, ``test_mode`` (18)
+     - 57.612 to 73.548 um
+     - 56.076 to 71.820 um
+
+The hand-off constraints come for both modes at 1 GHz and each corner:
+``mcd_func_1g_compact_<corner>.sdc`` and ``mcd_shift_1g_<corner>.sdc``. The functional file is
+release 2.0's at 1 GHz with one change: the budgets of ``scan_in[7]`` and ``scan_out[7]``
+(the fabric chain) are restated at exactly half the fabric period, 1176.45 ps, where release
+2.0's files give 1176 ps. The 850 MHz constraints are not shipped with release 3.0, since its
+layout is signed off at 1 GHz only.
+
+What does not change: the function and registers, the port cycles, the pins' edges, layers,
+shapes and order, the constraints and port budgets (530 ps on the vertex stream, 470 ps on the
+trapezoid stream, 1,180 ps on the AHB-Lite slave), the scan chains and the minimum reset
+times of release 2.0 at 1 GHz (``rst_core_n`` low for 19 core cycles, 18.8 ns, and
+``ahb_hresetn`` for 6 fabric cycles).
+
+The power is that of release 2.0 within 1%: of the 63.8 mW the SRAMs take 50.8 mW (8 times
+the assumed 3.53 mW, and what the timer gives their view), and the standard cells draw
+slightly less over 2.2% less wire. The block's drop of 1.70% on ``VDD`` leaves 0.30% of the 2%
+for the die's grid above the straps. Its worst node is a clock buffer in the chain store's
+channel, and the worst ``VSS`` node an SRAM of the chain store.
+
+``make compact-extraction-compare`` on the layout of release 3.0 (run 19) times the
+functional mode at each corner on the flow's extraction, which the hand-off SPEF and Liberty
+views carry, and on sign-off's. Sign-off's slack less the flow's is, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Clock
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - Setup
+     - +8.9
+     - +0.9
+     - +1.0
+   * - ``clk_core``
+     - Hold
+     - -0.2
+     - -0.4
+     - -0.2
+   * - ``clk_fabric``
+     - Setup
+     - +11.0
+     - +7.3
+     - +4.5
+   * - ``clk_fabric``
+     - Hold
+     - -1.8
+     - -0.2
+     - -0.2
+
+The hand-off views of release 3.0 are therefore pessimistic for setup by up to 11.0 ps and
+optimistic for hold by up to 1.8 ps. On sign-off's parasitics the same script timed the worst
+setup slack at SS 5.4 ps below the sign-off report (73.6 against 79.0 ps) and matched it
+within 1.1 ps elsewhere. Release 2.0 matched within 1.1 ps at every corner, and the cause of
+the difference was not found.
+
+The sign-off run of release 3.0 (run 19) ran the kit's DRC deck on 58 of the 288 windows of
+the die (18 columns by 16 rows of 9.5 x 9.5 um). ``make compact-drc-draws`` then drew it twice
+more on the same layout (``--seed`` 2 and 3, both passed with no judged marker). Only these
+two ran, beside the release run, within the time of this release. The three draws covered 131 windows.
+Never drawn: 57 windows half or more over an SRAM, 30 partly over one, 23 standard-cell windows
+on the die's edge and 47 inside the die. ``make compact-drc-windows`` lists them.
 
 Release 2.0
 -----------
@@ -125,11 +285,12 @@ corner.
 
 The sign-off runs of release 2.0 (run 17, both grades) ran the kit's DRC deck on the same 64
 of the 320 windows of the die (20 columns by 16 rows of 9.5 x 10.0 um). ``make drc-draws``
-was started on the layout with three further draws and stopped after the first (``--seed 2``)
-to leave the machine to the release runs. That draw passed, and the three draws together
-covered 107 windows with no judged marker. Never drawn: 66 windows half or more over an SRAM,
-14 partly over one, 39 standard-cell windows on the die's edge and 94 inside the die. The
-windows are listed by ``make drc-windows``.
+then drew the deck eight more times on the same layout (``--seed`` 2 to 9, each run passed
+with no judged marker). The nine draws together covered 213 windows. Never drawn: 56 windows
+half or more over an SRAM, 8 partly over one, 20 standard-cell windows on the die's edge and
+23 inside the die (columns and rows 10,1 18,1 6,2 10,2 18,2 18,3 18,4 6,5 2,6 1,10 6,10 5,11
+6,11 6,12 7,12 1,13 2,13 7,13 1,14 2,14 5,14 7,14 18,14). The deck draws its windows at
+random, and the last four draws added 13, 8, 5 and 13 new ones. ``make drc-windows`` lists them.
 
 Release 1.1
 -----------
