@@ -48,3 +48,4 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 18c,2026-12-24,281e37d,final,72579,16535,63.3,57.2,0.0,12.7,2,0,compact attempt C: channel 18.38 um; gap 19.946 um; density 0.66; 2 gcell edges one track over the reserve; flow figures at SS; ECO stage found nothing to repair
 19,2026-12-24,281e37d,final,72579,16535,63.3,79.0,0.0,12.5,2,0,SIGNOFF FAIL of mcd_compact: make signoff-compact from a clean checkout of cb83622 with --record; 26 passed; sdc failed on scan_in[7] budget 1.176 ns against 1.17645; layout of attempt C again; IR 1.70% VDD 1.42% VSS; insertion 269.1 ps; SLVT 9.8%; power 63.8 mW
 19s,2026-12-24,281e37d,final,72579,16535,63.3,79.0,0.0,12.5,2,0,signoff --only sdc with constraints/func_1g_compact.sdc on the layout of run 19: sdc 23 of 23 passed
+19r,2026-12-24,281e37d,release,72579,16535,63.3,79.0,0.0,12.5,2,0,release 3.0: make release-compact from a clean checkout of a9b25d1; same DEF as run 19; SIGNOFF PASS with the release bars for mcd_compact (29 checks); folder mcd-3.0-a9b25d1d31ac with 17 files and checksums
