@@ -64,9 +64,11 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1180 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-# Half periods in whole ps, rounded down (588 and 1176 at 850 MHz)
-set core_half [expr {int($core_period / 2.0)}]
-set fabric_half [expr {int($fabric_period / 2.0)}]
+# Half periods, exact
+# The fabric budget is half the true 425 MHz period (1176.47 ps), because the clock above is
+# rounded down to 2352.9 ps and half of that would fall 0.02 ps short.
+set core_half [expr {$core_period / 2.0}]
+set fabric_half [expr {1.0e6 / 425 / 2.0}]
 
 # Scan and test pins at half the period of their chain's clock
 set_input_delay {*}$core_outside -max $core_half [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -102,5 +104,6 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # core period each, because the toggle changes one core cycle after the reset and the fabric
 # side must see the reset no later than the toggle, so the two wires must differ by less than
 # one core period. The bound of the crossings alone would let them differ by a whole period.
+# Round the half period down, which tightens the bound (588 ps at 850 MHz).
 set lane_bound [expr {int($core_period / 2)}]
 set_max_delay $lane_bound -ignore_clock_latency -from [get_cells {u_reset_sync.core_reset* u_cdc.snapshot_toggle*}] -to [get_cells u_cdc.u_sync_fabric.stage*]

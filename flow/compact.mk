@@ -15,10 +15,9 @@ COMPACT_LIMITS = signoff/mcd_compact.limits.toml
 COMPACT_CONFIG = signoff/mcd_compact.toml
 COMPACT_SIGNOFF = build/signoff-compact
 
-# The layout is built with the 1 GHz grade's constraints. Sign-off and the hand-off views take
-# the derivative's functional file, which restates the fabric scan ports' budgets exactly.
-COMPACT_SDC = constraints/func_1g_compact.sdc
-COMPACT_MODES = func_1g_compact shift_1g
+# The layout, sign-off and hand-off views take the 1 GHz grade's constraints
+COMPACT_SDC = constraints/func_1g.sdc
+COMPACT_MODES = func_1g shift_1g
 
 # Every folder is named on the command line, because the first make exports the ones of
 # build/flow and a sub-make would take those from its environment
@@ -28,7 +27,7 @@ COMPACT_VARS = FLOW_DIR=$(COMPACT_DIR) FLOW_OUT=$(COMPACT_DIR)/run FLOW_VIEWS=$(
     FLOW_SDC=constraints/func_1g.sdc FLOW_SHIFT_SDC=constraints/shift_1g.sdc ECO_SHIFT_SDC=constraints/shift_1g.sdc \
     FLOW_LIMITS=$(COMPACT_LIMITS) SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_SDC=$(COMPACT_SDC) \
     SIGNOFF_OUT=$(COMPACT_SIGNOFF) EXTRACTION_SIGNOFF_REPORT=$(COMPACT_SIGNOFF)/report.json \
-    EXTRACTION_SDC=$(COMPACT_SDC) VIEWS_MODES="$(COMPACT_MODES)" VIEWS_TEST_MODE=func_1g_compact \
+    EXTRACTION_SDC=$(COMPACT_SDC) VIEWS_MODES="$(COMPACT_MODES)" VIEWS_TEST_MODE=func_1g \
     DRC_DRAWS=$(COMPACT_DIR)/drc-draws
 
 .PHONY: pin-table-compact pin-table-compact-test ci-compact early-compact utilization-window-test layout-checks-compact

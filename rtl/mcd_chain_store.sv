@@ -21,18 +21,6 @@ module mcd_chain_store (
 
   assign second_address = store_write_address + 10'd1;
 
-  // Arm the access checks at the first core reset
-  // Until the synchronizer has asserted the core reset once, the registers hold their
-  // power-up values, which may ask for two accesses at once. The flag feeds only the checks,
-  // so synthesis drops it.
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
   // Decode each access to its bank: half on bit 9, bank on bit 0
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic       enable;
@@ -64,13 +52,22 @@ module mcd_chain_store (
       .read_data    (bank_data[bank])
     );
 
-    // Check that the bank sees at most one access
+`ifndef SYNTHESIS
+    // Check that the bank sees at most one access, from the first core reset on
+    // Until the synchronizer has asserted the core reset once, the registers hold their
+    // power-up values, which may ask for two accesses at once. The flag stays out of
+    // synthesis with the check, because synthesis warns that cells do not hold its start value.
+    logic checks_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!reset && checks_armed) begin
+      if (reset) begin
+        checks_armed <= 1'b1;
+      end else if (checks_armed) begin
         assert (32'(first_hit[bank]) + 32'(second_hit[bank]) + 32'(read_hit[bank]) <= 1)
           else $error("chain store bank %0d: two accesses in one cycle", bank);
       end
     end
+`endif
   end
 
   // Select the read bank into the output register

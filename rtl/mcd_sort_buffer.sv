@@ -20,18 +20,6 @@ module mcd_sort_buffer (
   logic [127:0] side_data [2];
   logic         read_side;
 
-  // Arm the access checks at the first core reset
-  // Until the synchronizer has asserted the core reset once, the registers hold their
-  // power-up values, which may ask for two accesses at once. The flag feeds only the checks,
-  // so synthesis drops it.
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
   for (genvar side = 0; side < 2; side++) begin : g_side
     logic         ingest_hit;
     logic         writer_hit;
@@ -64,13 +52,22 @@ module mcd_sort_buffer (
       );
     end
 
-    // Check that the side sees at most one access
+`ifndef SYNTHESIS
+    // Check that the side sees at most one access, from the first core reset on
+    // Until the synchronizer has asserted the core reset once, the registers hold their
+    // power-up values, which may ask for two accesses at once. The flag stays out of
+    // synthesis with the check, because synthesis warns that cells do not hold its start value.
+    logic checks_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!reset && checks_armed) begin
+      if (reset) begin
+        checks_armed <= 1'b1;
+      end else if (checks_armed) begin
         assert (32'(ingest_hit) + 32'(writer_hit) + 32'(reader_hit) <= 1)
           else $error("sort buffer side %0d: two accesses in one cycle", side);
       end
     end
+`endif
   end
 
   // Steer the read data of the side that was read

@@ -20,7 +20,7 @@ gds = "$flow/run/$layout.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func_1g_compact.sdc"]
+sdc = ["constraints/func_1g.sdc"]
 
 [[mode]]
 name = "shift"
