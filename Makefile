@@ -148,12 +148,13 @@ clock-slack:
 	column -t -s "$$(printf '\t')" $(CLOCK_SLACK_TABLE)
 
 # Release: the sign-off of both grades with the release bars, one after the other, then the
-# views with both reports and their checksums. SIGNOFF_FLAGS=--record records the runs too.
+# views with both reports and their checksums. The release bars compare the figures with the
+# record, so the record is written by a run of its own (make signoff with SIGNOFF_FLAGS=--record).
 RELEASE_VERSION ?= 2.1
 
 release: layout-checks
-	signoff run $(signoff_config_1g) --release $(SIGNOFF_FLAGS) --out $(signoff_release_1g) -j $(SIGNOFF_JOBS)
-	signoff run $(signoff_config_850) --release $(SIGNOFF_FLAGS) --out $(signoff_release_850) -j $(SIGNOFF_JOBS)
+	signoff run $(signoff_config_1g) --release --out $(signoff_release_1g) -j $(SIGNOFF_JOBS)
+	signoff run $(signoff_config_850) --release --out $(signoff_release_850) -j $(SIGNOFF_JOBS)
 	RELEASE_VERSION=$(RELEASE_VERSION) bash flow/release.sh $(signoff_release_1g)/report.json $(signoff_release_850)/report.json
 
 # Sign-off of the compact derivative from a clean checkout: its own layout from the shared
@@ -173,7 +174,7 @@ signoff-compact: layout-checks-compact
 # Release of the compact derivative: its sign-off with the release bars, then its views and
 # report with their checksums
 release-compact: layout-checks-compact
-	signoff run $(COMPACT_CONFIG) --release $(SIGNOFF_FLAGS) --out $(signoff_release_compact) -j $(SIGNOFF_JOBS)
+	signoff run $(COMPACT_CONFIG) --release --out $(signoff_release_compact) -j $(SIGNOFF_JOBS)
 	RELEASE_VERSION=$(COMPACT_RELEASE_VERSION) RELEASE_CONFIGS=mcd_compact RELEASE_MODES="$(COMPACT_MODES)" \
 	    FLOW_VIEWS=$(COMPACT_DIR)/views bash flow/release.sh $(signoff_release_compact)/report.json
 
