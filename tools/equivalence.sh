@@ -48,6 +48,16 @@ else
     cp "$synth/reference/mcd.v.boxes" "$work/in/ref.v.boxes"
     cp "$netlist" "$work/in/net.v"
 fi
+
+# Take the spare cells out of the netlist copy, since no spare output has a load and the spare
+# flops would stand as registers that the reference lacks
+python3 - "$work/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"^[ \t]*\w+[ \t]+spare_\w+[ \t]*\([^;]*\);[ \t]*\n", "", text, flags=re.M)
+open(sys.argv[1], "w").write(text)
+print(f"equivalence: {count} spare cells taken out of the netlist copy")
+PY
 touch "$work/in/ref.v.boxes"
 cp -r "$synth/stages" "$work/in/stages"
 
