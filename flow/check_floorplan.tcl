@@ -243,13 +243,20 @@ foreach chain $chains {
         lappend lengths [llength $flops]
     }
 }
+# Pass over the spare flops by name, because they are placed after the stitch with every input
+# tied low and must stay off the chains until a fix in metal takes one into use
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
-check {$chained == $scan_flops} "every scan flop is on a chain ($chained of $scan_flops)"
+check {$chained == $scan_flops} "every scan flop is on a chain ($chained of $scan_flops, $spare_flops spares passed over)"
 if {[llength $lengths] > 0} {
     set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / max(1, [tcl::mathfunc::min {*}$lengths])}]
     check {$spread <= 1.05} [format "core chains within 5%% of each other (%.3f)" $spread]

@@ -28,7 +28,7 @@ COMPACT_VARS = FLOW_DIR=$(COMPACT_DIR) FLOW_OUT=$(COMPACT_DIR)/run FLOW_VIEWS=$(
     FLOW_LIMITS=$(COMPACT_LIMITS) SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_SDC=$(COMPACT_SDC) \
     SIGNOFF_OUT=$(COMPACT_SIGNOFF) EXTRACTION_SIGNOFF_REPORT=$(COMPACT_SIGNOFF)/report.json \
     EXTRACTION_SDC=$(COMPACT_SDC) VIEWS_MODES="$(COMPACT_MODES)" VIEWS_TEST_MODE=func_1g \
-    DRC_DRAWS=$(COMPACT_DIR)/drc-draws
+    DRC_DRAWS=$(COMPACT_DIR)/drc-draws FLOW_SPARE_SCRIPTS=flow/spares.tcl
 
 .PHONY: pin-table-compact pin-table-compact-test ci-compact early-compact utilization-window-test layout-checks-compact
 
@@ -53,11 +53,68 @@ compact-%:
 	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
 
 # Compact placement for CI: the flow through legal placement with its checks under the 1 GHz
-# constraints, then the tests of the floorplan check and of the utilization window
+# constraints, then the tests of the floorplan check and of the utilization window, and the
+# spare cell check with its test
 ci-compact:
 	$(MAKE) --no-print-directory flow-ci utilization-check flow-check-test flow-check-pins-test $(COMPACT_VARS) \
 	    CI_SDC="constraints/func_1g.sdc constraints/shift_1g.sdc"
-	$(MAKE) --no-print-directory utilization-window-test pin-table-compact-test
+	$(MAKE) --no-print-directory utilization-window-test pin-table-compact-test spare-check spare-check-test
+
+# Spare cells of the compact layout: their classes, ties, loads, chains and reach
+SPARE_DIR = $(COMPACT_DIR)/spare
+SPARE_TEST = $(SPARE_DIR)/test
+SPARE_CHECK_DB ?= $(COMPACT_DIR)/run/4_place.odb
+SPARE_RUN = FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_PLATFORM=$(COMPACT_SHARED)/platform
+
+.PHONY: spare-check spare-check-test
+
+spare-check:
+	mkdir -p $(SPARE_DIR)
+	$(SPARE_RUN) FLOW_CHECK_DB=$(SPARE_CHECK_DB) $(LAYOUT) -log $(SPARE_DIR)/check.log flow/spare_check.tcl
+
+# Plant a fault in a copy of the database and expect the check to fail on it alone:
+# $(1) fault, $(2) text of the failing line
+define spare_fault
+	$(SPARE_RUN) FLOW_CHECK_DB=$(SPARE_CHECK_DB) FLOW_FAULT_DB=$(SPARE_TEST)/$(1).odb SPARE_FAULT=$(1) \
+	    $(LAYOUT) -log $(SPARE_TEST)/$(1)_fault.log flow/spare_check_fault.tcl
+	grep "^spare_check_fault: " $(SPARE_TEST)/$(1)_fault.log
+	if $(SPARE_RUN) FLOW_CHECK_DB=$(SPARE_TEST)/$(1).odb $(LAYOUT) -log $(SPARE_TEST)/$(1).log flow/spare_check.tcl > /dev/null; then \
+	    echo "spare-check-test: the check passed the $(1) fault"; exit 1; fi
+	grep "^spare: FAIL" $(SPARE_TEST)/$(1).log
+	test "$$(grep -c '^spare: FAIL' $(SPARE_TEST)/$(1).log)" -eq 1
+	grep -q "^spare: FAIL  $(2)" $(SPARE_TEST)/$(1).log
+	@echo "spare-check-test: the $(1) fault failed the check"
+endef
+
+# Expect a check that can't run to fail, then pass the database as it is and fail each fault
+spare-check-test:
+	rm -rf $(SPARE_TEST) && mkdir -p $(SPARE_TEST)
+	if $(SPARE_RUN) FLOW_CHECK_DB=$(SPARE_TEST)/none.odb $(LAYOUT) -log $(SPARE_TEST)/none.log flow/spare_check.tcl > /dev/null; then \
+	    echo "spare-check-test: the check passed a missing database"; exit 1; fi
+	grep -q "^spare: FAIL  no database" $(SPARE_TEST)/none.log
+	if FLOW_SETTINGS=flow/settings.tcl FLOW_PLATFORM=$(COMPACT_SHARED)/platform FLOW_CHECK_DB=$(SPARE_CHECK_DB) \
+	    $(LAYOUT) -log $(SPARE_TEST)/settings.log flow/spare_check.tcl > /dev/null; then \
+	    echo "spare-check-test: the check passed without spare settings"; exit 1; fi
+	grep -q "^spare: FAIL  no spare cell settings" $(SPARE_TEST)/settings.log
+	if $(SPARE_RUN) FLOW_CHECK_DB=$(COMPACT_DIR)/run/2_floorplan.odb $(LAYOUT) -log $(SPARE_TEST)/floorplan.log flow/spare_check.tcl > /dev/null; then \
+	    echo "spare-check-test: the check passed a floorplan without spares"; exit 1; fi
+	grep -q "^spare: FAIL  no spare cells" $(SPARE_TEST)/floorplan.log
+	@echo "spare-check-test: the check failed where it could not run"
+	$(SPARE_RUN) FLOW_CHECK_DB=$(SPARE_CHECK_DB) $(LAYOUT) -log $(SPARE_TEST)/clean.log flow/spare_check.tcl > /dev/null
+	grep -q "^spare: 0 failed" $(SPARE_TEST)/clean.log
+	@echo "spare-check-test: the check passed $(SPARE_CHECK_DB)"
+	$(call spare_fault,untied,every spare input is on a tie cell)
+	$(call spare_fault,loaded,no spare output has a load)
+	$(call spare_fault,chain,no spare flop is on a scan chain)
+	$(call spare_fault,group,every standard cell within)
+	$(call spare_fault,short,class xor has)
+	if SPARE_AREA_LIMIT=0.1 $(SPARE_RUN) FLOW_CHECK_DB=$(SPARE_CHECK_DB) $(LAYOUT) -log $(SPARE_TEST)/area.log flow/spare_check.tcl > /dev/null; then \
+	    echo "spare-check-test: the check passed an area limit of 0.1%"; exit 1; fi
+	grep "^spare: FAIL" $(SPARE_TEST)/area.log
+	test "$$(grep -c '^spare: FAIL' $(SPARE_TEST)/area.log)" -eq 1
+	grep -q "^spare: FAIL  spare cells take" $(SPARE_TEST)/area.log
+	@echo "spare-check-test: an area limit of 0.1% failed the check"
+	@echo "spare-check-test: the check failed each planted fault with its own line, as it must"
 
 # Early sign-off of the compact placement's constraints and taps
 early-compact:
@@ -81,8 +138,8 @@ utilization-window-test: $(COMPACT_SHARED)/run/2_floorplan.odb $(COMPACT_DIR)/ru
 	@echo "utilization-window-test: each window failed the other outline's floorplan, as it must"
 
 # Own checks of the final compact layout: views and their read-back, the compact abstract rule,
-# the targets, the floorplan and pin spans on the legal placement, and scan and reset on the
-# final netlist
+# the targets, the floorplan and pin spans on the legal placement, the spare cells, and scan
+# and reset on the final netlist
 layout-checks-compact:
 	$(MAKE) --no-print-directory compact-finish compact-views compact-picture
 	$(MAKE) --no-print-directory compact-views-check
@@ -90,4 +147,5 @@ layout-checks-compact:
 	$(MAKE) --no-print-directory -j 4 compact-views-check-test
 	$(MAKE) --no-print-directory compact-target-checks compact-target-checks-test utilization-window-test
 	$(MAKE) --no-print-directory compact-flow-check compact-flow-check-pins-test
+	$(MAKE) --no-print-directory spare-check spare-check-test SPARE_CHECK_DB=$(COMPACT_DIR)/run/8_final.odb
 	$(MAKE) --no-print-directory compact-dft-checks SCAN_STAGE=8_final

@@ -83,9 +83,11 @@ foreach net [$block getNets] {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
+    # Count flop clock pins alone, since a repair buffer on a buffered port net such as
+    # scan_en also drives flops and reaches its port through buffers
     set flops 0
     foreach iterm [$net getITerms] {
-        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             incr flops
         }
     }

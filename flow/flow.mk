@@ -72,8 +72,10 @@ $(FLOW_OUT)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan
 
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 
-# Global placement and scan stitch
-$(FLOW_DIR)/stamps/global_place: $(FLOW_OUT)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) FORCE
+# Global placement and scan stitch, and the spare cells where the settings ask for them
+FLOW_SPARE_SCRIPTS ?=
+
+$(FLOW_DIR)/stamps/global_place: $(FLOW_OUT)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SPARE_SCRIPTS) $(FLOW_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/3_global_place.odb: $(FLOW_DIR)/stamps/global_place

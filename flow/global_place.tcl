@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
+if {[info exists spare_mix]} { source $flow_dir/spares.tcl }
 estimate_parasitics -placement
 
 report_stage 3_global_place

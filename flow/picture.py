@@ -28,6 +28,10 @@ GREYS = [
 ]
 SRAM_FILL = 0xfbecd0
 
+# Spare cells are not drawn one by one but as a ring round each group
+SPARE = "spare"
+SPARE_RING = 3.0
+
 # Pin groups by name prefix, with the colour of their marks and the text beside them; a group
 # without text is labelled with its pin names
 PIN_GROUPS = [
@@ -83,7 +87,7 @@ for row in cells:
 for unit, *_ in UNITS:
     if counts.get(unit, 0) == 0:
         fail(f"no cells in unit {unit}")
-unknown = set(counts) - {unit for unit, *_ in UNITS} - {grey for grey, _ in GREYS}
+unknown = set(counts) - {unit for unit, *_ in UNITS} - {grey for grey, _ in GREYS} - {SPARE}
 if unknown:
     fail(f"unknown units in cells.tsv: {', '.join(sorted(unknown))}")
 print("picture: cells by unit: " + ", ".join(f"{unit} {count}" for unit, count in counts.items()))
@@ -127,12 +131,19 @@ def text_box(text, x, y, size):
     return pya.DBox(x - width / 2, y - size * 0.75, x + width / 2, y + size * 0.75)
 
 
-# Cells
+# Cells, and the spare groups by the number in their names
 class_layers = {**grey_layers, **unit_layers}
+spare_groups = {}
 for row in cells:
     x, y = float(row["x"]), float(row["y"])
     box = pya.DBox(x, y, x + float(row["width"]), y + float(row["height"]))
+    if row["unit"] == SPARE:
+        group = row["instance"].split("_")[1]
+        spare_groups[group] = spare_groups.get(group, pya.DBox()) + box
+        continue
     top.shapes(class_layers[row["unit"]]).insert(box)
+if spare_groups:
+    print(f"picture: {len(spare_groups)} spare cell groups")
 
 # SRAM outlines and instance names, less the common .u_sram.u_macro
 for row in srams:
@@ -147,6 +158,16 @@ for row in srams:
     place_text(index, centre.x + 0.8 * size, centre.y, size, angle=90)
 
 top.shapes(outline).insert(die)
+
+# Spare groups as white-filled rings over the cells
+spare_fill = new_layer(0xffffff)
+spare_ring = new_layer(INK, fill=False, width=2)
+for box in spare_groups.values():
+    centre = box.center()
+    ring = pya.DBox(centre.x - SPARE_RING / 2, centre.y - SPARE_RING / 2,
+                    centre.x + SPARE_RING / 2, centre.y + SPARE_RING / 2)
+    top.shapes(spare_fill).insert(ring)
+    top.shapes(spare_ring).insert(ring)
 
 # Pin marks outside each edge
 mark = 2.5
@@ -235,39 +256,77 @@ for unit, _, name, _ in UNITS:
     taken.append(box)
     place_text(name, x, y, label_size, backdrop=True)
 
-# Legend below the die, long entries on the left
+# Legend below the die in two columns where they fit side by side, else in one. Text widths
+# come from the font's average advance, so that no entry runs into the next column or out of
+# the frame.
 margin = gap + 1.3 * text_size + 0.5
 left = die.left - margin
 right = die.right + margin
 row_height = 4.0
 legend_size = 2.2
-columns = [
-    [(unit_layers[unit], text) for unit, *_, text in UNITS[:5]],
-    [
-        (unit_layers["registers"], UNITS[5][3]),
-        (grey_layers["clock"], "clock tree and repair buffers"),
-        (sram_fill, "SRAM, name less .u_sram.u_macro"),
-        (grey_layers["other"], "no unit by connectivity (constant outputs)"),
-    ],
+swatch_room = 3.6
+column_gap = 4.0
+entries = [(unit_layers[unit], text) for unit, *_, text in UNITS]
+entries += [
+    (grey_layers["clock"], "clock tree and repair buffers"),
+    (sram_fill, "SRAM, name less .u_sram.u_macro"),
+    (grey_layers["other"], "no unit by connectivity (constant outputs)"),
 ]
+if spare_groups:
+    entries.append((spare_ring, f"spare cell group (spare_*), {len(spare_groups)} groups"))
+
+
+def text_width(text, size):
+    return ADVANCE * size * len(text)
+
+
+def entry_width(entry):
+    return swatch_room + text_width(entry[1], legend_size)
+
+
+half = (len(entries) + 1) // 2
+columns = [entries[:half], entries[half:]]
+widths = [max(entry_width(entry) for entry in column) for column in columns]
+if sum(widths) + column_gap > right - left:
+    columns = [entries]
+    widths = [max(entry_width(entry) for entry in entries)]
+if widths[0] > right - left:
+    fail(f"legend entry of {widths[0]:.1f} um is wider than the frame of {right - left:.1f} um")
+
 legend_top = die.bottom - margin - 2.0
-for column, entries in enumerate(columns):
-    x = left + column * 0.56 * (right - left)
-    for line, (layer, text) in enumerate(entries):
+x = left
+for column, width in zip(columns, widths):
+    for line, (layer, text) in enumerate(column):
         y = legend_top - line * row_height
         swatch = pya.DBox(x, y - 1.2, x + 2.4, y + 1.2)
-        top.shapes(layer).insert(swatch)
-        if layer == sram_fill:
-            top.shapes(outline).insert(swatch)
-        place_text(text, x + 3.6, y, legend_size, halign=0)
-y = legend_top - max(len(entries) for entries in columns) * row_height - 0.5
+        if layer == spare_ring:
+            top.shapes(spare_fill).insert(swatch)
+        else:
+            top.shapes(layer).insert(swatch)
+        if layer in (sram_fill, spare_ring):
+            top.shapes(outline if layer == sram_fill else spare_ring).insert(swatch)
+        place_text(text, x + swatch_room, y, legend_size, halign=0)
+    x += width + column_gap
+print(f"picture: legend in {len(columns)} column(s), {sum(widths) + column_gap * (len(columns) - 1):.1f} um "
+      f"of {right - left:.1f} um")
+
+# Notes under the legend, each broken at a word where it would run out of the frame
+y = legend_top - max(len(column) for column in columns) * row_height - 0.5
 notes = [
     "data flow: vtx_* > ingest > sort buffer > merge sorter > sweep and active table > emitter > trap_*",
     "ingest writes the chain store, and the sweep reads it",
     f"die {die.width():.2f} x {die.height():.2f} um, fill and tap cells and wires not drawn",
 ]
 for note in notes:
-    place_text(note, left, y, legend_size, halign=0)
+    line = ""
+    for word in note.split(" "):
+        trial = f"{line} {word}" if line else word
+        if line and text_width(trial, legend_size) > right - left:
+            place_text(line, left, y, legend_size, halign=0)
+            y -= row_height
+            trial = word
+        line = trial
+    place_text(line, left, y, legend_size, halign=0)
     y -= row_height
 frame = pya.DBox(left - 1.0, y + row_height - 3.0, right + 1.0, die.top + margin + 1.0)
 

@@ -45,6 +45,10 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set handle($id) $inst
     set class($id) ""
+    if {[string match spare_* $name]} {
+        set class($id) spare
+        continue
+    }
     foreach {unit pattern} $unit_patterns {
         if {[string match $pattern $name]} {
             set class($id) $unit
@@ -148,7 +152,7 @@ puts "picture: attribution by fan-in took $rounds rounds"
 foreach unit [concat $units other] {
     dict set counts $unit {name 0 fanout 0 fanin 0 none 0}
 }
-set greys {clock 0 repair 0}
+set greys {clock 0 repair 0 spare 0}
 foreach id [array names handle] {
     if {[[$handle($id) getMaster] isBlock]} {
         continue
@@ -156,7 +160,7 @@ foreach id [array names handle] {
     if {$class($id) eq ""} {
         set class($id) [expr {[info exists unit_of($id)] ? $unit_of($id) : "other"}]
     }
-    if {$class($id) in {clock repair}} {
+    if {$class($id) in {clock repair spare}} {
         dict incr greys $class($id)
         continue
     }
@@ -176,6 +180,7 @@ foreach unit [concat $units other] {
         [dict get $entry fanout] [dict get $entry fanin] [tcl::mathop::+ {*}[dict values $entry]]]
 }
 puts "picture: drawn grey: [dict get $greys clock] clock tree cells, [dict get $greys repair] repair buffers"
+puts "picture: marked as groups: [dict get $greys spare] spare cells"
 
 # Find the die edge of each signal pin
 set die [$block getDieArea]

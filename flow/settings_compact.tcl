@@ -25,3 +25,27 @@ set cluster_gap 19.946
 # that and leave whitespace for repair. After repair on the global routes, 0.68 left 12 gcell
 # edges one track over the reserve beside the core grid's via stacks, and 0.66 left two.
 set place_density 0.66
+
+# Spare cells
+# Groups of unused cells in the base layers, for a later fix in metal alone. Each line of the
+# mix gives a class, a master and the count in each group. The minimum totals are twice what
+# ECO 1 took of each class, with an inverter counted for each AND2 or OR2 and two AND-OR
+# cells for each wider gate. The kit has no 2:1 mux, so an AO22 with a group inverter on its
+# select serves. The flop has the flavour of the design's flops, so that its clock-to-output
+# and hold match the flops a fix connects it to.
+set spare_mix {
+    inverter INVx2_ASAP7_75t_L 3
+    nand_nor NAND2x1_ASAP7_75t_L 1
+    nand_nor NOR2x1_ASAP7_75t_L 1
+    and_or AO21x1_ASAP7_75t_L 1
+    and_or AO32x1_ASAP7_75t_L 1
+    and_or OA21x2_ASAP7_75t_L 1
+    and_or OA33x2_ASAP7_75t_L 1
+    xor XOR2x1_ASAP7_75t_L 1
+    mux AO22x1_ASAP7_75t_L 1
+    flop SDFHx1_ASAP7_75t_R 1
+}
+set spare_minimum {inverter 108 nand_nor 32 and_or 130 xor 0 mux 0 flop 14}
+set spare_pitch 24.0
+set spare_radius 20.0
+set spare_tie TIELOx1_ASAP7_75t_L

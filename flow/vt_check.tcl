@@ -10,11 +10,17 @@ if {[info exists ::env(SLVT_LIMIT)]} {
 }
 puts "vt: [file tail $::env(FLOW_CHECK_DB)], SLVT limit $limit%"
 
-# Count logic cells by threshold flavour, leaving out taps, fill and SRAMs
+# Count logic cells by threshold flavour, leaving out taps, fill and SRAMs, and the spare cells,
+# which carry no logic until a fix takes them into use
 set counts [dict create L 0 R 0 SL 0]
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
         continue
     }
     if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
@@ -29,8 +35,8 @@ if {$total < 1000} {
     exit 1
 }
 set share [expr {100.0 * [dict get $counts SL] / $total}]
-puts [format "vt: %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%)" $total \
-    [dict get $counts L] [dict get $counts R] [dict get $counts SL] $share]
+puts [format "vt: %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%), %d spares aside" $total \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL] $share $spares]
 if {$share > $limit} {
     puts [format "vt: FAIL  SLVT share %.1f%% over %s%%" $share $limit]
     exit 1
