@@ -2995,6 +2995,8 @@ module mcd_tb;
       fail("the fabric release sweep did not reach all three zones");
   endtask
 
+  `include "mcd_tb_reset_wrap.svh"
+
   // Tests, one process each. Verilator puts the tasks that a process calls inline into its
   // coroutine, and the C++ compiler took over half an hour on one coroutine that held every
   // test.
@@ -3064,6 +3066,7 @@ module mcd_tb;
     wait (test_started);
     if (test_name == "idle_resets") begin
       run_idle_resets();
+      check_core_reset_wrap();
       test_finished = 1;
     end
   end
