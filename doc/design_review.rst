@@ -744,3 +744,103 @@ in run 19) and attempt A give the following figures for them:
 * The standard cells' current per um2 of row is about 1.26 times release 2.0's. Attempt A's
   drop was 2.06% on ``VDD`` and failed (row D7). With the channels and gap set from the strap
   positions, run 19 measured 1.70% on ``VDD`` and 1.42% on ``VSS``.
+
+Review of the spare pool
+------------------------
+
+The specification's section Spare cells (Pinfish-MCD specification) was reviewed by reading
+and by modelling the grid on run 19's layout, by one reviewer who had no part in it and was
+given the requirements and the section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The compact settings held another mix and other minimum totals than the section: one
+       ``INVx2``, no ``AO32`` or ``OA33``, an ``SDFHx1`` of the L flavour, and
+       ``inverter 60 nand_nor 50 and_or 50 xor 12 mux 26 flop 14``. A build would place two
+       AND-OR cells per group, 84 at 42 groups against twice ECO 1's 86, and pass the check
+       on its minimum of 50, with groups 4.482 um wide instead of the 5.67 um of the pitch
+       derivation.
+     - serious
+     - The section is the reference. It gives the mix with the settings' class keys and the
+       minimum totals as the settings hold them, and the settings follow it.
+     - ``make compact-spare-check`` (class counts against the mix and the minimum totals)
+       and ``make compact-spare-check-test`` (a short class count fails), in the release 3.1
+       sign-off run.
+   * - S2
+     - The class totals counted ECO 1's gates, not the spare cells that build them. Each
+       ``AND2`` or ``OR2`` needs an inverter besides its ``NAND2`` or ``NOR2``, so twice
+       ECO 1 needs 108 inverters, and 42 groups held 84 (the ``BUFx2`` can't invert).
+       ECO 1's AND-OR and OR-AND gates take 65 spare cells, not 43. The groups needed for
+       twice (27 and 22) and the margin drawn from them were wrong.
+     - moderate
+     - The demand is counted in spare cells (inverters 108, NAND and NOR 32, AND-OR and
+       OR-AND 130, flops 14). A third ``INVx2`` replaces the ``BUFx2``, which makes the group
+       5.616 um and 1.516 um2. The 41 groups hold 123 inverters and 164 AND-OR and OR-AND
+       cells, and 36 groups meet twice ECO 1.
+     - ``make compact-spare-check`` (minimum totals of 108 and 130) and
+       ``make compact-spare-check-test`` (a short class count fails).
+   * - S3
+     - The rule added a 42nd group for four cells that global placement had left on top of
+       an SRAM of the chain store, not in its channel (106 cells had their centre on an SRAM
+       at that stage). The 41 groups of the grid reach every free row site and every cell of
+       the final placement within 16.88 um.
+     - minor
+     - Reach is tested over the sites of the free rows, which gives 41 groups. The region
+       table and every total are given for 41 groups.
+     - ``make compact-spare-check`` (reach of every standard cell) in the release 3.1
+       sign-off run.
+   * - S4
+     - A used spare keeps its ``spare_`` name, but every rule treated the prefix as unused.
+       The equivalence proof removed every spare and left the fixed net undriven, the
+       floorplan check passed over every spare flop, and the spare check failed a used
+       spare's inputs, load and clock.
+     - moderate
+     - A spare is unused while its output has no load and every input is on its group's
+       tie cell. The check's tie, load, clock and chain rules apply to unused spares only,
+       the proofs remove only unused spares, and the section says which checks run after a
+       metal-only fix.
+     - The rule is in ``make compact-spare-check``. No metal-only fix has been made, so the
+       path for used spares is not exercised.
+   * - S5
+     - The scan and reset of a used spare flop were not specified. ECO 1 stitched its seven
+       flops (Integration notes, section Test), while the spare check forbids a spare flop
+       on a chain.
+     - moderate
+     - A used spare flop stays off the chains, the fix's configuration lists it, and the
+       floorplan check counts it as a stated exception, at the cost of its scan test. No
+       flop of the design has a reset pin. Reset enters through the D logic, which ECO 1's
+       99 logic cells include, so the demand already covers it.
+     - The rule is in ``make compact-spare-check``. No metal-only fix has been made, so the
+       path for used spares is not exercised.
+   * - S6
+     - Twice ECO 1 needs eight fabric flops, but only six groups lie within 20 um of a
+       ``clk_fabric`` flop. The next two are 22.2 and 26.8 um away.
+     - minor
+     - The section states the limit of six. A fix that needs more takes spare flops up to
+       about 27 um away, with longer wires, and no flop is added.
+     - The specification (no test).
+   * - S7
+     - The check rules could not be tested as written. The group centre was undefined once
+       detailed placement had legalized its cells, the area rule gave no denominator and
+       said both 1% and about 1%, and the 20 um radius was stated four times.
+     - minor
+     - Each rule is stated once in the section's Checks. The centre is the mean of the
+       group's cell centres, the cells tested are the standard cells other than taps, fill
+       and spares, and the area rule divides by the area of the same cells.
+     - ``make compact-spare-check`` and ``make compact-spare-check-test`` (a missing group
+       fails the reach rule).
+   * - S8
+     - The margins of the placement density target in Compact outline (6 and 3 points) left
+       out the pool, which adds 0.36 points to the density of the free rows.
+     - minor
+     - Compact outline gives the margins with the pool, 5.3 points after placement repair
+       and 2.4 at the end.
+     - The specification (no test).

@@ -423,10 +423,8 @@ The compact derivative is the 1 GHz grade of the block on a smaller outline, for
 revision that packs its 16 channel slots tighter. It has release 2.0's netlist, constraints,
 clocks, modes and registers and is built from the same synthesis, with its own floorplan and
 layout in ``build/flow-compact`` (``flow/compact.mk``, settings in
-``flow/settings_compact.tcl``). The floorplan and grid scripts are those of release 2.0.
-Sign-off and the hand-off views take ``constraints/func_1g_compact.sdc``, which is the 1 GHz
-grade's functional file with the budgets of the fabric chain's scan ports restated at exactly
-half the fabric period (1176.45 ps), since the grade's body truncates them to 1176 ps.
+``flow/settings_compact.tcl``). The floorplan and grid scripts are those of release 2.0, and
+the layout, sign-off and hand-off views take the 1 GHz grade's constraint files.
 Every target of the 1 GHz grade applies to it. The specification's limits add a die of at most
 25,825 um2 (85% of release 2.0's 30,382.39 um2), an aspect ratio of 1:1 to 1.5:1, a starting
 utilization of 63.0% to 64.0%, and release 1.0's signal pins with their edges, layers, shapes
@@ -662,8 +660,9 @@ Release 2.0's 0.62 was 14 points above its density after placement repair and 12
 final density. On the compact rows 0.62 would lie at the density after placement repair and
 below the final one. A higher target lets the densest regions pack tighter, and since the
 router has the same tracks per um2 on both outlines, those regions set the congestion. The
-target is 0.66 (``place_density``), 6 points above the density after placement repair and 3
-above the final density. With the final channels, the congestion report after repair on the
+target is 0.66 (``place_density``). With the spare cells added (see Spare cells), the free
+rows are 60.7% full after placement repair and 63.6% at the end, 5.3 and 2.4 points below the
+target. With the final channels, the congestion report after repair on the
 global routes listed 12 gcell edges one track over the router's reserve at 0.68 (attempt B)
 and two at 0.66. Each lies in a gcell column of a core M5 strap, whose via stacks take tracks
 on the layers below.
@@ -821,3 +820,436 @@ to fail. The abstract can't match release 1.0's, because the supply straps diffe
 and within the spans table, holds its supply pins to the compact grid's own rule (both nets on
 M9, 1.6 um wide, at a pitch of 10.8 um across the core) and its die to the cap.
 ``make layout-checks-compact`` runs these with their tests on the final layout.
+
+Spare cells
+^^^^^^^^^^^
+
+The compact layout carries a pool of spare cells in its base layers, so that a later
+functional fix of the compact die can be made by changing metal alone. The spares stand in
+small groups of one fixed mix on a square grid over the standard-cell rows. As built, every
+spare has its inputs on its group's tie cell and its output open. Every spare cell, tie cell
+and tie net is named ``spare_<group>_...``, and the checks find them by the prefix
+``spare_``. Only the compact layout has spares, and release 2.0's layout is built as before.
+
+A spare is unused while its output has no load and every input is on its group's tie cell. A
+fix that connects a spare makes it a used spare. It keeps its name, because a metal-only fix
+can't rename a cell, and the fix's sign-off configuration lists it.
+
+Pool size
+"""""""""
+
+The pool is sized from ECO 1, the one functional change made so far (ECO 1: idle notice,
+section Gate change). Its derivation was run again at release 1.1's commit (2542473), on
+release 1.0's routed database and a fresh synthesis of the patched RTL, and it gave the
+change of the record: 9 cells removed, 99 logic cells and 7 flops added. The demand is
+counted in the spare cells that would build each added cell:
+
+* An ``AND2`` or ``OR2`` takes a ``NAND2`` or ``NOR2`` and an inverter.
+* ``AO21``, ``AO32`` and ``OA21`` take one spare of the same cell. ``AO221``, ``AO332``,
+  ``AO33``, ``OA211``, ``OA331`` and ``OA332`` take two cells each.
+* An ``AND3`` is a spare ``AO32`` with its B inputs low, and an ``OR3`` is a spare ``OA33``
+  with one leg held high. ``AND4``, ``AND5``, ``OR4`` and ``OR5`` take two cells each.
+
+ECO 1 added no buffer, since its derivation looks through buffers, and no XOR, multiplexer or
+adder. Its cells are RVT but for ``INVx5`` and ``AND2x6`` (SLVT) and ``AO33x2`` (LVT).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 48
+
+   * - Class
+     - ECO 1 cells
+     - Spare cells
+     - Twice
+     - Masters added by ECO 1 (count)
+   * - Inverters
+     - 40
+     - 54
+     - 108
+     - ``INVx1`` (39), ``INVx5`` (1), and one for each ``AND2`` and ``OR2``
+   * - Two-input NAND and NOR
+     - 16
+     - 16
+     - 32
+     - ``NAND2x1`` (2), ``AND2x2`` (10), ``AND2x6`` (1), ``OR2x2`` (3)
+   * - AND-OR and OR-AND
+     - 43
+     - 65
+     - 130
+     - ``AO21x1`` (2), ``AO32x1`` (6), ``OA21x2`` (1), ``AO221x1`` (2), ``AO332x1`` (1),
+       ``AO33x2`` (1), ``OA211x2`` (1), ``OA331x1`` (1), ``OA332x1`` (4), ``AND3x1`` (8),
+       ``OR3x1`` (4), ``AND4x1`` (3), ``AND5x1`` (2), ``OR4x1`` (5), ``OR5x1`` (2)
+   * - XOR
+     - 0
+     - 0
+     - 0
+     -
+   * - Multiplexers
+     - 0
+     - 0
+     - 0
+     -
+   * - Flops
+     - 7
+     - 7
+     - 14
+     - ``SDFHx1`` (7), three on ``clk_core`` and four on ``clk_fabric``
+   * - Total
+     - 106
+     - 142
+     - 284
+     -
+
+The AND-OR and OR-AND count is 9 cells with a spare of their own, 20 for the ten that take
+two, 12 for ``AND3`` and ``OR3`` and 24 for the wider ones. The pool must hold at least the
+column Twice in every class. Its area is bounded by the rule in Checks. The final layout of
+release 3.0 (run 19) holds 10,804 um2 of standard cells without taps and fill, read from its
+DEF, and 1% of that is 108 um2. The flow's area report gives 16,535 um2 for the same layout
+because it includes the eight SRAMs.
+
+Group mix
+"""""""""
+
+Every group holds one tie cell and 12 spares side by side on one row. The keys in parentheses
+are the class names of the settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 15 15
+
+   * - Class
+     - Master
+     - Count
+     - Width (um)
+     - Area (um2)
+   * - Tie (``spare_tie``)
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 0.162
+     - 0.044
+   * - Inverters (``inverter``)
+     - ``INVx2_ASAP7_75t_L``
+     - 3
+     - 0.648
+     - 0.175
+   * - Two-input NAND and NOR (``nand_nor``)
+     - ``NAND2x1_ASAP7_75t_L``
+     - 1
+     - 0.324
+     - 0.087
+   * - Two-input NAND and NOR (``nand_nor``)
+     - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.324
+     - 0.087
+   * - AND-OR and OR-AND (``and_or``)
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - 0.324
+     - 0.087
+   * - AND-OR and OR-AND (``and_or``)
+     - ``AO32x1_ASAP7_75t_L``
+     - 1
+     - 0.432
+     - 0.117
+   * - AND-OR and OR-AND (``and_or``)
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - 0.378
+     - 0.102
+   * - AND-OR and OR-AND (``and_or``)
+     - ``OA33x2_ASAP7_75t_L``
+     - 1
+     - 0.540
+     - 0.146
+   * - XOR (``xor``)
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.648
+     - 0.175
+   * - Multiplexers (``mux``)
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 0.486
+     - 0.131
+   * - Flops (``flop``)
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 1.350
+     - 0.365
+   * - Group
+     -
+     - 13
+     - 5.616
+     - 1.516
+
+The logic spares are LVT, which is faster than RVT for the long new wires of a fix and does
+not count against the SLVT limit. Each has a drive of x1 or more, because the flow keeps the
+weaker ``xp`` cells out of repair. The flop has the design's own flavour (11,247 of the 11,471
+scan flops of release 3.0 are ``SDFHx1_ASAP7_75t_R``), so that it has the clock-to-output
+and hold of the flops that a fix connects it to. The group has no buffer, since a buffer is
+two inverters and ECO 1 added none. The kit has no 2:1 multiplexer, and the ``AO22`` serves as
+one with an inverter of the group on its select. It can equally serve as an AND-OR. A
+constant high, as the ``OR3`` form needs, comes from a spare inverter whose input stays on
+the tie cell, and one such inverter can serve every cell of its group.
+
+Group grid
+""""""""""
+
+The pitch follows from the reach rule in Checks. A square grid of pitch *p* leaves no point
+farther than *p*/sqrt(2) from a grid point, and a group spreads 2.81 um either side of its
+centre along the row. The sum *p*/sqrt(2) + 2.81 um must stay within the 20 um of the rule,
+which gives a pitch of at most 24.3 um. The pitch is 24 um.
+
+The grid is centred on the core, with 7 by 7 points at x = 11.16 + 24 *i* and
+y = 1.44 + 24 *j* um (core) for *i* and *j* from 0 to 6. A group is placed on the row nearest
+to its point, and the points are handled in this order:
+
+#. A point in the channels, the gap, the east strip or the band above the clusters keeps its
+   place (33 points). These are ordinary standard-cell rows.
+#. A point on an SRAM or its halo (x = 11.16, 35.16, 83.16 and 107.16 um in the lower four
+   lines, 16 points) moves to the nearest free span of row that holds a whole group. Each
+   lands in the channel of its cluster.
+#. A moved point that lands within half a pitch (12 um) of a group already placed is
+   dropped. The two points of one SRAM row reach the same channel about 9 um apart, and one
+   of each pair is dropped (8 kept, 8 dropped).
+#. Every site of the free rows is tested for reach. A site that no group reaches gets a group
+   on the free span nearest to it, and the test is repeated until every site is reached.
+
+The reach is tested over the rows of the floorplan, not over the cells, and the count
+therefore does not depend on where global placement leaves them. Modelled on the rows and SRAM halos of
+run 19, the 41 groups of the grid reach every free row site within 16.88 um, worst at
+(143.15, 13.36) um (core) in the east strip, and no group is added. They reach every cell of
+run 19's final placement within the same 16.88 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Region
+     - Groups
+     - Grid points
+   * - Band above the clusters
+     - 21
+     - Three lines of 7
+   * - East strip
+     - 8
+     - x = 131.16 and 155.16 um, lower four lines
+   * - Gap between the clusters
+     - 4
+     - x = 59.16 um, lower four lines
+   * - Channel of the sort buffer
+     - 4
+     - Moved from x = 11.16 and 35.16 um, one of each pair kept
+   * - Channel of the chain store
+     - 4
+     - Moved from x = 83.16 and 107.16 um, one of each pair kept
+   * - Compact core
+     - 41
+     -
+
+With 41 groups the pool holds, class by class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 15 25
+
+   * - Class
+     - Per group
+     - Pool
+     - Twice ECO 1
+     - Groups needed for twice
+   * - Inverters
+     - 3
+     - 123
+     - 108
+     - 36
+   * - Two-input NAND and NOR
+     - 2
+     - 82
+     - 32
+     - 16
+   * - AND-OR and OR-AND
+     - 4
+     - 164
+     - 130
+     - 33
+   * - XOR
+     - 1
+     - 41
+     - 0
+     - 0
+   * - Multiplexers
+     - 1
+     - 41
+     - 0
+     - 0
+   * - Flops
+     - 1
+     - 41
+     - 14
+     - 14
+   * - Spares and ties
+     - 13
+     - 533
+     -
+     -
+
+The inverters need the most groups, and the pool meets twice ECO 1 in every class with 36
+groups or more. The 15 inverters above twice ECO 1 give the constant highs. The pool takes
+41 x 1.516 = 62.2 um2, which is 0.58% of the 10,804 um2 of standard cells and 0.36% of the
+17,268.1 um2 of free rows (see Placement density for the margin that this leaves).
+
+Insertion
+"""""""""
+
+The spares are added at the end of global placement, after the scan chains are stitched,
+and only where the settings give a mix, which the compact settings alone do. The step finds
+the core area, the rows, the SRAMs and the blockages of their halos by query, so the grid
+follows the floorplan and the settings hold no coordinate. Each group's cells are put side by
+side on the row at its point, tie cell first, and joined to the supplies. Repair and detailed
+placement then legalize them with every other cell.
+
+The tie cells, the tie nets and the logic spares are marked ``dont_touch``, so that repair
+neither buffers the tie nets nor resizes or removes an unloaded cell. The spare flops are left
+free, because the tree builder moves each sink's clock pin onto a leaf net and OpenROAD
+refuses to disconnect a pin of a ``dont_touch`` instance (``ODB-0370``). Because no timing
+path runs through a spare flop, repair has nothing to change on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Value
+   * - ``spare_mix``
+     - The group mix above without the tie, as class, master and count per group
+   * - ``spare_minimum``
+     - The column Twice, ``inverter 108 nand_nor 32 and_or 130 xor 0 mux 0 flop 14``
+   * - ``spare_pitch``
+     - 24 um
+   * - ``spare_radius``
+     - The radius of the reach rule in Checks
+   * - ``spare_tie``
+     - ``TIELOx1_ASAP7_75t_L``
+
+Ties and outputs
+""""""""""""""""
+
+One tie-low cell per group drives every input of the group but the flop's clock, 33 pins in
+all. Its output has no capacitance limit in the library, the constraints set no fanout
+limit, and the net stays within the group's 5.616 um. Every cell of the mix is in a defined
+state with all inputs low. A tie-high cell or a second tie would add a cell and gain
+nothing. The outputs have no net.
+
+Spare flops
+"""""""""""
+
+Each spare flop is an ``SDFH`` whose clock pin is connected to the root net of ``clk_core``,
+the net of the port, before the tree is built. The tree builder takes it as an ordinary sink
+and balances it with the core's registers, and the flop is clocked in every cycle, like the
+ungated flops of the design. A tied clock pin is not an option, because the timer's
+``check_setup`` reports such a flop as an unclocked register, and the sign-off's constrained
+check requires ``check_setup`` to be clean. The 41 spare flops add 0.4% to the 11,096 flops
+of ``clk_core``. ``D``, ``SE`` and ``SI`` are on the tie cell and ``QN`` is open. With ``SE``
+and ``D`` low the flop loads a 0 on every edge in both modes and is known from the first
+edge.
+
+The spare flops are added after the chains are stitched and are on no chain. A used spare
+flop stays off the chains too, because stitching it in metal would change the chain lengths
+that the test patterns and the floorplan check assume. The floorplan check counts every
+``SDFH`` flop against the flops on the chains. It passes over the unused spare flops and
+counts each used one that the fix's configuration lists as a stated exception. The cost is
+that a used spare flop is not scan-tested, and neither is logic that only it observes.
+
+The design has no flop with a reset pin. Reset reaches every flop through its D logic, and
+ECO 1's 99 logic cells include that logic, so the demand of Pool size already covers the
+reset of a fix's flops.
+
+Four of ECO 1's seven flops were on ``clk_fabric`` (the register bank and the fabric side of
+the crossing unit), and no spare flop is. A fix that needs a fabric flop moves a spare flop's
+clock pin in metal from its ``clk_core`` leaf to the nearest ``clk_fabric`` leaf net, as
+ECO 1 clocked its new flops from the leaf of the nearest flop with the same clock. The
+configuration lists the moved flops as exceptions to the clock tree. The fabric's 389 flops
+lie in the north-west of the core (x = 15 to 48 um, y = 119 to 146 um, core), and only six
+groups lie within 20 um of one of them, at 0.2 to 14.3 um from the nearest. A fix that needs
+more than six fabric flops takes the next groups, 22.2 and 26.8 um from the nearest fabric
+flop, and pays for it in longer wires. No flop is added to the pool for the fabric.
+
+Metal-only fix
+""""""""""""""
+
+A later fix is derived as ECO 1 was, from the fan-in cones of the changed flops. Each added
+cell is then mapped to spares of its class in a group near its loads and drivers, as counted
+in Pool size. ``SDFH`` has only an inverted output, so a fix that takes a spare flop uses
+its inverted state or adds a spare inverter. To apply the fix, you:
+
+#. Start from the released final database, with its fill. ECO 1 started before fill and
+   filled again, which a metal-only fix must not do, because the fill is part of the base
+   layers.
+#. Clear ``dont_touch`` on the spares that the fix uses and on their tie nets.
+#. Take each used input off its tie net, and connect the inputs and outputs to the nets of
+   the fix. The old cells that the fix replaces stay where they are, with their outputs
+   disconnected.
+#. Route the changed nets and the shortened tie nets again with new wires and vias, and leave
+   every cell, tap and filler in its place.
+
+The fix's sign-off configuration holds the result to a metal-only change with its
+``[frozen]`` table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Entry
+     - Value
+   * - ``start``
+     - The released final DEF of the compact layout
+   * - ``keep``
+     - ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers`` and ``clock_tree``
+   * - ``layers``
+     - ``M8``, ``M9``, ``V7`` and ``V8``, which carry only the supply grid
+   * - ``except``
+     - The used spares, and among them the flops kept off the chains and any moved to
+       ``clk_fabric``, with the reason
+   * - Goals
+     - ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0,
+       ``nets_rerouted`` at most the nets that the fix touches plus a quarter, as for ECO 1
+
+``base_layers`` holds every cell and filler to its master and place, which confines the change
+to the metal and vias. ``clock_tree`` can be kept because a spare flop on ``clk_core`` is
+already a sink of the tree.
+
+The project's own equivalence proofs remove the unused spares from their copy of the netlist,
+so that every register of the copy has its match in the reference. A used spare stays in the
+copy as part of the logic that it now builds. The sign-off's equivalence check reads the
+netlist as it is and needs no entry for the spares, because no unused spare drives a load.
+After a metal-only fix, you run the spare check and the floorplan check on the fixed layout,
+the project's equivalence proof of the fixed netlist against the patched RTL, and the compact
+sign-off with the fix's configuration.
+
+Checks
+""""""
+
+The spare check holds the placed layout to these rules:
+
+* Every ``spare_*`` cell is a master of the mix or its group's tie cell, and each group has
+  exactly one tie cell.
+* Each class holds at least its count per group times the number of groups, and at least its
+  total in ``spare_minimum``.
+* Every standard cell other than taps, fill and spares lies within 20 um of the centre of a
+  group. The centre is the mean of the centres of the group's cells.
+* The spares and tie cells take at most 1% of the area of the standard cells other than taps,
+  fill and spares.
+* Every spare that no fix lists as used is unused. Every unused spare flop is clocked from
+  ``clk_core`` and is on no scan chain.
+
+``make compact-spare-check`` runs the check on the compact layout.
+``make compact-spare-check-test`` plants an untied input, a loaded output, a spare flop on a
+chain, a missing group and a short class count, and expects the check to fail on each.
+
+The pool size, the grid and the 41 groups come from ECO 1's derivation and the model of the
+grid on run 19's floorplan. No layout with spares has been built. The tree builder with the
+spare flops as sinks, detailed placement of the groups and the sign-off's equivalence,
+structure and power checks on a netlist with spares have therefore not been run on this
+block.
