@@ -139,6 +139,79 @@ foreach pin $sram_clock_pins {
         [$leaf_buffer getName] [$parent_net getName] [expr {$best_distance / double($dbu)}]]
     incr index
 }
+
+# Bring the tree's buffers near a supply strap
+# The rails are 18 nm wide, and a tree buffer 7 um of rail from the VDD strap at the end of a
+# row in the chain store's channel raised the static drop there to 2.04% on the first layout
+# with spares. Where the settings give a reach, each buffer of the tree farther than that from
+# the nearest VDD strap that crosses its row is moved along the row to within it, and the
+# detailed placement below makes it legal.
+if {[info exists clock_strap_reach]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($clock_strap_reach * $dbu)}]
+    set straps {}
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                lappend straps [list [$box xCenter] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set moved 0
+    set farthest 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set middle [[$inst getBBox] xCenter]
+        set base [[$inst getBBox] yMin]
+        set segment {}
+        foreach row $rows {
+            lassign $row left bottom right top
+            if {$base >= $bottom && $base < $top && $middle >= $left && $middle <= $right} {
+                set segment $row
+                break
+            }
+        }
+        if {$segment eq ""} {
+            continue
+        }
+        lassign $segment left bottom right top
+        set best ""
+        foreach strap $straps {
+            lassign $strap strap_x low high
+            if {$strap_x < $left || $strap_x > $right || $base < $low || $base > $high} {
+                continue
+            }
+            if {$best eq "" || abs($strap_x - $middle) < abs($best - $middle)} {
+                set best $strap_x
+            }
+        }
+        if {$best eq "" || abs($best - $middle) <= $reach} {
+            continue
+        }
+        set farthest [expr {max($farthest, abs($best - $middle))}]
+        if {$middle < $best} {
+            set shift [expr {$best - $reach - $middle}]
+        } else {
+            set shift [expr {$best + $reach - $middle}]
+        }
+        $inst setLocation [expr {$x + $shift}] $y
+        incr moved
+    }
+    puts [format "cts: %d tree buffers moved to within %.1f um of a VDD strap, the farthest from %.1f um" \
+        $moved $clock_strap_reach [expr {$farthest / double($dbu)}]]
+}
 detailed_placement
 
 # Time with the built tree, the port budgets following it

@@ -49,3 +49,9 @@ set spare_minimum {inverter 108 nand_nor 32 and_or 130 xor 0 mux 0 flop 14}
 set spare_pitch 24.0
 set spare_radius 20.0
 set spare_tie TIELOx1_ASAP7_75t_L
+
+# Clock tree
+# Each buffer of the tree is brought within 3 um of rail from a VDD strap, because a 16x tree
+# buffer 7 um from the chain store channel's one strap drew the drop there to 2.04% on the
+# first layout with spares, where 3 um leaves about 0.35% for a buffer's own current.
+set clock_strap_reach 3.0
