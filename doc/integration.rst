@@ -4,8 +4,10 @@ Integration notes
 ``mcd`` is delivered as one flat hard block, and the renderer die carries 16 copies, one per
 render channel. This page gives what you need to place, connect, time and test a copy at the
 die level. The ports and registers are described in the interface description (Interface of
-mcd). Release 3.0 is the compact derivative of the 1 GHz grade on a die of 85% of release
-2.0's area (see Release 3.0). Release 2.0 is the 1 GHz speed grade, with release 1.1's
+mcd). Release 2.1 replaces release 2.0 with exact port budgets in its constraints (see
+Release 2.1 and Erratum to releases 2.0 and 3.0), and release 3.1, the compact derivative with
+spare cells, is built but not yet released (see Release 3.1). Release 3.0 is the compact
+derivative of the 1 GHz grade on a die of 85% of release 2.0's area (see Release 3.0). Release 2.0 is the 1 GHz speed grade, with release 1.1's
 function on a new layout that is signed off at 1 GHz and at 850 MHz (see Release 2.0). Release 1.1 is release 1.0 with
 ECO 1, which adds an idle notice to the register bank (see Release 1.1). Unless a figure names
 release 1.1, 2.0 or 3.0, it comes from release 1.0, the sign-off of the frozen RTL with the setup
@@ -14,6 +16,193 @@ the SRAM's typical-only timing view or on the assumed SRAM power are marked as e
 
 Each release is built from a clean checkout of its own commit with the commands that the
 README lists for it.
+
+Release 3.1
+-----------
+
+Release 3.1 is to replace release 3.0. It is release 3.0's outline, pins, supply straps,
+constraints and function with the corrected port budgets (see Erratum to releases 2.0 and
+3.0) and a pool of 533 spare cells in 41 groups in its base layers, so that a later fix of the
+compact die can be made in metal alone (specification, section Spare cells). It is not
+released yet. The first layout with spares dropped 2.04% on ``VDD`` at a 16x clock tree buffer
+7 um of rail from the chain store channel's one strap (run 21). The tree script now brings
+every tree buffer of the compact layout within 3 um of a ``VDD`` strap, and that layout
+passed the drop, timing, clock, electrical, placement and routing checks of the sign-off
+(run 21f). Its full sign-off and the release are still to run, so treat the figures below as
+those of a candidate.
+
+What changes for you against release 3.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 3.0
+     - First layout (run 21)
+     - Candidate (run 21f)
+   * - Setup slack of ``clk_core`` at SS
+     - +79.0 ps
+     - +54.7 ps
+     - +40.5 ps
+   * - Smallest hold slack (FF)
+     - +12.5 ps
+     - +9.3 ps
+     - +12.3 ps
+   * - Insertion delay of ``clk_core`` at SS
+     - 269.1 ps
+     - 265.4 ps
+     - 266.6 ps
+   * - Static drop, ``VDD`` and ``VSS``
+     - 1.70%, 1.42%
+     - 2.04% (fails), 1.62%
+     - 1.60%, 1.42%
+   * - Placed cells, final utilization
+     - 72,579, 67.7%
+     - 72,643, 67.8%
+     - 72,741, 67.8%
+   * - SLVT share
+     - 9.8%
+     - 9.1%
+     - 9.8%
+
+The spare cells are named ``spare_*``. Their inputs are tied low and their outputs are open,
+and the 41 spare flops are clocked from ``clk_core`` and stand on no scan chain, so the scan
+chains, chain lengths and test patterns are those of release 3.0. The netlist and the LEF
+obstructions change, the pins do not.
+
+The sign-off of the first layout drew the DRC deck once (run 21s) and passed. A further draw
+was stopped to free memory for the sign-off runs, and the candidate layout has not been drawn.
+
+Release 2.1
+-----------
+
+Release 2.1 replaces release 2.0 and corrects its hand-off constraints (see Erratum to
+releases 2.0 and 3.0). Its layout is release 2.0's. Rebuilt from a clean checkout of its
+commit, the final DEF, the netlist, the LEF, the Liberty views, the SPEF, the clock balance
+table and the scan-shift constraints all came out equal to release 2.0's byte for byte, since
+synthesis gave the same netlist and no layout stage was changed by the corrected budgets.
+Every figure of release 2.0 below stands for release 2.1, and you can drop it into the same
+slots.
+
+What changes for you are the functional constraints, ``mcd_func_<corner>.sdc`` (850 MHz) and
+``mcd_func_1g_<corner>.sdc`` (1 GHz). The budgets of the scan ports are half the period of
+their chain's clock, written exactly, and the figures in the files are these plus or minus the
+mean arrival of the clock at the block's registers, as for every port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Grade
+     - Release 2.0
+     - Release 2.1
+   * - ``scan_in[7]``, ``scan_out[7]`` (``clk_fabric``)
+     - Both
+     - 1,176 ps
+     - 1,176.47 ps
+   * - ``scan_in[0]`` to ``scan_in[6]``, ``scan_en``, ``test_mode``, ``scan_out[0]`` to
+       ``scan_out[6]`` (``clk_core``)
+     - 850 MHz
+     - 588 ps
+     - 588.25 ps
+   * - The same
+     - 1 GHz
+     - 500 ps
+     - 500 ps
+
+The fabric budget is half the true 425 MHz period. The fabric clock itself is created at
+2,352.9 ps, the specification's period rounded down, and half of that would fall 0.02 ps short.
+The core budget at 850 MHz is half the created period of 1,176.5 ps, which is at or above half
+the true 850 MHz period (588.24 ps). The bounds of the crossings, of the core reset and of the
+reset and copy toggle wires are still rounded down to whole picoseconds, because rounding down
+tightens a bound.
+
+Release 2.1's layout equals release 2.0's, so release 2.0's DRC draws hold for it. Five more
+draws (``--seed`` 10 to 14, all passed with no judged marker) bring it to 14 distinct draws,
+which covered 230 of the 320 windows. Never drawn: 51 windows half or more over an SRAM, 7
+partly over one, 18 standard-cell windows on the die's edge (2,0 6,0 10,0 18,0 19,0 19,1 19,2
+19,3 19,4 19,5 0,12 0,13 19,14 0,15 1,15 2,15 6,15 7,15) and 14 inside it (10,1 18,1 10,2 18,2
+18,3 18,4 5,11 6,11 7,12 1,13 7,13 1,14 5,14 7,14), in columns and rows from the south-west
+corner. The draws stopped short of 20 for want of time, since each took about 30 minutes.
+
+Erratum to releases 2.0 and 3.0
+-------------------------------
+
+The functional constraints of releases 2.0 and 3.0 understate the budgets of the scan ports,
+which are half the period of the chain's clock. A budget rounded down asks less of the block
+than the specification does. Both releases passed sign-off with them, release 2.0 only because
+the clock's reference register arrived later than the mean at every corner. Use releases 2.1
+and 3.1 instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 16 16 14
+
+   * - Release
+     - Ports
+     - Shipped
+     - Correct
+     - Replaced by
+   * - 2.0, both grades
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,176 ps
+     - 1,176.47 ps
+     - 2.1
+   * - 2.0, 850 MHz
+     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_en``, ``test_mode``, ``scan_out[0]`` to
+       ``scan_out[6]``
+     - 588 ps
+     - 588.24 ps (588.25 ps shipped in 2.1)
+     - 2.1
+   * - 3.0
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,176.45 ps
+     - 1,176.47 ps
+     - 3.1
+
+Release 3.0's own functional file had already restated the fabric budgets at half the created
+period (2,352.9 ps), which is 0.02 ps short of half the true period.
+
+Drop budget of the die
+----------------------
+
+The block's static drop is measured by the sign-off from ideal supplies on every M9 strap of
+the copy, with the assumed SRAM power (an estimate). The die's grid may drop the rest of the
+2% on each rail, from its bumps to the copy's straps, and that rest is a requirement on the
+die. The nominal supply is 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Release and grade
+     - Block, ``VDD``
+     - Die, ``VDD``
+     - Block, ``VSS``
+     - Die, ``VSS``
+   * - 2.1 and 2.0, 1 GHz
+     - 1.68% (11.8 mV)
+     - 0.32% (2.2 mV)
+     - 1.82% (12.8 mV)
+     - 0.18% (1.2 mV)
+   * - 2.1 and 2.0, 850 MHz
+     - 1.43% (10.0 mV)
+     - 0.57% (4.0 mV)
+     - 1.55% (10.9 mV)
+     - 0.45% (3.1 mV)
+   * - 3.0, 1 GHz
+     - 1.70% (11.9 mV)
+     - 0.30% (2.1 mV)
+     - 1.42% (10.0 mV)
+     - 0.58% (4.0 mV)
+
+A die that runs a copy of release 2.1 at 1 GHz must therefore deliver ``VSS`` to its straps
+within 1.2 mV and ``VDD`` within 2.2 mV, averaged as the sign-off's static analysis does. A
+die that runs it only at 850 MHz has 4.0 mV and 3.1 mV. The candidate layout of release 3.1
+drops 1.60% on ``VDD`` (11.2 mV) and 1.42% on ``VSS`` (10.0 mV), which would leave the die
+0.40% (2.8 mV) and 0.58% (4.0 mV). Its budget is set when it is released.
 
 Release 3.0
 -----------
@@ -434,10 +623,9 @@ M1 to M7 only, so the die level can route over the block on M8 and M9 where it k
 of the supply straps.
 
 ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um. The
-block's own static drop is 1.55% of the supply (an estimate, with 3 mW for each SRAM and
-ideal supplies on every M9 strap). The specification's limit of 2% covers the die level and
-the block together, so the die's grid has at most 0.45% left above the straps if the block
-keeps its share. The allocation between the levels is not settled yet.
+specification's limit of 2% static drop on each rail covers the die and the block together,
+so the die's grid must keep its own drop to each copy's M9 straps within what the block
+leaves (see Drop budget of the die).
 
 The block draws 54.5 mW on the reference workload at the typical corner. The SRAMs account
 for 43.4 mW of it, in two parts. 24.0 mW is the 3 mW for each of the eight SRAMs that the

@@ -49,3 +49,8 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 19,2026-12-24,281e37d,final,72579,16535,63.3,79.0,0.0,12.5,2,0,SIGNOFF FAIL of mcd_compact: make signoff-compact from a clean checkout of cb83622 with --record; 26 passed; sdc failed on scan_in[7] budget 1.176 ns against 1.17645; layout of attempt C again; IR 1.70% VDD 1.42% VSS; insertion 269.1 ps; SLVT 9.8%; power 63.8 mW
 19s,2026-12-24,281e37d,final,72579,16535,63.3,79.0,0.0,12.5,2,0,signoff --only sdc with constraints/func_1g_compact.sdc on the layout of run 19: sdc 23 of 23 passed
 19r,2026-12-24,281e37d,release,72579,16535,63.3,79.0,0.0,12.5,2,0,release 3.0: make release-compact from a clean checkout of a9b25d1; same DEF as run 19; SIGNOFF PASS with the release bars for mcd_compact (29 checks); folder mcd-3.0-a9b25d1d31ac with 17 files and checksums
+20,2026-12-24,fd2a584,final,72862,,53.5,71.1,0.0,8.6,0,0,make release from a clean checkout of 3fdcc50 stopped before sign-off: the command refuses --record beside --release; layout checks all passed; final DEF and netlist equal to release 2.0's byte for byte
+20r,2026-12-25,fd2a584,release,72862,,53.5,71.1,0.0,8.6,0,0,release 2.1: make release at fe0c159 in the checkout of run 20; SIGNOFF PASS with the release bars for mcd_1g (29 checks) and mcd (29 checks); sdc 23 of 23 at both grades with the exact budgets; folder mcd-2.1-fe0c1597c598 with 24 files and checksums
+20d,2026-12-25,fd2a584,drc draws,72862,,,,,,,0,DRC draws --seed 10 to 14 on the layout of run 20r (equal to release 2.0's) all passed; 14 distinct draws with release 2.0's; 230 of 320 windows; 14 standard-cell windows inside the die and 18 on its edge never drawn
+21,2026-12-25,fd2a584,final,72643,,63.3,54.7,0.0,9.3,,0,compact layout with 533 spare cells from a clean checkout of 02e75c8: layout checks and the spare check with its test passed; make compact-eco-test passed; signoff --only with --record: ir FAILED 2.04% VDD at a BUFx16f tree buffer 7 um of rail from the chain store channel's strap; VSS 1.62%; insertion 265.4 ps; SLVT 9.1%; power 64.0 mW
+21f,2026-12-25,fd2a584,final,72741,,63.3,40.5,0.0,12.3,,,compact layout with spares and every tree buffer within 3 um of a VDD strap (f59db36) in a working folder: signoff --only ir slack clocks electrical placement routing all passed; IR 1.60% VDD 1.42% VSS; insertion 266.6 ps; SLVT 9.8%; spare check passed; not fully signed off

@@ -5,20 +5,16 @@ It takes polygons on a 128-bit vertex stream, cuts each one into x-monotone chai
 the chain heads with a merge sorter, sweeps them in x order with a 32-entry active-chain
 table, and sends every closed trapezoid to the rasterizer as one 256-bit beat. It is one
 flat hard block on ASAP7 with a core clock of 1 GHz or 850 MHz, an AHB-Lite register bank on
-a 425 MHz fabric clock, and eight `fakeram_256x64` macros (four for the chain store, four for
-the sort buffer).
+a 425 MHz fabric clock, and eight `fakeram_256x64` macros.
 
-Release 3.0 is the compact derivative of the 1 GHz grade: release 2.0's netlist, function,
-constraints and pin order on a die of 170.64 x 151.20 um, 85% of release 2.0's area, signed
-off at 1 GHz (`signoff/mcd_compact.toml`). `make release-compact` from a clean checkout of
-a9b25d1 (run 19r) gave SIGNOFF PASS with the release bars (29 checks) and wrote
-`mcd-3.0-a9b25d1d31ac`.
+Release 2.1 is the full-size layout, signed off at 1 GHz and at 850 MHz, with the exact port
+budgets in its hand-off constraints. Release 3.1, the compact derivative at 1 GHz with a pool
+of spare cells, is not released yet: its first layout dropped 2.04% on `VDD`, and the layout
+that the head builds passed the drop and timing checks of the sign-off but has had no full
+sign-off. The integration notes give each release, the erratum to releases 2.0 and 3.0, and
+the die's share of the drop.
 
-Release 2.0 is the 1 GHz speed grade on release 1.0's outline, signed off at 1 GHz
-(`signoff/mcd_1g.toml`) and at 850 MHz (`signoff/mcd.toml`). Its abstract equals release
-1.0's byte for byte. `make release` at 97211f1 (run 17r) gave SIGNOFF PASS with the release
-bars at both grades. `make signoff` and `make release` at the head still build it, since no
-input of its layout stages has changed.
+![Layout of the compact derivative with spare cells: standard cells coloured by unit, the spare groups marked, the eight SRAMs along the south edge](runs/layout_compact.png)
 
 ## Releases
 
@@ -30,178 +26,77 @@ Each release is rebuilt from a clean checkout of its own commit with its own com
 | 1.1 | 2542473 | `make signoff-eco1`, `make release-eco1` | SIGNOFF PASS (850 MHz) | 13, 13r | run 13r, SIGNOFF PASS with the release bars |
 | 2.0 | 97211f1 | `make signoff`, `make release` | SIGNOFF PASS at 1 GHz and 850 MHz, with the release bars | 17, 17r | run 17r, SIGNOFF PASS at both grades |
 | 3.0 | a9b25d1 | `make signoff-compact`, `make release-compact` | SIGNOFF PASS at 1 GHz, with the release bars | 19, 19r | run 19r, SIGNOFF PASS, the same DEF as run 19 |
+| 2.1 | fe0c159 | `make release` | SIGNOFF PASS at 1 GHz and 850 MHz, with the release bars | 20r | run 20r, the same DEF as release 2.0 |
 
-![Layout of mcd release 3.0, the compact derivative: standard cells coloured by unit, the eight SRAMs along the south edge with their names, and the port groups on each edge](runs/layout_compact.png)
+Releases 2.1 and 3.1 replace releases 2.0 and 3.0, whose constraints understate the scan
+ports' budgets (integration notes, section Erratum to releases 2.0 and 3.0).
 
 ## Targets and results
 
-Release 3.0's figures come from its sign-off run 19 (`make signoff-compact`) and release
-2.0's from runs 17 and 17r, which give the same figures. Each column is held to its own
-outline and starting utilization. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
-OCV, and hold also at the fast corner, on parasitics extracted by the sign-off command.
+Release 2.1's figures come from its release run 20r and are release 2.0's, since the layout is
+the same. The compact figures come from run 21f, the layout that the head (f59db36) builds,
+checked by the sign-off's `ir`, `slack`, `clocks`, `electrical`, `placement` and `routing`
+only. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold also at the fast corner, on parasitics
+extracted by the sign-off command.
 
-| Target | Specification | 3.0 at 1 GHz | 2.0 at 1 GHz | 2.0 at 850 MHz |
+| Target | Specification | 3.1 layout, 1 GHz | 2.1 at 1 GHz | 2.1 at 850 MHz |
 | --- | --- | --- | --- | --- |
-| Core clock setup | slack of 0 or more | +79.0 ps, TNS 0 | +71.1 ps, TNS 0 | +247.6 ps, TNS 0 |
-| Fabric clock, 425 MHz, setup | slack of 0 or more | +416.8 ps | +449.3 ps | +449.3 ps |
-| Scan shift, 100 MHz, setup | slack of 0 or more | +5,243.9 ps; crossings +712.7 ps | +5,276.4 ps; crossings +743.0 ps | +5,276.4 ps; crossings +919.0 ps |
-| Crossing and reset bounds, functional | slack of 0 or more | +212.7 ps | +243.0 ps | +331.0 ps |
-| Hold, every mode and corner | slack of 0 or more | +12.5 ps (`clk_core`, FF, both modes) | +8.6 ps (`clk_core`, FF, scan shift) | +8.6 ps (the same path) |
-| Core clock insertion delay | 350 ps or less | 269.1 ps (`make compact-clock-check`) | 281.5 ps (`make clock-check`) | the same layout |
+| Core clock setup | slack of 0 or more | +40.5 ps | +71.1 ps | +247.6 ps |
+| Hold, every mode and corner | slack of 0 or more | +12.3 ps | +8.6 ps | +8.6 ps |
+| Scan port budgets | half the chain's clock period | 1,176.47 ps and 500 ps | 1,176.47 ps and 500 ps | 1,176.47 ps and 588.25 ps |
+| Core clock insertion delay | 350 ps or less | 266.6 ps | 281.5 ps | the same layout |
 | SLVT cells | 32% or less | 9.8% | 9.6% | the same layout |
-| Starting utilization | 54% for 2.0; 63.0% to 64.0% for 3.0 | 63.3% | 53.5% | the same layout |
-| Outline | 2.0: the RTL freeze's die; 3.0: at most 25,825 um2, aspect 1 to 1.5 | 170.64 x 151.20 um, 25,800.8 um2, aspect 1.129 | 190.08 x 159.84 um, 30,382.4 um2 | the same layout |
-| Pins | release 1.0's; for 3.0 their edges, layers, shapes and order | `make compact-abstract-check-compact` passes | `mcd.lef` equal to release 1.0's (`make abstract-check`) | the same layout |
-| Static IR drop | 2% per rail | 1.70% `VDD`, 1.42% `VSS` (estimate) | 1.82% (estimate) | 1.55% (estimate) |
-| Closing event to trapezoid | 6 cycles at most | 5 cycles | 5 cycles | 5 cycles |
+| Starting utilization | 63.0% to 64.0% for the compact outline, 54% for 2.x | 63.3% (67.8% final) | 53.5% | the same layout |
+| Outline | 3.x: at most 25,825 um2; 2.x: the RTL freeze's die | 170.64 x 151.20 um, 25,800.8 um2 | 190.08 x 159.84 um, 30,382.4 um2 | the same layout |
+| Static IR drop (estimate) | 2% per rail | 1.60% `VDD`, 1.42% `VSS` (2.04% `VDD` on run 21) | 1.68% `VDD`, 1.82% `VSS` | 1.43% `VDD`, 1.55% `VSS` |
+| Spare cells | twice ECO 1 by class, about 1% of cell area, a group within 20 um | 533 in 41 groups, 0.56%, farthest cell 17.0 um | none | none |
+| Closing event to trapezoid | 6 cycles at most | 5 | 5 | 5 |
 | Throughput on the reference workload | 4.0 cycles per vertex at most | 3.438 | 3.438 | 3.438 |
-| Size | first estimate about 50,000 cells | 62,307 after synthesis; 72,579 placed | 62,307; 72,861 | the same layout |
-| Router violations, DRC, LVS | none | 0, 0 judged markers, pass | 0, 0 judged markers, pass | the same layout |
-| Power on the workload (TT) | | 63.8 mW (estimate) | 64.2 mW (estimate) | 54.8 mW (estimate) |
-| Testbench coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.1%; 29 of 30 and 18 of 20 | 99.8% and 99.1%; 29 of 30 and 19 of 20 | the same |
+| Router violations, DRC, LVS | none | 0; DRC and LVS passed on run 21s, not run on 21f | 0, 0 judged markers, pass | the same layout |
+| Power on the workload (TT, estimate) | | 64.0 mW (run 21) | 64.2 mW | 54.8 mW |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.1%; 29 of 30 and 18 of 20 (run 21s) | the same (run 20r) | the same |
 
-At 1 GHz the SRAMs take 50.8 mW of the power in both releases (8 times the assumed 3.53 mW and
-what the timer gives their view), and leakage is about 1.17 mW, of which 1.03 mW is the SRAM
-views' (estimates).
+## Open
 
-### Timing by clock
-
-Worst slack of each clock in the functional mode at SS, TT and FF, in ps, from the sign-off
-reports of run 19 (release 3.0) and run 17 (release 2.0), by `make compact-clock-slack` and
-`make clock-slack`.
-
-| Clock | Release, grade | SS setup | SS hold | TT setup | TT hold | FF setup | FF hold |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| `clk_core` | 3.0, 1 GHz | +79.0 | +32.9 | +216.4 | +21.4 | +264.5 | +12.5 |
-| `clk_fabric` | 3.0 | +416.8 | +50.9 | +642.1 | +29.0 | +764.4 | +15.9 |
-| crossings and reset bounds | 3.0 | +212.7 | | +303.5 | | +355.0 | |
-| `clk_core` | 2.0, 1 GHz | +71.1 | +32.7 | +192.5 | +22.1 | +244.5 | +11.4 |
-| `clk_core` | 2.0, 850 MHz | +247.6 | +32.7 | +369.0 | +22.1 | +421.0 | +11.4 |
-| `clk_fabric` | 2.0, both | +449.3 | +51.0 | +674.2 | +30.7 | +796.2 | +16.0 |
-| crossings and reset bounds | 2.0, 1 GHz | +243.0 | | +327.6 | | +372.6 | |
-| crossings and reset bounds | 2.0, 850 MHz | +331.0 | | +415.6 | | +460.6 | |
-
-In scan shift the smallest hold slack is +12.5 ps on release 3.0 and +8.6 ps on release 2.0
-(`clk_core`, FF), since the grades share every hold constraint.
-
-## Release 3.0
-
-The compact derivative is built in `build/flow-compact` from the 1 GHz synthesis that release
-2.0 uses, on a core of 166.32 x 146.88 um, the largest under the specification's cap on the
-die. The SRAM clusters keep release 2.0's order along the south edge. Their channels
-(18.38 um) and the gap between them (19.946 um) are set so that the core grid's M5 straps,
-which the SRAM halos cut, reach the rows between the SRAMs. With release 2.0's 20 um the first
-attempt met timing but its static drop on `VDD` was 2.06% (run record Compact derivative).
-The placement density target is 0.66 for the denser rows. The pins keep release 1.0's edges,
-layers, shapes and order, mapped onto the smaller edges within spans that the floorplan and
-abstract checks hold (`flow/pins_compact.tsv`, written by `make pin-table-compact`). The
-supply pins are the compact grid's 16 `VDD` and 16 `VSS` M9 straps. What changes for the
-integrator is in the integration notes (section Release 3.0).
-
-Sign-off and the hand-off views of release 3.0 take `constraints/func_1g_compact.sdc`, which is
-the 1 GHz file with the budgets of the fabric chain's two scan ports restated at exactly half
-the fabric period. The shared body truncates them to 1176 ps, 0.45 ps short of the
-specification's half, and run 19 failed its `sdc` check on `scan_in[7]` for that alone. The
-1 GHz files stay as they are, because they are inputs of release 2.0's layout stages; release
-2.0's run passed the same line because its reference register arrived later than the mean.
-
-`make release-compact` (run 19r) ran in a clean checkout of a9b25d1 beside the project's lock,
-rebuilt synthesis and the compact layout (the same DEF as run 19), ran every own check and gave
-SIGNOFF PASS with the release bars for `mcd_compact` (29 checks, `lock` and `record`
-among them). It wrote `mcd-3.0-a9b25d1d31ac` with the GDS, LEF, three Liberty views, netlist,
-SPEF, the clock balance table, six hand-off constraint files, the sign-off report, their
-checksums and a `RELEASE` file naming version 3.0, the outline, the commit and the verdict.
-
-## Release 2.0
-
-The layout is built with the 1 GHz constraints (`constraints/func_1g.sdc`,
-`constraints/shift_1g.sdc`), and synthesis and every repair stage work to 1.000 ns. Nothing
-else of the RTL or the flow changed to close the period: the cones that missed it on the
-850 MHz layout (the comparator, the active table's relation bits, the event queue, the merge
-sorter) met it with threshold swaps and sizing (run record 1 GHz grade). What changes for the
-integrator is in the integration notes (section Release 2.0): the core clock of each grade,
-the hand-off constraints of each grade, power, the IR drop and the chain lengths. The pins,
-outline, supply pins, registers, function and minimum reset times stay as in release 1.1.
-
-`make release` (run 17r) ran in the checkout of run 17 moved to 97211f1, whose layout stages were not redone because their inputs were unchanged. It gave SIGNOFF PASS with the release bars for `mcd_1g` (28 checks) and `mcd` and wrote `mcd-2.0-97211f167439` with the GDS, LEF, three Liberty views, netlist, SPEF, the clock balance table, twelve hand-off constraint files, both sign-off reports, their checksums and a `RELEASE` file naming version 2.0, the commit and both verdicts.
-
-## Release 1.1
-
-Release 1.1 is release 1.0 with ECO 1, made on release 1.0's routed database, which adds
-`STATUS[4] DONE` and its interrupt enable `IRQ_EN[4]` (integration notes, section Release
-1.1, and run record ECO 1). Its scripts, patch and sign-off configuration are in its commit,
-2542473.
-
-## Status
-
-Closed in this work (release 3.0):
-
-- The plan of the compact derivative: the outline from the measured cells under the cap, the
-  SRAM places, channels and gap from the data flow and the power grid, the placement density
-  for the denser rows, the pin spans, the supply straps with the drop, the clock root and the
-  scan chains (specification, section Compact outline). Its two reviews are rows D1 to D11 of
-  the design review, each with its test or run.
-- Closure on the third floorplan attempt: +79.0 ps of setup at 1 GHz, +12.5 ps of hold, an
-  insertion delay of 269.1 ps, a drop of 1.70%, 9.8% SLVT and 63.3% at the floorplan on one
-  layout (run record Compact derivative).
-- The compact checks: `make compact-abstract-check-compact` (signal pins against release 1.0
-  by order and span, supply straps against the compact grid, the die under the cap), the
-  floorplan check with the pin spans and the die area, and the utilization window, each shown
-  failing on a wrong input.
-- `make signoff-compact` and `make release-compact`, and CI's compact sequence from the
-  shared synthesis. `make check` from a clean clone with an empty HOME took 1,044 s on an
-  otherwise idle machine, with all 17 targets passing (at a9b25d1; the compact sequence
-  took 1,014 s of it, its early sign-off 854 s).
-- The hand-off views of release 3.0 with their read-back, the extraction comparison and the
-  DRC windows of both layouts (integration notes, section Release 3.0).
-
-Open or not verified:
-
-- Run 19 (`make signoff-compact` from a clean checkout of cb83622) failed only the `sdc` check,
-  on the truncated budget of `scan_in[7]`. The fix is the derivative's own functional file
-  (see Release 3.0). `make signoff-compact` was not run again after the fix. The release run
-  19r at a9b25d1 is a full sign-off of the same layout with the release bars, and passed.
-- The 1 GHz and 850 MHz files keep the truncated half-period budgets: 1176 ps for the fabric
-  scan ports at both grades and 588 ps for the core scan ports at 850 MHz (half of 1176.5 ps
-  is 588.25 ps). Release 2.0's runs passed them because the reference register arrived later
-  than the mean at every corner. Changing the files would change inputs of release 2.0's
-  layout.
-- Three mutants survive on the compact run: the two run bounds of the merge sorter, as on
-  release 2.0, and the chain store's `read_pending` stuck at 1, which loads the read register
-  on every cycle. Run 17 set that one aside by the sign-off's rule for a RAM's idle pins, and
-  run 19 did not. No test was added for it, since the testbench is locked.
-- Global routing of the final layout left two gcell edges one track over the router's reserve,
-  each in the column of a core M5 strap. None was short of its full tracks, and detailed
-  routing ended with no violation.
-- The ECO stage found nothing to repair on the compact layout, and `make eco-test` has run on
-  release 2.0's layout only.
-- SRAM timing and power rest on the single typical view and the assumed 3.53 mW for each SRAM,
-  so SRAM slack, power and IR drop are estimates. The die's share of the 2% drop (0.30% left
-  above the compact block's 1.70%) is not allocated.
-- DRC was drawn on part of each die only (integration notes, section Release 3.0).
-- Release 2.0's open items stand. Its `make signoff` (run 17) failed only on gate-level
-  time-outs and was not run again at the release commit 97211f1, whose release run passed.
-  Nine draws of the DRC deck have now covered 213 of its 320 windows, and 23 standard-cell
-  windows inside its die were never drawn (integration notes, section Release 2.0). The
-  core-reset bound with a wrap is not tested, and no die-level design has used the views.
+- Release 3.1 is not released. The first layout with spares dropped 2.04% on `VDD` at a 16x
+  clock buffer 7 um of rail from the chain store channel's one strap (runs 21 and 21s, whose
+  other checks passed). The tree script now brings every tree buffer of the compact layout
+  within 3 um of a strap, which gave 1.60% (run 21f), but that layout has had no full
+  sign-off, and `make signoff-compact` then `make release-compact` are the next work.
+- `make signoff` was not run for release 2.1. Its release run 20r is a full sign-off of both
+  grades with the release bars, on a layout equal to release 2.0's, whose recorded figures
+  it matched.
+- The three surviving mutants (the merge sorter's two run bounds and the chain store's
+  `read_pending` stuck at 1) are proved unobservable at the ports by `make
+  mutant-invariant-proofs`, which runs outside CI. The sign-off still counts them as
+  survivors.
+- DRC has not been drawn on every standard-cell window (integration notes, sections Release
+  2.1 and Release 3.1).
+- A used spare and a metal-only fix have not been exercised: no fix lists a used spare, so
+  the spare check and the equivalence proofs treat every spare as unused.
+- SRAM timing, power and IR drop rest on the single typical view and the assumed SRAM power,
+  and are estimates.
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make check` | The test command: model self-tests, case traces, the testbench with coverage and mutants at both core periods, the macro-set test, the flow through placement with its checks under both grades' constraints, equivalence of the placed netlist with the RTL, the scan and reset simulations, the early sign-off of both configurations, and the ECO stage on planted misses, and the compact placement with its checks and early sign-off, as six sequences side by side at pinned thread counts (`tests/run_checks.sh`). CI runs it through `.ci/run`. |
+| `make check` | The test command: model self-tests, case traces, the testbench with coverage and mutants at both core periods, the macro-set test, the flow through placement with its checks under both grades' constraints, equivalence of the placed netlist with the RTL, the scan and reset simulations, the early sign-off of both configurations, and the ECO stage on planted misses, and the compact placement with its spare cells, checks and early sign-off, as six sequences side by side at pinned thread counts (`tests/run_checks.sh`). CI runs it through `.ci/run`. |
 | `make cases` | Writes the stimulus (`tests/stimulus.py`) and the expected traces (`model/make_cases.py`) of every case in `tests/cases/`. |
 | `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement under `build/flow/`, with the 1 GHz constraints (`FLOW_SDC`, `FLOW_SHIFT_SDC`). |
 | `make signoff` | Every stage to GDS with the ECO stage, the hand-off views of both grades and their read-back, the project's own checks of the final layout, then the full sign-off of the 1 GHz grade (`build/signoff-full-1g`) and of the 850 MHz grade (`build/signoff-full`), one after the other, and for each the worst setup groups (`make path-report`) and each clock's slack (`make clock-slack`). It fails if either run fails. |
-| `make release` | The same with the sign-off's release bars for both grades, then the views, both reports and their checksums under `build/release/mcd-2.0-<commit>/`. |
+| `make release` | The same with the sign-off's release bars for both grades, then the views, both reports and their checksums under `build/release/mcd-2.1-<commit>/`. The figures must match the record, which `make signoff SIGNOFF_FLAGS=--record` writes. |
 | `make unit-cells` | The cells of each unit and of the sweep's parts at synthesis. |
 | `make grade-sdc`, `make grade-timing` | The resolved difference of the two grades' constraints, and a placed database timed with both. |
 | `make pin-table` | Writes the floorplan's pin table from a released abstract (`PIN_TABLE_LEF`). |
 | `make abstract-check` | Compares the built abstract with release 1.0's table (`flow/abstract.tsv`) and fails on a difference of any pin, the supply pins or the outline, while obstructions alone only get a note. `make abstract-check-test` shows it failing on damaged copies, and `make abstract-table` writes the table from a released abstract (`ABSTRACT_TABLE_LEF`). `make signoff` and `make release` run the check and its test. |
 | `make extraction-compare` | After a sign-off: each clock's worst setup and hold slack at SS, TT and FF on the flow's and on sign-off's parasitics, with the 1 GHz run and constraints (`SIGNOFF_GRADE=850` for the other grade). |
-| `make mutant-proofs` | Equivalence proofs of the surviving mutants of the merge sorter against the design (undecided so far; `make mutant-proofs-test` shows the driver failing on an observable mutant). |
+| `make mutant-invariant-proofs` | Proofs that the three surviving mutants change nothing at the ports (k-induction and a miter, with the open tools; `make mutant-invariant-proofs-test` shows each failing on a false claim). |
+| `make compact-spare-check` | Counts the spare cells of the compact layout by class and holds their ties, loads, chains, reach and area (`make compact-spare-check-test` shows it failing on each planted fault). |
+| `make mutant-proofs` | Equivalence proofs of the merge sorter's surviving mutants with the equivalence tool (undecided; `make mutant-proofs-test` shows the driver failing on an observable mutant). |
 | `make signoff-compact` | The compact derivative: its layout from the shared synthesis in `build/flow-compact`, its views and own checks (`make layout-checks-compact`), the full sign-off with `signoff/mcd_compact.toml` and `--record` (`build/signoff-compact`), its worst setup groups and each clock's slack. |
-| `make release-compact` | The same with the release bars, then the views, the report and their checksums under `build/release/mcd-3.0-<commit>/`. |
+| `make release-compact` | The same with the release bars, then the views, the report and their checksums under `build/release/mcd-3.1-<commit>/`, after `make signoff-compact` has recorded the figures of the same layout. |
 | `make compact-TARGET` | Any flow target on the compact layout, for example `make compact-global-route` or `make compact-drc-draws`. |
 | `make pin-table-compact` | Writes the compact pin table and its spans from release 1.0's table (`make pin-table-compact-test` shows it refusing a clock pin outside its window). |
 | `make compact-abstract-check-compact` | Holds the compact abstract to release 1.0's signal pins, the spans and the compact grid (`make compact-abstract-check-compact-test` shows it failing on damaged copies). |
@@ -230,7 +125,7 @@ The documents are in `doc/`, in reStructuredText:
 - Design review: the review findings and the test or run that covers each.
 - Macro substitution: the areas before and after the move to `fakeram_256x64`, as estimates
   from the abstract views.
-- Integration notes: releases 3.0, 2.0 and 1.1, views, parasitics, placement, supplies, clocks,
+- Integration notes: releases 3.1, 2.1, 3.0, 2.0 and 1.1, the erratum, the die's share of the drop, views, parasitics, placement, supplies, clocks,
   clock balancing, resets, test and the hand-off checklist at the die level.
 
 The documents in `doc/` describe the head. The integration notes describe the shipped
