@@ -218,6 +218,15 @@ row to within 3 um, before it legalizes the tree (349 buffers moved, the farthes
      - 9.1%
      - 9.8%
 
+Run 21s was ``make signoff-compact`` (``--record``) on the layout of run 21, in its checkout
+moved to 7d4e4b1, whose layout inputs were unchanged (87 minutes). 27 checks passed, among
+them ``gatesim`` with the new wrap test on both netlists, ``equiv``, ``lvs``, ``drc`` (one
+draw) and ``sdc``, and ``ir`` failed as in run 21:
+
+::
+
+  SIGNOFF FAIL mcd_compact (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The setup slack fell by 24 ps with the spares and by 14 ps more with the moved buffers. The
 worst paths are the comparator cones of release 3.0, and no path was analysed further.
 
@@ -227,6 +236,7 @@ Not done or not checked
 * Release 3.1 was not released. The candidate layout (run 21f) has not had a full sign-off,
   so its gate-level runs, equivalence, LVS, DRC and crossings with the moved buffers are not
   checked, and ``make release-compact`` needs a recorded ``make signoff-compact`` of it first.
+  The figures in ``runs/signoff.csv`` for ``mcd_compact`` are run 21s's.
 * ``make signoff`` was not run for release 2.1 (see Release 2.1).
 * DRC was not drawn on every standard-cell window: 14 inside release 2.1's die and 18 on its
   edge after 14 draws; the compact layouts had one draw each at most.

@@ -54,3 +54,4 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 20d,2026-12-25,fd2a584,drc draws,72862,,,,,,,0,DRC draws --seed 10 to 14 on the layout of run 20r (equal to release 2.0's) all passed; 14 distinct draws with release 2.0's; 230 of 320 windows; 14 standard-cell windows inside the die and 18 on its edge never drawn
 21,2026-12-25,fd2a584,final,72643,,63.3,54.7,0.0,9.3,,0,compact layout with 533 spare cells from a clean checkout of 02e75c8: layout checks and the spare check with its test passed; make compact-eco-test passed; signoff --only with --record: ir FAILED 2.04% VDD at a BUFx16f tree buffer 7 um of rail from the chain store channel's strap; VSS 1.62%; insertion 265.4 ps; SLVT 9.1%; power 64.0 mW
 21f,2026-12-25,fd2a584,final,72741,,63.3,40.5,0.0,12.3,,,compact layout with spares and every tree buffer within 3 um of a VDD strap (f59db36) in a working folder: signoff --only ir slack clocks electrical placement routing all passed; IR 1.60% VDD 1.42% VSS; insertion 266.6 ps; SLVT 9.8%; spare check passed; not fully signed off
+21s,2026-12-25,fd2a584,final,72643,,63.3,54.7,0.0,9.3,,0,SIGNOFF FAIL of mcd_compact: make signoff-compact (--record) on the layout of run 21 in its checkout moved to 7d4e4b1 (layout inputs unchanged); 27 passed; ir failed 2.04% VDD; gatesim passed with the wrap test; DRC draw passed; coverage 99.8% and 99.1%; mutants 29 of 30 and 18 of 20

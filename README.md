@@ -53,7 +53,7 @@ extracted by the sign-off command.
 | Spare cells | twice ECO 1 by class, about 1% of cell area, a group within 20 um | 533 in 41 groups, 0.56%, farthest cell 17.0 um | none | none |
 | Closing event to trapezoid | 6 cycles at most | 5 | 5 | 5 |
 | Throughput on the reference workload | 4.0 cycles per vertex at most | 3.438 | 3.438 | 3.438 |
-| Router violations, DRC, LVS | none | 0; DRC and LVS passed on run 21s, not run on 21f | 0, 0 judged markers, pass | the same layout |
+| Router violations, DRC, LVS | none | 0; DRC and LVS passed on run 21s (27 of 28 checks, ir failed), not run on 21f | 0, 0 judged markers, pass | the same layout |
 | Power on the workload (TT, estimate) | | 64.0 mW (run 21) | 64.2 mW | 54.8 mW |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.1%; 29 of 30 and 18 of 20 (run 21s) | the same (run 20r) | the same |
 
@@ -75,6 +75,9 @@ extracted by the sign-off command.
   2.1 and Release 3.1).
 - A used spare and a metal-only fix have not been exercised: no fix lists a used spare, so
   the spare check and the equivalence proofs treat every spare as unused.
+- `make check` from a clean clone of 88e1b2c with an empty HOME took 1,071 s on an otherwise
+  idle machine, with all 17 targets passing (the compact sequence, now with the spare check,
+  1,036 s).
 - SRAM timing, power and IR drop rest on the single typical view and the assumed SRAM power,
   and are estimates.
 
