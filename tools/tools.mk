@@ -10,6 +10,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTHESIZE_UNITS = gatesyn tools/unit_cells.tcl
 LAYOUT = laypnr -threads $(FLOW_THREADS) -exit
 EQUIVALENCE = EQUIVALENCE_THREADS=$(FLOW_THREADS) bash tools/equivalence.sh prove
+EQUIVALENCE_PREPARE = bash tools/equivalence.sh prepare
 EQUIVALENCE_REFERENCE = bash tools/equivalence.sh reference
 
 LOG_CHECK = bash tools/log_check.sh
