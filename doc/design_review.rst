@@ -806,9 +806,14 @@ given the requirements and the section.
      - A spare is unused while its output has no load and every input is on its group's
        tie cell. The check's tie, load, clock and chain rules apply to unused spares only,
        the proofs remove only unused spares, and the section says which checks run after a
-       metal-only fix.
-     - The rule is in ``make compact-spare-check``. No metal-only fix has been made, so the
-       path for used spares is not exercised.
+       metal-only fix. The spare check and the equivalence script read the used spares from
+       one list (``flow/spares_used.txt``, or the fix's own through ``SPARE_USED``), and the
+       script stops on an unlisted spare with a load.
+     - The rule is in ``make compact-spare-check``. ``make compact-spare-used-test`` and
+       ``make compact-spare-equivalence-test`` show a listed used spare passing and an
+       unlisted loaded one failing, in the check and in the preparation of the proof, and
+       ``make compact-spare-proof-test`` proves a netlist with three listed spares. No
+       metal-only fix has been made.
    * - S5
      - The scan and reset of a used spare flop were not specified. ECO 1 stitched its seven
        flops (Integration notes, section Test), while the spare check forbids a spare flop

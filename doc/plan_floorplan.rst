@@ -833,7 +833,11 @@ and tie net is named ``spare_<group>_...``, and the checks find them by the pref
 
 A spare is unused while its output has no load and every input is on its group's tie cell. A
 fix that connects a spare makes it a used spare. It keeps its name, because a metal-only fix
-can't rename a cell, and the fix's sign-off configuration lists it.
+can't rename a cell. The used spares are therefore listed by instance name in a file of one
+name a line, with ``#`` comments. The release's list is ``flow/spares_used.txt``, which names
+none. A fix writes a list of its own and points the make variable ``SPARE_USED`` at it, and
+its sign-off configuration names the same cells under ``[frozen]`` ``except``. The spare check
+and the equivalence proof read this list and no other.
 
 Pool size
 """""""""
@@ -1096,9 +1100,10 @@ With 41 groups the pool holds, class by class:
      -
 
 The inverters need the most groups, and the pool meets twice ECO 1 in every class with 36
-groups or more. The 15 inverters above twice ECO 1 give the constant highs. The pool takes
-41 x 1.516 = 62.2 um2, which is 0.58% of the 10,804 um2 of standard cells and 0.36% of the
-17,268.1 um2 of free rows (see Placement density for the margin that this leaves).
+groups or more. The 15 inverters above twice ECO 1 give the constant highs. The pool of 533
+spares and tie cells takes 41 x 1.516 = 62.2 um2. Measured as the area rule in Checks
+measures it, that is 0.58% of the 10,804 um2 of standard cells of run 19. It is also 0.36% of
+the 17,268.1 um2 of free rows (see Placement density for the margin that this leaves).
 
 Insertion
 """""""""
@@ -1187,6 +1192,7 @@ its inverted state or adds a spare inverter. To apply the fix, you:
 #. Start from the released final database, with its fill. ECO 1 started before fill and
    filled again, which a metal-only fix must not do, because the fill is part of the base
    layers.
+#. List the spares that the fix uses in the fix's own list of used spares.
 #. Clear ``dont_touch`` on the spares that the fix uses and on their tie nets.
 #. Take each used input off its tie net, and connect the inputs and outputs to the nets of
    the fix. The old cells that the fix replaces stay where they are, with their outputs
@@ -1220,10 +1226,13 @@ The fix's sign-off configuration holds the result to a metal-only change with it
 to the metal and vias. ``clock_tree`` can be kept because a spare flop on ``clk_core`` is
 already a sink of the tree.
 
-The project's own equivalence proofs remove the unused spares from their copy of the netlist,
-so that every register of the copy has its match in the reference. A used spare stays in the
-copy as part of the logic that it now builds. The sign-off's equivalence check reads the
-netlist as it is and needs no entry for the spares, because no unused spare drives a load.
+The project's own equivalence proofs remove every spare that the list does not name from
+their copy of the netlist, so that every register of the copy has its match in the reference.
+A listed spare stays in the copy as part of the logic that it now builds, and a tie cell stays
+while a kept cell still reads it. The proof stops before it starts when a spare that it would
+remove has a load on its output, because removing that spare would change the function that
+is proved. The sign-off's equivalence check reads the netlist as it is and needs no entry for
+the spares, because no unused spare drives a load.
 After a metal-only fix, you run the spare check and the floorplan check on the fixed layout,
 the project's equivalence proof of the fixed netlist against the patched RTL, and the compact
 sign-off with the fix's configuration.
@@ -1239,17 +1248,47 @@ The spare check holds the placed layout to these rules:
   total in ``spare_minimum``.
 * Every standard cell other than taps, fill and spares lies within 20 um of the centre of a
   group. The centre is the mean of the centres of the group's cells.
-* The spares and tie cells take at most 1% of the area of the standard cells other than taps,
-  fill and spares.
-* Every spare that no fix lists as used is unused. Every unused spare flop is clocked from
-  ``clk_core`` and is on no scan chain.
+* The pool takes at most 1% of the area of the other standard cells.
+* Every name in the list of used spares is a ``spare_*`` cell of the layout.
+* Every spare that the list does not name is unused. Every unlisted spare flop is clocked from
+  ``clk_core`` and is on no scan chain. The list's spares are not held to these rules.
+
+The pool's area is the sum of the LEF sizes of every ``spare_*`` cell, which counts the 41 tie
+cells and any used spares. It is divided by the area of every other standard cell of the same
+database, taps (LEF class ``CORE WELLTAP``) and fill (``CORE SPACER``) aside. The SRAMs are
+blocks, not standard cells, and are left out too. The check prints the pool's cells, its area,
+this share and the other cells' area. The figure of a layout is the one that the check prints
+on its final database (``8_final.odb``). On the legal placement, which CI checks, the share
+comes out a little higher, because the clock tree and the later repair are not yet placed.
+
+The class counts and the area are taken over the pool as built, with the used spares
+included, and the check prints how many of each class are used. A metal-only fix changes no
+cell, so the base layers still hold what these rules judged. Holding only the unused rest to
+twice ECO 1 would fail the first fix that takes more than a class's margin, for example 16
+inverters. You can judge the room left for another fix from the used counts.
+
+The check fails when the list of used spares is missing or can't be read, or when a line holds
+more than one name.
 
 ``make compact-spare-check`` runs the check on the compact layout.
 ``make compact-spare-check-test`` plants an untied input, a loaded output, a spare flop on a
 chain, a missing group and a short class count, and expects the check to fail on each.
+``make compact-spare-used-test`` takes a spare inverter's input off its tie onto a logic net
+and hangs a load on its output. The check must pass it while a test list names it, and fail
+it on the tie and load rules with the release's empty list. A list that names ``spare_41_0``,
+which no group has, and a missing list must fail too.
+
+``make compact-spare-equivalence-test`` puts an ``AO21`` (its ``B`` input left on the tie, so
+that it passes its input) and two inverters of group 0 in front of ``vtx_ready`` in a copy of
+the placed netlist. It prepares the proof without running it. With the release's list the
+preparation must stop on the three loaded spares, and with the three listed they and their tie
+cell must stay in the proof's copy while the other 529 spares go. A missing list must fail.
+``make compact-spare-proof-test`` runs the full proof of that netlist, which must be
+equivalent, and of a copy in which the second inverter bypasses the first, which must not.
+It takes about three minutes and runs outside CI.
 
 The pool size, the grid and the 41 groups come from ECO 1's derivation and the model of the
-grid on run 19's floorplan. No layout with spares has been built. The tree builder with the
-spare flops as sinks, detailed placement of the groups and the sign-off's equivalence,
-structure and power checks on a netlist with spares have therefore not been run on this
-block.
+grid on run 19's floorplan. The first layouts with spares (runs 21 and 21f in the run record
+Releases 2.1 and 3.1) placed the 41 groups, built the tree with the spare flops as sinks and
+passed the spare check. Run 21s passed the sign-off's equivalence, structure and power checks
+on that netlist.

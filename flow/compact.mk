@@ -54,11 +54,12 @@ compact-%:
 
 # Compact placement for CI: the flow through legal placement with its checks under the 1 GHz
 # constraints, then the tests of the floorplan check and of the utilization window, and the
-# spare cell check with its test
+# spare cell check with its tests
 ci-compact:
 	$(MAKE) --no-print-directory flow-ci utilization-check flow-check-test flow-check-pins-test $(COMPACT_VARS) \
 	    CI_SDC="constraints/func_1g.sdc constraints/shift_1g.sdc"
-	$(MAKE) --no-print-directory utilization-window-test pin-table-compact-test spare-check spare-check-test
+	$(MAKE) --no-print-directory utilization-window-test pin-table-compact-test spare-check spare-check-test \
+	    spare-used-test spare-equivalence-test
 
 # Spare cells of the compact layout: their classes, ties, loads, chains and reach
 SPARE_DIR = $(COMPACT_DIR)/spare
@@ -66,7 +67,7 @@ SPARE_TEST = $(SPARE_DIR)/test
 SPARE_CHECK_DB ?= $(COMPACT_DIR)/run/4_place.odb
 SPARE_RUN = FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_PLATFORM=$(COMPACT_SHARED)/platform
 
-.PHONY: spare-check spare-check-test
+.PHONY: spare-check spare-check-test spare-used-test spare-equivalence-test spare-proof-test
 
 spare-check:
 	mkdir -p $(SPARE_DIR)
@@ -112,9 +113,92 @@ spare-check-test:
 	    echo "spare-check-test: the check passed an area limit of 0.1%"; exit 1; fi
 	grep "^spare: FAIL" $(SPARE_TEST)/area.log
 	test "$$(grep -c '^spare: FAIL' $(SPARE_TEST)/area.log)" -eq 1
-	grep -q "^spare: FAIL  spare cells take" $(SPARE_TEST)/area.log
+	grep -q "^spare: FAIL  the pool of .* spare and tie cells takes" $(SPARE_TEST)/area.log
 	@echo "spare-check-test: an area limit of 0.1% failed the check"
 	@echo "spare-check-test: the check failed each planted fault with its own line, as it must"
+
+# Connect a spare inverter as a fix would and expect the check to pass it only while the list
+# names it, then expect a list that names no spare and a missing list to fail
+SPARE_USED_TEST = $(SPARE_DIR)/used_test
+
+spare-used-test:
+	rm -rf $(SPARE_USED_TEST) && mkdir -p $(SPARE_USED_TEST)
+	$(SPARE_RUN) FLOW_CHECK_DB=$(SPARE_CHECK_DB) FLOW_FAULT_DB=$(SPARE_USED_TEST)/used.odb SPARE_FAULT=used \
+	    $(LAYOUT) -log $(SPARE_USED_TEST)/used_fault.log flow/spare_check_fault.tcl
+	grep "^spare_check_fault: used " $(SPARE_USED_TEST)/used_fault.log
+	echo "# Spares used by the test" > $(SPARE_USED_TEST)/listed.txt
+	sed -n 's/^spare_check_fault: used \([^,]*\),.*/\1/p' $(SPARE_USED_TEST)/used_fault.log >> $(SPARE_USED_TEST)/listed.txt
+	test "$$(grep -c '^spare_' $(SPARE_USED_TEST)/listed.txt)" -eq 1
+	$(SPARE_RUN) SPARE_USED=$(SPARE_USED_TEST)/listed.txt FLOW_CHECK_DB=$(SPARE_USED_TEST)/used.odb \
+	    $(LAYOUT) -log $(SPARE_USED_TEST)/listed.log flow/spare_check.tcl > /dev/null
+	grep "^spare: pass  every name in .* (1 listed as used" $(SPARE_USED_TEST)/listed.log
+	grep -q "^spare: 0 failed" $(SPARE_USED_TEST)/listed.log
+	@echo "spare-used-test: the check passed the used inverter that the list names"
+	if $(SPARE_RUN) SPARE_USED=flow/spares_used.txt FLOW_CHECK_DB=$(SPARE_USED_TEST)/used.odb \
+	    $(LAYOUT) -log $(SPARE_USED_TEST)/unlisted.log flow/spare_check.tcl > /dev/null; then \
+	    echo "spare-used-test: the check passed a used inverter that no list names"; exit 1; fi
+	grep "^spare: FAIL" $(SPARE_USED_TEST)/unlisted.log
+	test "$$(grep -c '^spare: FAIL' $(SPARE_USED_TEST)/unlisted.log)" -eq 2
+	grep -q "^spare: FAIL  every spare input is on a tie cell (1 not" $(SPARE_USED_TEST)/unlisted.log
+	grep -q "^spare: FAIL  no spare output has a load (1 loaded" $(SPARE_USED_TEST)/unlisted.log
+	@echo "spare-used-test: the check failed the same inverter unlisted"
+	printf '# Spares used by the test\nspare_41_0\n' > $(SPARE_USED_TEST)/stranger.txt
+	if $(SPARE_RUN) SPARE_USED=$(SPARE_USED_TEST)/stranger.txt FLOW_CHECK_DB=$(SPARE_CHECK_DB) \
+	    $(LAYOUT) -log $(SPARE_USED_TEST)/stranger.log flow/spare_check.tcl > /dev/null; then \
+	    echo "spare-used-test: the check passed a list that names no spare"; exit 1; fi
+	grep "^spare: FAIL" $(SPARE_USED_TEST)/stranger.log
+	test "$$(grep -c '^spare: FAIL' $(SPARE_USED_TEST)/stranger.log)" -eq 1
+	grep -q "^spare: FAIL  every name in .* not spares: spare_41_0)" $(SPARE_USED_TEST)/stranger.log
+	if $(SPARE_RUN) SPARE_USED=$(SPARE_USED_TEST)/none.txt FLOW_CHECK_DB=$(SPARE_CHECK_DB) \
+	    $(LAYOUT) -log $(SPARE_USED_TEST)/none.log flow/spare_check.tcl > /dev/null; then \
+	    echo "spare-used-test: the check passed without a list"; exit 1; fi
+	grep "^spare: FAIL  no readable list of used spares" $(SPARE_USED_TEST)/none.log
+	@echo "spare-used-test: the check failed a list that names no spare and a missing list, as it must"
+
+# Put an AO21 and two inverters of one group in front of vtx_ready in a copy of the placed netlist,
+# and prepare the proof without running it: unlisted, the spares must stop it, and listed, they
+# and their tie cell must stay in the proof's copy while the other spares go
+SPARE_PROOF_TEST = $(SPARE_DIR)/proof_test
+SPARE_PROOF_NETLIST = $(COMPACT_DIR)/run/3_global_place.v
+
+spare-equivalence-test:
+	rm -rf $(SPARE_PROOF_TEST) && mkdir -p $(SPARE_PROOF_TEST)
+	python3 flow/spare_fix_netlist.py $(SPARE_PROOF_NETLIST) vtx_ready $(SPARE_PROOF_TEST)/fix.v $(SPARE_PROOF_TEST)/listed.txt
+	if SPARE_USED=flow/spares_used.txt $(EQUIVALENCE_PREPARE) $(SPARE_PROOF_TEST)/fix.v $(COMPACT_SHARED)/synth \
+	    $(COMPACT_SHARED)/platform $(SPARE_PROOF_TEST)/unlisted 1 > $(SPARE_PROOF_TEST)/unlisted.log 2>&1; then \
+	    cat $(SPARE_PROOF_TEST)/unlisted.log; echo "spare-equivalence-test: the unlisted spares with loads were taken out"; exit 1; fi
+	cat $(SPARE_PROOF_TEST)/unlisted.log
+	grep -q "^equivalence: FAIL  3 spare outputs not in flow/spares_used.txt have a load" $(SPARE_PROOF_TEST)/unlisted.log
+	! grep -q "against the RTL" $(SPARE_PROOF_TEST)/unlisted.log
+	@echo "spare-equivalence-test: the proof stopped on the unlisted spares with loads"
+	SPARE_USED=$(SPARE_PROOF_TEST)/listed.txt $(EQUIVALENCE_PREPARE) $(SPARE_PROOF_TEST)/fix.v $(COMPACT_SHARED)/synth \
+	    $(COMPACT_SHARED)/platform $(SPARE_PROOF_TEST)/listed 1 | tee $(SPARE_PROOF_TEST)/listed.log
+	for name in $$(grep '^spare_' $(SPARE_PROOF_TEST)/listed.txt) $$(sed -n 's/^\(spare_[0-9]*\)_.*/\1_tie/p' $(SPARE_PROOF_TEST)/listed.txt | sort -u); do \
+	    grep -q "^ *[A-Za-z0-9_]* $$name (" $(SPARE_PROOF_TEST)/listed/in/net.v || { echo "spare-equivalence-test: $$name missing"; exit 1; }; done
+	test "$$(grep -c '^ *[A-Za-z0-9_]* spare_[0-9]*_[a-z0-9]* (' $(SPARE_PROOF_TEST)/listed/in/net.v)" -eq 4
+	@echo "spare-equivalence-test: the listed spares and their tie cell stayed in the proof's copy and the others went, as they must"
+	if SPARE_USED=$(SPARE_PROOF_TEST)/none.txt $(EQUIVALENCE_PREPARE) $(SPARE_PROOF_TEST)/fix.v $(COMPACT_SHARED)/synth \
+	    $(COMPACT_SHARED)/platform $(SPARE_PROOF_TEST)/none 1 > $(SPARE_PROOF_TEST)/none.log 2>&1; then \
+	    echo "spare-equivalence-test: the preparation passed without a list"; exit 1; fi
+	grep "^equivalence: FAIL  no readable list of used spares" $(SPARE_PROOF_TEST)/none.log
+	@echo "spare-equivalence-test: the preparation failed without a list, as it must"
+
+# Prove the same netlist with its spares listed against the RTL, then a copy in which the second
+# inverter bypasses the first, which the proof must find (about three minutes, outside CI)
+spare-proof-test:
+	mkdir -p $(SPARE_PROOF_TEST)
+	python3 flow/spare_fix_netlist.py $(SPARE_PROOF_NETLIST) vtx_ready $(SPARE_PROOF_TEST)/fix.v $(SPARE_PROOF_TEST)/listed.txt
+	SPARE_USED=$(SPARE_PROOF_TEST)/listed.txt $(EQUIVALENCE) $(SPARE_PROOF_TEST)/fix.v $(COMPACT_SHARED)/synth \
+	    $(COMPACT_SHARED)/platform $(SPARE_PROOF_TEST)/proof 1
+	@echo "spare-proof-test: the netlist with three used spares in front of vtx_ready is equivalent to the RTL"
+	sed 's/(\.A(fix_net_2)/(.A(fix_net_1)/' $(SPARE_PROOF_TEST)/fix.v > $(SPARE_PROOF_TEST)/bypass.v
+	test "$$(diff $(SPARE_PROOF_TEST)/fix.v $(SPARE_PROOF_TEST)/bypass.v | grep -c '^>')" -eq 1
+	if SPARE_USED=$(SPARE_PROOF_TEST)/listed.txt $(EQUIVALENCE) $(SPARE_PROOF_TEST)/bypass.v $(COMPACT_SHARED)/synth \
+	    $(COMPACT_SHARED)/platform $(SPARE_PROOF_TEST)/bypass 1 > $(SPARE_PROOF_TEST)/bypass.log 2>&1; then \
+	    cat $(SPARE_PROOF_TEST)/bypass.log; echo "spare-proof-test: the proof passed an inverted vtx_ready"; exit 1; fi
+	cat $(SPARE_PROOF_TEST)/bypass.log
+	grep -q "^equivalence: not equivalent" $(SPARE_PROOF_TEST)/bypass.log
+	@echo "spare-proof-test: the proof found the bypassed inverter, as it must"
 
 # Early sign-off of the compact placement's constraints and taps
 early-compact:
@@ -147,5 +231,5 @@ layout-checks-compact:
 	$(MAKE) --no-print-directory -j 4 compact-views-check-test
 	$(MAKE) --no-print-directory compact-target-checks compact-target-checks-test utilization-window-test
 	$(MAKE) --no-print-directory compact-flow-check compact-flow-check-pins-test
-	$(MAKE) --no-print-directory spare-check spare-check-test SPARE_CHECK_DB=$(COMPACT_DIR)/run/8_final.odb
+	$(MAKE) --no-print-directory spare-check spare-check-test spare-used-test SPARE_CHECK_DB=$(COMPACT_DIR)/run/8_final.odb
 	$(MAKE) --no-print-directory compact-dft-checks SCAN_STAGE=8_final

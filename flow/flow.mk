@@ -203,6 +203,11 @@ flow-early:
 flow-early-1g flow-early-850: flow-early-%: $(FLOW_OUT)/3_global_place.odb
 	signoff run $(signoff_config_$*) --early $(FLOW_OUT)/3_global_place.def --out $(FLOW_DIR)/signoff_early_$* -j $(EARLY_JOBS)
 
+# List of the spares that a metal-only fix has connected, which the spare check and the
+# equivalence proofs read. A fix points this at its own list.
+SPARE_USED ?= flow/spares_used.txt
+export SPARE_USED
+
 # Equivalence with the RTL of the synthesized netlist, and of the netlist after global placement
 # with scan
 equivalence-synth: $(FLOW_SYNTH)/mcd.v

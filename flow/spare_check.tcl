@@ -10,6 +10,27 @@ if {![file exists $::env(FLOW_CHECK_DB)]} {
     puts "spare: FAIL  no database $::env(FLOW_CHECK_DB)"
     exit 1
 }
+
+# Read the list of used spares, one name a line
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+if {$used_file eq "" || ![file isfile $used_file] || ![file readable $used_file]} {
+    puts "spare: FAIL  no readable list of used spares '$used_file' (SPARE_USED)"
+    exit 1
+}
+set used {}
+set line_number 0
+set channel [open $used_file]
+foreach line [split [read $channel] \n] {
+    incr line_number
+    set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+    if {[llength $words] > 1} {
+        puts "spare: FAIL  line $line_number of $used_file holds more than one name"
+        exit 1
+    }
+    lappend used {*}$words
+}
+close $channel
+
 source $flow_dir/platform.tcl
 read_db $::env(FLOW_CHECK_DB)
 source $flow_dir/scan_trace.tcl
@@ -47,9 +68,20 @@ foreach {class name count} $spare_mix {
     dict incr per_group $class $count
 }
 
+# Each listed name must be a spare of this database
+set not_spares {}
+foreach name $used {
+    if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+        lappend not_spares $name
+    }
+}
+check {[llength $not_spares] == 0} \
+    "every name in $used_file is a spare cell ([llength $used] listed as used, not spares: [some $not_spares])"
+
 # Sort the spare_* instances into groups by the number in their names
 set groups [dict create]
 set counts [dict create]
+set used_counts [dict create]
 set ties {}
 set strangers {}
 foreach inst [$block getInsts] {
@@ -67,6 +99,9 @@ foreach inst [$block getInsts] {
         lappend ties $inst
     } elseif {[dict exists $class_of $master]} {
         dict incr counts [dict get $class_of $master]
+        if {$name in $used} {
+            dict incr used_counts [dict get $class_of $master]
+        }
     } else {
         lappend strangers "$name ($master)"
     }
@@ -79,22 +114,24 @@ set group_count [dict size $groups]
 check {[llength $strangers] == 0} "every spare_* cell is a tie or a master of the mix ([some $strangers])"
 check {[llength $ties] == $group_count} "$group_count groups, each with one $spare_tie ([llength $ties] ties)"
 
-# Class counts against the mix and the minimum totals
+# Class counts of the pool as built, used spares included, against the mix and the minimum totals
 dict for {class count} $per_group {
     set found [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]
+    set taken [expr {[dict exists $used_counts $class] ? [dict get $used_counts $class] : 0}]
     set wanted [expr {$count * $group_count}]
     set minimum [expr {[dict exists $spare_minimum $class] ? [dict get $spare_minimum $class] : 0}]
     check {$found >= $wanted && $found >= $minimum} \
-        "class $class has $found cells, $count in each of $group_count groups is $wanted, minimum $minimum"
+        "class $class has $found cells ($taken used), $count in each of $group_count groups is $wanted, minimum $minimum"
 }
 
-# Inputs on a tie cell, outputs unloaded and flops off the scan chains
+# Inputs on a tie cell, outputs unloaded and flops off the scan chains, for the unused spares
 set untied {}
 set loaded {}
 set chained {}
 set clocks {}
 foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] eq $spare_tie} {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] eq $spare_tie
+        || [$inst getName] in $used} {
         continue
     }
     set flop [expr {[$inst findITerm CLK] ne "NULL"}]
@@ -143,7 +180,7 @@ check {[llength $loaded] == 0} "no spare output has a load ([llength $loaded] lo
 check {[llength $chained] == 0} "no spare flop is on a scan chain ([llength $chained] on one: [some $chained])"
 check {[llength $clocks] == 0} "every spare flop is clocked from clk_core ([llength $clocks] not: [some $clocks])"
 
-# Every standard cell within the radius of a group's centre
+# Centre of each group
 set centres {}
 dict for {group members} $groups {
     set x 0.0
@@ -155,15 +192,32 @@ dict for {group members} $groups {
     }
     lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
 }
+
+# Reach and pool area over the standard cells, taps and fill aside
+set area_limit 1.0
+if {[info exists ::env(SPARE_AREA_LIMIT)]} {
+    set area_limit $::env(SPARE_AREA_LIMIT)
+}
 set radius [expr {$spare_radius * $dbu}]
 set cells 0
 set far {}
 set farthest 0.0
+set pool_cells 0
+set pool_area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        continue
+    }
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match spare_* [$inst getName]]} {
+        incr pool_cells
+        set pool_area [expr {$pool_area + $size}]
         continue
     }
     incr cells
+    set cell_area [expr {$cell_area + $size}]
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -178,29 +232,9 @@ foreach inst [$block getInsts] {
     }
 }
 check {$cells >= 1000} "$cells standard cells found"
-
-# Pool area against the other standard cells, taps and fill aside
-set area_limit 1.0
-if {[info exists ::env(SPARE_AREA_LIMIT)]} {
-    set area_limit $::env(SPARE_AREA_LIMIT)
-}
-set spare_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} {
-        continue
-    }
-    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[string match spare_* [$inst getName]]} {
-        set spare_area [expr {$spare_area + $size}]
-    } else {
-        set cell_area [expr {$cell_area + $size}]
-    }
-}
-set share [expr {100.0 * $spare_area / max($cell_area, 1.0)}]
-check {$share <= $area_limit} [format "spare cells take %.1f um2, %.2f%% of %.1f um2 of standard cells, within %s%%" \
-    $spare_area $share $cell_area $area_limit]
+set share [expr {100.0 * $pool_area / max($cell_area, 1.0)}]
+check {$share <= $area_limit} [format "the pool of %d spare and tie cells takes %.1f um2, %.2f%% of the %.1f um2 of the other standard cells, within %s%%" \
+    $pool_cells $pool_area $share $cell_area $area_limit]
 check {[llength $far] == 0} [format "every standard cell within %.1f um of a group (farthest %.1f um, %d beyond: %s)" \
     $spare_radius $farthest [llength $far] [some $far]]
 

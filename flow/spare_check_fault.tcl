@@ -5,7 +5,6 @@ source $::env(FLOW_SETTINGS)
 source $flow_dir/platform.tcl
 read_db $::env(FLOW_CHECK_DB)
 set block [ord::get_db_block]
-set db [ord::get_db]
 set fault $::env(SPARE_FAULT)
 
 # Free the spares and their tie nets, which the database won't let an edit touch otherwise
@@ -40,6 +39,18 @@ proc mix_master {wanted} {
     error "spare_check_fault: no class $wanted in the mix"
 }
 
+# Hang a new buffer on a cell's output, beside it
+proc hang_load {inst pin} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block spare_fault_net]
+    [$inst findITerm $pin] connect $net
+    set load [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] fault_load]
+    [$load findITerm A] connect $net
+    lassign [$inst getLocation] x y
+    $load setLocation $x $y
+    $load setPlacementStatus PLACED
+}
+
 switch $fault {
     untied {
         # Take one NAND input off its tie
@@ -51,14 +62,28 @@ switch $fault {
     loaded {
         # Hang a new buffer on one inverter's output, beside it
         set inst [first_spare [mix_master inverter]]
-        set net [odb::dbNet_create $block spare_fault_net]
-        [$inst findITerm Y] connect $net
-        set load [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] fault_load]
-        [$load findITerm A] connect $net
-        lassign [$inst getLocation] x y
-        $load setLocation $x $y
-        $load setPlacementStatus PLACED
+        hang_load $inst Y
         puts "spare_check_fault: [$inst getName]/Y drives fault_load/A"
+    }
+    used {
+        # Use one inverter as a fix would: its input moved from the tie to a logic net, its output loaded
+        set inst [first_spare [mix_master inverter]]
+        set logic ""
+        foreach net [$block getNets] {
+            set driver [$net getFirstOutput]
+            if {[$net getSigType] eq "SIGNAL" && $driver ne "NULL" && ![string match spare_* [[$driver getInst] getName]]
+                && [[[$driver getInst] getMaster] getType] eq "CORE"} {
+                set logic $net
+                break
+            }
+        }
+        if {$logic eq ""} {
+            error "spare_check_fault: no logic net"
+        }
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $logic
+        hang_load $inst Y
+        puts "spare_check_fault: used [$inst getName], A on [$logic getName], Y drives fault_load/A"
     }
     chain {
         # Put one spare flop into a chain ahead of the first flop on scan_in[0]
