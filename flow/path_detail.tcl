@@ -4,15 +4,7 @@
 # is written with each data stage's cell, location, fanout, load and slew, and then with both
 # clock paths expanded, so that two layouts' reports of the same path can be set side by side.
 
-set flow_dir [file dirname [file normalize [info script]]]
-source $::env(FLOW_SETTINGS)
-set ::flow_view_corner slow
-source $flow_dir/platform.tcl
-read_db $::env(PATH_REPORT_DB)
-set ::clock_tree_built 1
-set ::scan_enable_free 0
-read_sdc $::env(FLOW_SDC)
-read_spef $::env(PATH_REPORT_SPEF)
+source [file join [file dirname [file normalize [info script]]] path_load.tcl]
 
 set pairs $::env(PATH_DETAIL_PAIRS)
 if {[llength $pairs] == 0 || [llength $pairs] % 2 != 0} {
@@ -22,7 +14,8 @@ if {[llength $pairs] == 0 || [llength $pairs] % 2 != 0} {
 set block [ord::get_db_block]
 set report [open $::env(PATH_REPORT_OUT) w]
 foreach {start end} $pairs {
-    if {[catch {get_pins $start} from] || [catch {get_pins $end} to]} {
+    if {[catch {get_pins -quiet $start} from] || [catch {get_pins -quiet $end} to]
+        || [llength $from] == 0 || [llength $to] == 0} {
         puts "path-detail: FAIL  no pin $start or $end in [file tail $::env(PATH_REPORT_DB)]"
         exit 1
     }

@@ -1,14 +1,6 @@
 # Worst setup endpoint groups of the final layout
 
-set flow_dir [file dirname [file normalize [info script]]]
-source $::env(FLOW_SETTINGS)
-set ::flow_view_corner slow
-source $flow_dir/platform.tcl
-read_db $::env(PATH_REPORT_DB)
-set ::clock_tree_built 1
-set ::scan_enable_free 0
-read_sdc $::env(FLOW_SDC)
-read_spef $::env(PATH_REPORT_SPEF)
+source [file join [file dirname [file normalize [info script]]] path_load.tcl]
 set group_limit 20
 if {[info exists ::env(PATH_REPORT_GROUPS)]} {
     set group_limit $::env(PATH_REPORT_GROUPS)
