@@ -20,59 +20,61 @@ README lists for it.
 Release 3.1
 -----------
 
-Release 3.1 is to replace release 3.0. It is release 3.0's outline, pins, supply straps,
+Release 3.1 replaces release 3.0. It is release 3.0's outline, pins, supply straps,
 constraints and function with the corrected port budgets (see Erratum to releases 2.0 and
 3.0) and a pool of 533 spare cells in 41 groups in its base layers, so that a later fix of the
-compact die can be made in metal alone (specification, section Spare cells). It is not
-released yet. The first layout with spares dropped 2.04% on ``VDD`` at a 16x clock tree buffer
-7 um of rail from the chain store channel's one strap (run 21). The tree script now brings
-every tree buffer of the compact layout within 3 um of a ``VDD`` strap, and that layout
-passed the drop, timing, clock, electrical, placement and routing checks of the sign-off
-(run 21f). Its full sign-off and the release are still to run, so treat the figures below as
-those of a candidate.
+compact die can be made in metal alone (specification, section Spare cells). The clock tree's
+buffers stand within 3 um of rail from a ``VDD`` strap, which keeps the drop under the limit
+next to the SRAM channels. Its figures come from its release run 22r, which rebuilt the layout of its sign-off run 22
+byte for byte and wrote ``mcd-3.1-45bb6aa72bf2``.
 
 What changes for you against release 3.0:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Figure
      - Release 3.0
-     - First layout (run 21)
-     - Candidate (run 21f)
+     - Release 3.1
    * - Setup slack of ``clk_core`` at SS
      - +79.0 ps
-     - +54.7 ps
      - +40.5 ps
    * - Smallest hold slack (FF)
      - +12.5 ps
-     - +9.3 ps
      - +12.3 ps
    * - Insertion delay of ``clk_core`` at SS
      - 269.1 ps
-     - 265.4 ps
      - 266.6 ps
    * - Static drop, ``VDD`` and ``VSS``
      - 1.70%, 1.42%
-     - 2.04% (fails), 1.62%
      - 1.60%, 1.42%
    * - Placed cells, final utilization
      - 72,579, 67.7%
-     - 72,643, 67.8%
      - 72,741, 67.8%
    * - SLVT share
      - 9.8%
-     - 9.1%
      - 9.8%
+   * - Power on the workload (TT, estimate)
+     - 63.8 mW
+     - 64.0 mW
+
+The setup slack fell with the spares, because the tree builder clustered the comparator's
+launch and capture registers into branches that part earlier, and again with a repair choice
+at global route in one of the comparator's cones (run record Release 3.1). Both are inside the
+block and leave 40 ps at SS.
 
 The spare cells are named ``spare_*``. Their inputs are tied low and their outputs are open,
 and the 41 spare flops are clocked from ``clk_core`` and stand on no scan chain, so the scan
 chains, chain lengths and test patterns are those of release 3.0. The netlist and the LEF
-obstructions change, the pins do not.
+obstructions change, the pins do not. The pool takes 62.2 um2, 0.58% of the other standard
+cells. No spare is used in release 3.1, and its list of used spares is empty.
 
-The sign-off of the first layout drew the DRC deck once (run 21s) and passed. A further draw
-was stopped to free memory for the sign-off runs, and the candidate layout has not been drawn.
+The layout has had 23 distinct DRC draws (the sign-off's own and ``--seed`` 2 to 13, 21 to 26
+and 31 to 34), which all passed with no judged marker and covered 239 of the 288 windows.
+Never drawn: 40 windows half or more over an SRAM, 4 partly over one, 3 standard-cell windows
+on the die's edge (10,0 0,12 0,15) and 2 inside it (10,1 16,9), in columns and rows from the
+south-west corner.
 
 Release 2.1
 -----------
@@ -119,13 +121,12 @@ the true 850 MHz period (588.24 ps). The bounds of the crossings, of the core re
 reset and copy toggle wires are still rounded down to whole picoseconds, because rounding down
 tightens a bound.
 
-Release 2.1's layout equals release 2.0's, so release 2.0's DRC draws hold for it. Five more
-draws (``--seed`` 10 to 14, all passed with no judged marker) bring it to 14 distinct draws,
-which covered 230 of the 320 windows. Never drawn: 51 windows half or more over an SRAM, 7
-partly over one, 18 standard-cell windows on the die's edge (2,0 6,0 10,0 18,0 19,0 19,1 19,2
-19,3 19,4 19,5 0,12 0,13 19,14 0,15 1,15 2,15 6,15 7,15) and 14 inside it (10,1 18,1 10,2 18,2
-18,3 18,4 5,11 6,11 7,12 1,13 7,13 1,14 5,14 7,14), in columns and rows from the south-west
-corner. The draws stopped short of 20 for want of time, since each took about 30 minutes.
+Release 2.1's layout equals release 2.0's, so release 2.0's DRC draws hold for it. With the
+draws of ``--seed`` 10 to 20, all passed with no judged marker, it has had 20 distinct draws,
+which covered 239 of the 320 windows. Never drawn: 48 windows half or more over an SRAM, 6
+partly over one, 16 standard-cell windows on the die's edge (2,0 6,0 10,0 18,0 19,0 19,1 19,2
+19,3 19,4 19,5 0,13 0,15 1,15 2,15 6,15 7,15) and 11 inside it (10,1 18,1 10,2 18,2 18,3 18,4
+5,11 6,11 1,14 5,14 7,14), in columns and rows from the south-west corner.
 
 Erratum to releases 2.0 and 3.0
 -------------------------------
@@ -197,12 +198,16 @@ die. The nominal supply is 0.70 V.
      - 0.30% (2.1 mV)
      - 1.42% (10.0 mV)
      - 0.58% (4.0 mV)
+   * - 3.1, 1 GHz
+     - 1.60% (11.2 mV)
+     - 0.40% (2.8 mV)
+     - 1.42% (10.0 mV)
+     - 0.58% (4.0 mV)
 
 A die that runs a copy of release 2.1 at 1 GHz must therefore deliver ``VSS`` to its straps
 within 1.2 mV and ``VDD`` within 2.2 mV, averaged as the sign-off's static analysis does. A
-die that runs it only at 850 MHz has 4.0 mV and 3.1 mV. The candidate layout of release 3.1
-drops 1.60% on ``VDD`` (11.2 mV) and 1.42% on ``VSS`` (10.0 mV), which would leave the die
-0.40% (2.8 mV) and 0.58% (4.0 mV). Its budget is set when it is released.
+die that runs it only at 850 MHz has 4.0 mV and 3.1 mV. A die that runs a copy of release 3.1
+must deliver ``VDD`` within 2.8 mV and ``VSS`` within 4.0 mV.
 
 Release 3.0
 -----------

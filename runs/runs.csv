@@ -55,3 +55,9 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 21,2026-12-25,fd2a584,final,72643,,63.3,54.7,0.0,9.3,,0,compact layout with 533 spare cells from a clean checkout of 02e75c8: layout checks and the spare check with its test passed; make compact-eco-test passed; signoff --only with --record: ir FAILED 2.04% VDD at a BUFx16f tree buffer 7 um of rail from the chain store channel's strap; VSS 1.62%; insertion 265.4 ps; SLVT 9.1%; power 64.0 mW
 21f,2026-12-25,fd2a584,final,72741,,63.3,40.5,0.0,12.3,,,compact layout with spares and every tree buffer within 3 um of a VDD strap (f59db36) in a working folder: signoff --only ir slack clocks electrical placement routing all passed; IR 1.60% VDD 1.42% VSS; insertion 266.6 ps; SLVT 9.8%; spare check passed; not fully signed off
 21s,2026-12-25,fd2a584,final,72643,,63.3,54.7,0.0,9.3,,0,SIGNOFF FAIL of mcd_compact: make signoff-compact (--record) on the layout of run 21 in its checkout moved to 7d4e4b1 (layout inputs unchanged); 27 passed; ir failed 2.04% VDD; gatesim passed with the wrap test; DRC draw passed; coverage 99.8% and 99.1%; mutants 29 of 30 and 18 of 20
+22a,2026-12-25,281e37d,final,72579,,63.3,,,,,,release 3.0's compact layout rebuilt from a clean checkout of a9b25d1 for the analysis of the setup slack; flow extraction WNS 64.8 ps against 38.2 (run 21) and 23.5 (run 21f); no sign-off
+22,2026-12-25,fd2a584,final,72741,,63.3,40.5,0.0,12.3,,0,SIGNOFF PASS of mcd_compact: make signoff-compact (--record) from a clean checkout of 1e2bdaa; DEF equal to run 21f's; 28 passed; IR 1.60% VDD 1.42% VSS; insertion 266.6 ps; SLVT 9.8%; power 64.0 mW; coverage 99.8% and 99.1%; mutants 29 of 30 and 18 of 20
+22r,2026-12-25,fd2a584,release,72741,,63.3,40.5,0.0,12.3,,0,release 3.1: make release-compact from a clean checkout of 45bb6aa with an empty build folder; DEF equal to run 22's; SIGNOFF PASS with the release bars for mcd_compact (29 checks; record 17 of 17); pool 62.2 um2 0.58%; folder mcd-3.1-45bb6aa72bf2 with 17 files and checksums
+22e,2026-12-25,fd2a584,mutant proof,,,,,,,,,equivalence tool's proof of mutant 106 at the top (make mutant-proofs MUTANT_TOP=mcd MUTANT_PROOFS=chain_store_106): no answer after 762 s; read_pending has no partner in the mutant
+20d2,2026-12-25,fd2a584,drc draws,72862,,,,,,,0,DRC draws --seed 15 to 20 on release 2.1's layout all passed; 20 distinct draws with release 2.0's; 239 of 320 windows; 11 standard-cell windows inside the die and 16 on its edge never drawn
+22d,2026-12-25,fd2a584,drc draws,72741,,,,,,,0,DRC draws on release 3.1's layout: the sign-off's own and --seed 2 to 13 21 to 26 and 31 to 34 all passed; 23 distinct draws; 239 of 288 windows; 2 standard-cell windows inside the die and 3 on its edge never drawn

@@ -7,12 +7,11 @@ table, and sends every closed trapezoid to the rasterizer as one 256-bit beat. I
 flat hard block on ASAP7 with a core clock of 1 GHz or 850 MHz, an AHB-Lite register bank on
 a 425 MHz fabric clock, and eight `fakeram_256x64` macros.
 
-Release 2.1 is the full-size layout, signed off at 1 GHz and at 850 MHz, with the exact port
-budgets in its hand-off constraints. Release 3.1, the compact derivative at 1 GHz with a pool
-of spare cells, is not released yet: its first layout dropped 2.04% on `VDD`, and the layout
-that the head builds passed the drop and timing checks of the sign-off but has had no full
-sign-off. The integration notes give each release, the erratum to releases 2.0 and 3.0, and
-the die's share of the drop.
+Release 3.1 is the compact derivative at 1 GHz, with a pool of 533 spare cells in its base
+layers for later fixes in metal alone. Release 2.1 is the full-size layout, signed off at 1 GHz
+and at 850 MHz. Both carry the exact port budgets in their hand-off constraints. The
+integration notes give each release, the erratum to releases 2.0 and 3.0, and the die's share
+of the drop.
 
 ![Layout of the compact derivative with spare cells: standard cells coloured by unit, the spare groups marked, the eight SRAMs along the south edge](runs/layout_compact.png)
 
@@ -27,20 +26,18 @@ Each release is rebuilt from a clean checkout of its own commit with its own com
 | 2.0 | 97211f1 | `make signoff`, `make release` | SIGNOFF PASS at 1 GHz and 850 MHz, with the release bars | 17, 17r | run 17r, SIGNOFF PASS at both grades |
 | 3.0 | a9b25d1 | `make signoff-compact`, `make release-compact` | SIGNOFF PASS at 1 GHz, with the release bars | 19, 19r | run 19r, SIGNOFF PASS, the same DEF as run 19 |
 | 2.1 | fe0c159 | `make release` | SIGNOFF PASS at 1 GHz and 850 MHz, with the release bars | 20r | run 20r, the same DEF as release 2.0 |
+| 3.1 | 45bb6aa | `make signoff-compact`, `make release-compact` | SIGNOFF PASS at 1 GHz, with the release bars | 22, 22r | run 22r, SIGNOFF PASS, the same DEF as run 22 |
 
 Releases 2.1 and 3.1 replace releases 2.0 and 3.0, whose constraints understate the scan
 ports' budgets (integration notes, section Erratum to releases 2.0 and 3.0).
 
 ## Targets and results
 
-Release 2.1's figures come from its release run 20r and are release 2.0's, since the layout is
-the same. The compact figures come from run 21f, the layout that the head (f59db36) builds,
-checked by the sign-off's `ir`, `slack`, `clocks`, `electrical`, `placement` and `routing`
-only. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold also at the fast corner, on parasitics
-extracted by the sign-off command.
+Release 3.1's figures come from its release run 22r and release 2.1's from its release run
+20r (release 2.0's layout). Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and
+hold also at the fast corner, on parasitics extracted by the sign-off command.
 
-| Target | Specification | 3.1 layout, 1 GHz | 2.1 at 1 GHz | 2.1 at 850 MHz |
+| Target | Specification | 3.1 at 1 GHz | 2.1 at 1 GHz | 2.1 at 850 MHz |
 | --- | --- | --- | --- | --- |
 | Core clock setup | slack of 0 or more | +40.5 ps | +71.1 ps | +247.6 ps |
 | Hold, every mode and corner | slack of 0 or more | +12.3 ps | +8.6 ps | +8.6 ps |
@@ -49,35 +46,40 @@ extracted by the sign-off command.
 | SLVT cells | 32% or less | 9.8% | 9.6% | the same layout |
 | Starting utilization | 63.0% to 64.0% for the compact outline, 54% for 2.x | 63.3% (67.8% final) | 53.5% | the same layout |
 | Outline | 3.x: at most 25,825 um2; 2.x: the RTL freeze's die | 170.64 x 151.20 um, 25,800.8 um2 | 190.08 x 159.84 um, 30,382.4 um2 | the same layout |
-| Static IR drop (estimate) | 2% per rail | 1.60% `VDD`, 1.42% `VSS` (2.04% `VDD` on run 21) | 1.68% `VDD`, 1.82% `VSS` | 1.43% `VDD`, 1.55% `VSS` |
-| Spare cells | twice ECO 1 by class, about 1% of cell area, a group within 20 um | 533 in 41 groups, 0.56%, farthest cell 17.0 um | none | none |
+| Static IR drop (estimate) | 2% per rail | 1.60% `VDD`, 1.42% `VSS` | 1.68% `VDD`, 1.82% `VSS` | 1.43% `VDD`, 1.55% `VSS` |
+| Spare cells | twice ECO 1 by class, about 1% of cell area, a group within 20 um | 533 in 41 groups, 62.2 um2 (0.58%), farthest cell 17.0 um | none | none |
 | Closing event to trapezoid | 6 cycles at most | 5 | 5 | 5 |
 | Throughput on the reference workload | 4.0 cycles per vertex at most | 3.438 | 3.438 | 3.438 |
-| Router violations, DRC, LVS | none | 0; DRC and LVS passed on run 21s (27 of 28 checks, ir failed), not run on 21f | 0, 0 judged markers, pass | the same layout |
-| Power on the workload (TT, estimate) | | 64.0 mW (run 21) | 64.2 mW | 54.8 mW |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.1%; 29 of 30 and 18 of 20 (run 21s) | the same (run 20r) | the same |
+| Router violations, DRC, LVS | none | 0, 0 judged markers in 23 draws, pass | 0, 0 judged markers in 20 draws, pass | the same layout |
+| Power on the workload (TT, estimate) | | 64.0 mW | 64.2 mW | 54.8 mW |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.1%; 29 of 30 and 18 of 20 | the same (run 20r) | the same |
 
 ## Open
 
-- Release 3.1 is not released. The first layout with spares dropped 2.04% on `VDD` at a 16x
-  clock buffer 7 um of rail from the chain store channel's one strap (runs 21 and 21s, whose
-  other checks passed). The tree script now brings every tree buffer of the compact layout
-  within 3 um of a strap, which gave 1.60% (run 21f), but that layout has had no full
-  sign-off, and `make signoff-compact` then `make release-compact` are the next work.
+- The compact layout lost 38 ps of setup slack against release 3.0: 24 ps in the clock
+  tree's clustering of the comparator over the placement with spares, and 14 ps in one
+  repair choice at global route (run record Release 3.1). It meets the target by 40 ps and
+  was kept.
 - `make signoff` was not run for release 2.1. Its release run 20r is a full sign-off of both
   grades with the release bars, on a layout equal to release 2.0's, whose recorded figures
   it matched.
 - The three surviving mutants (the merge sorter's two run bounds and the chain store's
   `read_pending` stuck at 1) are proved unobservable at the ports by `make
-  mutant-invariant-proofs`, which runs outside CI. The sign-off still counts them as
-  survivors.
-- DRC has not been drawn on every standard-cell window (integration notes, sections Release
-  2.1 and Release 3.1).
-- A used spare and a metal-only fix have not been exercised: no fix lists a used spare, so
-  the spare check and the equivalence proofs treat every spare as unused.
+  mutant-invariant-proofs`, which runs outside CI. The equivalence tool gave no answer on
+  any of the three. The sign-off still counts them as survivors.
+- DRC has not been drawn on every standard-cell window: after 23 draws on release 3.1, two
+  windows inside the die and three on its edge, and after 20 draws on release 2.1, eleven
+  inside and sixteen on the edge (integration notes, sections Release 3.1 and Release 2.1).
+- ECO 2 (release 3.2, a notice for a rejected vertex limit, in metal on release 3.1) is under
+  way in `eco/eco2/`: the patches of the RTL, model, specification and testbench, the
+  function checks of the patched copy, and the derivation of the gate change onto 12 spares.
+  Its layout, sign-off and release have not run.
+- No metal-only fix has been laid out with spares yet. The spare check and the equivalence script read the
+  list of used spares (`flow/spares_used.txt`, empty), and their tests pass a listed used
+  spare and fail an unlisted loaded one.
 - `make check` from a clean clone of 88e1b2c with an empty HOME took 1,071 s on an otherwise
-  idle machine, with all 17 targets passing (the compact sequence, now with the spare check,
-  1,036 s).
+  idle machine, with all 17 targets passing. The spare tests added since then took about 15 s
+  more in a clean clone of 45bb6aa, not timed on an idle machine.
 - SRAM timing, power and IR drop rest on the single typical view and the assumed SRAM power,
   and are estimates.
 
@@ -96,13 +98,16 @@ extracted by the sign-off command.
 | `make abstract-check` | Compares the built abstract with release 1.0's table (`flow/abstract.tsv`) and fails on a difference of any pin, the supply pins or the outline, while obstructions alone only get a note. `make abstract-check-test` shows it failing on damaged copies, and `make abstract-table` writes the table from a released abstract (`ABSTRACT_TABLE_LEF`). `make signoff` and `make release` run the check and its test. |
 | `make extraction-compare` | After a sign-off: each clock's worst setup and hold slack at SS, TT and FF on the flow's and on sign-off's parasitics, with the 1 GHz run and constraints (`SIGNOFF_GRADE=850` for the other grade). |
 | `make mutant-invariant-proofs` | Proofs that the three surviving mutants change nothing at the ports (k-induction and a miter, with the open tools; `make mutant-invariant-proofs-test` shows each failing on a false claim). |
-| `make compact-spare-check` | Counts the spare cells of the compact layout by class and holds their ties, loads, chains, reach and area (`make compact-spare-check-test` shows it failing on each planted fault). |
-| `make mutant-proofs` | Equivalence proofs of the merge sorter's surviving mutants with the equivalence tool (undecided; `make mutant-proofs-test` shows the driver failing on an observable mutant). |
+| `make compact-spare-check` | Counts the spare cells of the compact layout by class and holds the unlisted spares' ties, loads, chains, reach and the pool's area (`make compact-spare-check-test` shows it failing on each planted fault, and `make compact-spare-used-test` passing a listed used spare and failing it unlisted). |
+| `make compact-spare-equivalence-test` | Prepares the equivalence proof of a netlist with three spares in use and shows the script stopping on them unlisted and keeping them listed; `make compact-spare-proof-test` runs the full proof (about three minutes). |
+| `make mutant-proofs` | Equivalence proofs of the merge sorter's surviving mutants with the equivalence tool (undecided; `MUTANT_TOP=mcd MUTANT_PROOFS=chain_store_106` for mutant 106 at the top, also undecided; `make mutant-proofs-test` shows the driver failing on an observable mutant). |
 | `make signoff-compact` | The compact derivative: its layout from the shared synthesis in `build/flow-compact`, its views and own checks (`make layout-checks-compact`), the full sign-off with `signoff/mcd_compact.toml` and `--record` (`build/signoff-compact`), its worst setup groups and each clock's slack. |
 | `make release-compact` | The same with the release bars, then the views, the report and their checksums under `build/release/mcd-3.1-<commit>/`, after `make signoff-compact` has recorded the figures of the same layout. |
 | `make compact-TARGET` | Any flow target on the compact layout, for example `make compact-global-route` or `make compact-drc-draws`. |
 | `make pin-table-compact` | Writes the compact pin table and its spans from release 1.0's table (`make pin-table-compact-test` shows it refusing a clock pin outside its window). |
 | `make compact-abstract-check-compact` | Holds the compact abstract to release 1.0's signal pins, the spans and the compact grid (`make compact-abstract-check-compact-test` shows it failing on damaged copies). |
+| `make eco2-source`, `make eco2-function` | ECO 2: the patched copy of the sources in `build/eco2/src` with every trace case unchanged, and the testbench's runs on it at 1 GHz (`signoff/mcd_compact_eco2.toml`, a draft without its `[frozen]` table). |
+| `make eco2-synth`, `make eco2-change` | ECO 2: the flat synthesis of the patched RTL, and the gate change by fan-in cones on release 3.1's final netlist, mapped onto unused spares (`eco/eco2/gates.txt`, `eco/eco2/spares_used.txt`) and proved equal to the synthesis's next states. |
 | `make drc-draws` | After `make signoff`: ten more draws of the sign-off's DRC windows on the final layout (`--seed` 2 to 11) with the 1 GHz configuration, and the windows that these draws and the 1 GHz run covered (`make drc-windows`). |
 
 The project needs the machine's `signoff` command, which is the sign-off of this block and
