@@ -77,9 +77,8 @@ hold also at the fast corner, on parasitics extracted by the sign-off command.
 - No metal-only fix has been laid out with spares yet. The spare check and the equivalence script read the
   list of used spares (`flow/spares_used.txt`, empty), and their tests pass a listed used
   spare and fail an unlisted loaded one.
-- `make check` from a clean clone of 88e1b2c with an empty HOME took 1,071 s on an otherwise
-  idle machine, with all 17 targets passing. The spare tests added since then took about 15 s
-  more in a clean clone of 45bb6aa, not timed on an idle machine.
+- `make check` from a clean clone of 391a26a with an empty HOME took 790 s on an otherwise
+  idle machine, with all 17 targets passing (the compact sequence, with the spare tests, 748 s).
 - SRAM timing, power and IR drop rest on the single typical view and the assumed SRAM power,
   and are estimates.
 
