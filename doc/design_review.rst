@@ -456,8 +456,9 @@ testbench locked.
      - At 1 GHz every power term grows by 1000/850, so 54.5 mW becomes about 64 mW and the
        drop about 1.82% of the 2% limit.
      - moderate
-     - None. The requirements give 2% for each rail to this flat block, the die's share
-       stays an open item, and the grade's limits scale the assumed SRAM power to 3.53 mW.
+     - None in the block. The grade's limits scale the assumed SRAM power to 3.53 mW. The
+       integration notes give the die the rest of the 2% on each rail, for each release and
+       grade (Drop budget of the die).
      - The sign-off ``ir`` check on the grade's layout: 1.82% at 64.2 mW (run 16, an
        estimate).
    * - G5

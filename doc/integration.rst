@@ -6,7 +6,7 @@ render channel. This page gives what you need to place, connect, time and test a
 die level. The ports and registers are described in the interface description (Interface of
 mcd). Release 2.1 replaces release 2.0 with exact port budgets in its constraints (see
 Release 2.1 and Erratum to releases 2.0 and 3.0), and release 3.1, the compact derivative with
-spare cells, is built but not yet released (see Release 3.1). Release 3.0 is the compact
+spare cells, is released (release run 22r, see Release 3.1). Release 3.0 is the compact
 derivative of the 1 GHz grade on a die of 85% of release 2.0's area (see Release 3.0). Release 2.0 is the 1 GHz speed grade, with release 1.1's
 function on a new layout that is signed off at 1 GHz and at 850 MHz (see Release 2.0). Release 1.1 is release 1.0 with
 ECO 1, which adds an idle notice to the register bank (see Release 1.1). Unless a figure names
@@ -771,7 +771,8 @@ Resets
 
 ``rst_core_n`` may be asserted and released at any time. Both edges are synchronized inside
 the block, so ``vtx_ready`` and ``trap_valid`` fall and rise only on ``clk_core`` edges. Hold
-it low for at least 16 ``clk_core`` cycles. ``ahb_hresetn`` must be released synchronously to
+it low for at least the larger of 16 ``clk_core`` cycles and 8 ``clk_fabric`` cycles, which is
+18.8 ns (16 core cycles at 850 MHz, 19 at 1 GHz). ``ahb_hresetn`` must be released synchronously to
 ``clk_fabric``, as AHB-Lite requires, and held low for at least 6 ``clk_fabric`` cycles. Both
 clocks must run during either reset. A reset of one domain leaves the other running, and the
 AHB-Lite slave answers during a core reset.
@@ -799,7 +800,8 @@ Hand-off checklist
      - The die level provides
    * - ``mcd.gds``, with the SRAMs as abstracts to be merged
      - Supply straps over the block's M9 ``VDD`` and ``VSS`` pins, and a grid whose drop
-       above them stays within the share of the 2% that the block leaves (0.45% at most)
+       above them stays within the die's share of the 2% for the release and grade (table of
+       section Drop budget of the die)
    * - ``mcd.lef``
      - The fakeram_256x64 layout for the eight SRAM abstracts
    * - ``mcd_slow.lib``, ``mcd_typical.lib``, ``mcd_fast.lib``
@@ -814,7 +816,8 @@ Hand-off checklist
      - Scan and test control: ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and
        ``scan_out[7:0]`` from the tester, shifted at 100 MHz
    * - ``mcd_clock_balance.txt``
-     - Reset sequence: ``rst_core_n`` low for at least 16 ``clk_core`` cycles, and
+     - Reset sequence: ``rst_core_n`` low for at least the larger of 16 ``clk_core`` and
+       8 ``clk_fabric`` cycles (18.8 ns, which is 16 core cycles at 850 MHz and 19 at 1 GHz), and
        ``ahb_hresetn`` low for at least 6 ``clk_fabric`` cycles and released synchronously,
        with both clocks running
    * - ``signoff_report.json``, the sign-off report of the release

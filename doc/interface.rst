@@ -261,7 +261,9 @@ once their new values have crossed (see the specification, section Resets).
      - RW
      - 0x01000200
      - ``[10:0] VLIMIT`` vertex limit of a batch, ``[31:16] TIMEOUT`` idle timeout in core
-       cycles, 0 turns it off. A write whose ``VLIMIT`` lies outside 3 to 1024 leaves
+       cycles, 0 turns it off. After the last beat of a polygon that ingest has admitted, a
+       gap of ``TIMEOUT + 4`` cycles or more with ``vtx_valid`` low closes the batch, and a
+       shorter gap does not. A write whose ``VLIMIT`` lies outside 3 to 1024 leaves
        ``VLIMIT`` unchanged and still writes ``TIMEOUT``. Bits 15:11 read as zero.
    * - 0x008
      - ``CMD``
@@ -334,7 +336,8 @@ once their new values have crossed (see the specification, section Resets).
 
 Counters are 32 bits and wrap. They count in the core domain and are copied to shadow
 registers on the fabric side, which the bus reads. A shadow lags its counter by at most
-16 fabric cycles.
+16 fabric cycles, except in the first 16 fabric cycles after ``ahb_hresetn`` rises, when it
+can read zero or a copy that the core loaded before the reset.
 
 Idle notice
 -----------
@@ -504,6 +507,11 @@ between two core edges is compared as a time. Core cycles are given where they a
      - 47.06 ns
      - 47.06 ns
    * - A read shows ``PENDING`` clear, after the later reset ends
+     - within ``32 Tf``
+     - 75.29 ns
+     - 75.29 ns
+   * - A read shows ``PENDING`` clear, after the last write of ``CTRL`` or ``CMD`` with no
+       reset in between
      - within ``32 Tf``
      - 75.29 ns
      - 75.29 ns

@@ -172,7 +172,7 @@ order is the sweep's, which the reference model fixes.
 Sort
 ~~~~
 
-The merge sorter is a tree of ``MERGE_WAYS`` leaves (default 8) of two-input merge nodes,
+The merge sorter is a tree of ``MERGE_WAYS`` leaves (default 4) of two-input merge nodes,
 one head a cycle at the root. A batch of ``H`` heads takes ``ceil(log_W(H))`` passes
 (``W`` is ``MERGE_WAYS``), and none for ``H`` of 0 or 1. Each pass merges groups of ``W``
 sorted runs. The first pass starts from runs of one head. All passes but the last write

@@ -252,8 +252,9 @@ The idle notice (``STATUS.DONE``) is made in the core and carried in the counter
 that it never reaches the fabric side ahead of the counts and error flags of the work that it
 reports. In the figures below, ``E`` is the rising edge of ``clk_core`` at which the last
 trapezoid or abort beat of the work moves, and times are counted from it. A read is placed
-at the fabric edge at which its address phase ends, and it shows the register values of the
-cycle before that edge.
+at the fabric edge at which its address phase ends. It shows ``CTRL``, ``IRQ_EN`` and the
+sticky bits of ``STATUS`` as they stand just after that edge, and the counters, ``BUSY`` and
+``CORE_RESET`` as they stood before it.
 
 Busy flag
 """""""""

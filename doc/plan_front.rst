@@ -129,7 +129,8 @@ count on. Its vertices go to ``base + i`` modulo 1,024.
 Batches, halves and sides
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Admission happens in stage 2 on the first beat of a polygon whose count is in range. It
+Admission happens in stage 2 on the first beat of a polygon whose count is in range and
+whose first beat does not carry ``last``. It
 follows the rules of section Batches and waits in stage 2 while any of these holds:
 
 * a batch close is pending,
