@@ -6,7 +6,8 @@ worked concrete cases through the plan and reported the faults that it could sho
 fault below was fixed in the plan or in the specification, and each one has a test or a run
 that covers it, or is marked open. A third review read the signed-off block and its records.
 Reviews of the idle notice, of its specification, of the plan for a 1 GHz grade and of the
-plan for the compact derivative follow. Bench runs are named as in the design description
+plan for the compact derivative follow, with those of the spare pool and of the flush
+placement. Bench runs are named as in the design description
 (``+test=NAME``).
 
 First review
@@ -850,3 +851,74 @@ given the requirements and the section.
      - Compact outline gives the margins with the pool, 5.3 points after placement repair
        and 2.4 at the end.
      - The specification (no test).
+
+Review of the flush placement
+-----------------------------
+
+The placement of ``FLUSH`` behind the last polygon taken at the port (Pinfish-MCD
+specification, section Batches, halves and sides) and ``PENDING`` during a core reset were
+reviewed by reading, by one reviewer who had no part in them and was given the requirements,
+the specification and the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Polygon A closes its batch with ``batch_end``, and polygon P, taken right behind it,
+       waits for a side. ``FLUSH`` applies in that wait. The ``CMD`` text said that a flush
+       with no polygon taken since the last close does nothing, while the specification
+       closes the next batch after P.
+     - serious
+     - ``CMD`` says that nothing closes only when every polygon taken by then is in a closed
+       batch or rejected.
+     - ``+test=batches`` (flush A).
+   * - K2
+     - ``FLUSH`` applies while a close is pending. The specification did not say that the
+       close clears the flush flag, so the next polygon could get a batch of its own.
+     - moderate
+     - Every close clears the flag, and a flush that acts while a close is pending joins it.
+     - ``+test=batches`` (flush quiet: ``FLUSH`` during and right after a polygon with
+       ``batch_end``).
+   * - K3
+     - The flag turns P's admission into a close of the open batch, and a second ``FLUSH``
+       has marked P. Whether that refused admission uses up P's mark was unstated.
+     - moderate
+     - A mark acts only when its polygon is admitted into a batch, after any close that it
+       waits for, or rejected.
+     - The specification. Two commands with marks on different polygons are not tested at
+       the ports.
+   * - K4
+     - The cycle in which the core applies a command was named in two ways, and the
+       interface gave software no rule for a ``FLUSH`` write that meets first beats.
+     - moderate
+     - The core applies ``FLUSH`` in the cycle of ``cmd_flush``. Requests that meet gives
+       the outcome before the write's data phase and after a read with ``PENDING`` clear,
+       and leaves the outcome in between free.
+     - ``+test=batches`` (flush A and B apply the command between those two points).
+   * - K5
+     - A polygon admitted and then rejected for a frame error leaves its batch open with no
+       accepted polygon. A ``FLUSH`` drops that batch and ``BUSY`` clears, which "does
+       nothing" did not say.
+     - minor
+     - ``CMD`` says that such a batch is dropped without a batch number.
+     - ``+test=idle`` (``FLUSH`` after a lone rejected polygon ends the work) and
+       ``+test=batches`` (no batch number after rejected polygons).
+   * - K6
+     - The internal interface table and the batch rules still gave the old flush rule or
+       left out a first beat in the command's own cycle.
+     - minor
+     - Both follow the section Batches, halves and sides.
+     - The specification (no test).
+   * - K7
+     - The interface said that ``PENDING`` is set during a core reset, while the
+       specification promised it only in reads that show ``CORE_RESET``.
+     - minor
+     - ``STATUS`` gives both. ``PENDING`` takes the same synchronized reset that
+       ``CORE_RESET`` shows, so no read can separate them.
+     - ``+test=registers`` (reads in every fabric cycle through six core resets).

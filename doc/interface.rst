@@ -269,7 +269,11 @@ once their new values have crossed (see the specification, section Resets).
      - ``CMD``
      - WO
      - 0
-     - ``[0] FLUSH`` closes the open batch after the polygon in progress. ``[1] CLEAR``
+     - ``[0] FLUSH`` closes the batch after the last polygon whose first beat the port took
+       before the core applied the command, or in the same core cycle. When every polygon
+       taken by then is in a closed batch or rejected, no batch with an accepted polygon
+       closes, and an open batch that holds only rejected polygons is dropped without a
+       batch number. ``[1] CLEAR``
        sets every counter to zero. Reads give zero.
    * - 0x00C
      - ``STATUS``
@@ -285,7 +289,7 @@ once their new values have crossed (see the specification, section Resets).
        change of the core reset. After a core reset it clears before ``PENDING`` does.
        ``[10] PENDING`` (RO) a control word or command is still crossing to the core. It is
        set from the cycle after a write of ``CTRL`` or ``CMD``, after ``ahb_hresetn`` and
-       during a core reset. Once it reads 0, the core holds the value of ``CTRL`` and has
+       during a core reset, and in every read that shows ``CORE_RESET``. Once it reads 0, the core holds the value of ``CTRL`` and has
        applied every command written before.
    * - 0x010
      - ``IRQ_EN``
@@ -570,7 +574,13 @@ Requests that meet
      - The open batch keeps the values that it opened with. The next batch opens with the
        new values if they have crossed by then.
    * - ``FLUSH`` while no batch is open
-     - Nothing happens.
+     - Nothing happens, unless a polygon has been taken at the port and not yet admitted or
+       rejected. The batch that this polygon opens then closes after it.
+   * - A write of ``FLUSH`` and first beats at the vertex port
+     - A polygon whose first beat is taken before the data phase of the write is in the batch
+       that the command closes or in an earlier one. A polygon whose first beat is taken after
+       a read that shows ``PENDING`` clear is in a later batch. For a first beat in between,
+       either can happen.
    * - ``FLUSH`` and ``batch_end`` on the same polygon
      - The batch closes once, after that polygon.
    * - A write of ``CMD`` while the core is in reset

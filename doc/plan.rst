@@ -108,9 +108,11 @@ written. The rules, in order:
    the polygon opens the next one.
 3. A polygon that opens a batch and brings more than ``VLIMIT`` vertices or could bring
    more than 512 heads is alone in it: the batch closes after the polygon.
-4. A beat with ``last`` and ``batch_end`` closes the batch after its polygon. So does
-   ``FLUSH``, and so does the idle timeout: ``TIMEOUT`` core cycles in a row with a batch
-   open, no polygon in progress, and no beat offered.
+4. A beat with ``last`` and ``batch_end`` closes the batch after its polygon. ``FLUSH``
+   closes it after the last polygon whose first beat the port took by the cycle in which the
+   core applies the command. The
+   idle timeout closes it after ``TIMEOUT`` core cycles in a row with a batch open, no
+   polygon in progress, and no beat offered.
 
 The chain store has two halves of 512 vertices (addresses 0 to 511 and 512 to 1,023). A
 batch starts at the first address of a free half. A batch that grows past 512 vertices
@@ -247,7 +249,8 @@ store's read address, which the sweep drives from its E1 state into the macros.
      - Control word as last received by the core. Ingest samples it when a batch opens.
    * - ``cmd_flush``
      - crossing, ingest
-     - One-cycle pulse: close the open batch after the polygon in progress.
+     - One-cycle pulse: close the batch after the last polygon whose first beat the port has
+       taken (section Batches, halves and sides).
    * - ``event_polygon``, ``event_vertices[10:0]``, ``event_batch``, ``event_count_error``, ``event_frame_error``, ``event_heads_error``
      - ingest, crossing
      - One-cycle pulses for the counters. ``event_vertices`` is added with ``event_polygon``.

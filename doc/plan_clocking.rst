@@ -87,7 +87,8 @@ either reset.
        applied.
    * - ``STATUS``
      - ``CORE_RESET`` is set from within ``3 Tf`` after ``core_reset`` rises until within
-       ``3 Tf`` after it falls. ``PENDING`` stays set until the word has been sent again.
+       ``3 Tf`` after it falls. ``PENDING`` is set in every cycle that shows ``CORE_RESET``
+       and stays set until the word has been sent again.
      - Errors of the first counter copy after the reset do not set the sticky bits.
 
 The core has the word that ``CTRL`` holds within 20 fabric cycles after the later of the two

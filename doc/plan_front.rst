@@ -150,10 +150,19 @@ is set, no write register holds a write, and stage 2 is not in an extra cycle. A
 holds no accepted polygon (because every polygon in it was rejected) is dropped at the
 close. It gets no batch number, counts nothing, and frees its half and side at once.
 
-``cmd_flush`` sets a flush flag while a batch is open. The flag makes the next admission a
-close, or closes the batch as soon as ingest is idle between polygons. Idle means that a
-batch is open, no close is pending, the input buffer and both stages are empty, no polygon
-is part way in at the port, and ``vtx_valid`` was low in the previous cycle. The timeout
+The core applies ``FLUSH`` in the cycle in which ``cmd_flush`` is high. The flush belongs
+after the last polygon whose first beat the port has taken by then, counting a first beat
+taken in that cycle. A polygon waits from that beat until stage 2 admits it into a batch,
+after any close that it waits for, or rejects it. The input buffer and both stages hold at
+most four beats, so at most four polygons wait, and ingest keeps one flush mark for each of
+them. When no polygon waits, the flush acts at once. Otherwise it marks the youngest waiting
+polygon and acts when that polygon is admitted or rejected. A flush that acts while a batch
+is open, or in the cycle in which the admitted polygon opens one, sets a flush flag. With no
+batch open it does nothing. The flag makes the next admission a close, or closes the batch
+as soon as ingest is idle between polygons. Every close clears the flag, so a flush that
+acts while a close is pending joins that close. Idle means that a batch is open, no close is pending, the input
+buffer and both stages are empty, no polygon is part way in at the port, and ``vtx_valid``
+was low in the previous cycle. The timeout
 counts idle cycles, restarts at any other cycle, and sets the close request when it reaches
 ``TIMEOUT``.
 

@@ -146,6 +146,10 @@ class Ingest:
         self.settle = 0
         self.idle_cycles = 0
 
+        # One entry for each polygon taken at the port and not yet admitted or rejected, set
+        # where a flush follows it
+        self.flush_after = []
+
         # Halves
         self.next_half = 0
         self.half_owned = 0
@@ -426,9 +430,24 @@ class Ingest:
         writes = []
         heads = []
         s2_leaves = False
+        first_decided = False
         if self.s2 is not None:
+            first_decided = was_phase == 0 and self.s2["index"] == 0
             s2_leaves = self.stage2(side_free, writes, heads)
+            first_decided = first_decided and s2_leaves
             self.poly_pairs += len(heads)
+
+        # Place a flush behind the last polygon taken at the port
+        flush_now = False
+        if first_decided:
+            flush_now = self.flush_after.pop(0)
+        if accept and not self.input_mid:
+            self.flush_after.append(False)
+        if cmd_flush:
+            if self.flush_after:
+                self.flush_after[-1] = True
+            else:
+                flush_now = True
 
         # Flush and idle timeout
         if quiet and self.flush_pending:
@@ -439,7 +458,7 @@ class Ingest:
             self.idle_cycles += 1
         else:
             self.idle_cycles = 0
-        if cmd_flush and was_open:
+        if flush_now and self.batch_open:
             self.flush_pending = 1
 
         # Halves freed by the sweep
@@ -876,5 +895,63 @@ def _self_test(seed=7):
     print("front self-test: %d polygons, %d beats, %d cycles: pass" % (len(polygons), len(stream), cycle))
 
 
+# Flush placement: the batch sizes that close when FLUSH reaches ingest the given number of
+# cycles after the port takes the given beat, and whether a batch is left open
+def _run_flush(stream, flush_beat, flush_delay=1, gap_beat=None, gap=0, cycles=60000):
+    store = [0] * 1024
+    front = FrontModel(store, 0x00000200)
+    closes = []
+    beat = 0
+    flush_cycle = None
+    offer_from = 0
+    done_at = None
+    for cycle in range(cycles):
+        out = front.outputs()
+        if out["close_valid"]:
+            closes.append(out["close_heads"])
+        batch_done = done_at == cycle
+        if out["head_valid"] and out["head_batch_end"]:
+            done_at = cycle + 3
+        valid = beat < len(stream) and cycle >= offer_from
+        flush = int(cycle == flush_cycle)
+        if front.tick(valid, stream[beat] if valid else 0, 1, batch_done, cycle, flush):
+            if beat == flush_beat:
+                flush_cycle = cycle + flush_delay
+            beat += 1
+            if beat == gap_beat:
+                offer_from = cycle + 1 + gap
+        if batch_done:
+            done_at = None
+    return closes, front.ingest.batch_open
+
+
+def _flush_test():
+    comb = [(1000, 1000)]
+    for tooth in range(61):
+        y = 1000 + 4 * tooth
+        comb += [(1100, y), (1100, y + 2), (1010, y + 2), (1010, y + 4)]
+    comb.append((1000, comb[-1][1]))
+    rectangle = [(10, 10), (30, 10), (30, 20), (10, 20)]
+    first = _beats(comb, batch_end=1)
+    second = _beats(rectangle)
+    both = first + second
+
+    # Behind a polygon that waits for a side: its own batch closes
+    closes, still_open = _run_flush(both, len(both) - 1)
+    assert len(closes) == 2 and closes[1] == 2 and not still_open, \
+        "flush behind a waiting polygon: closes %s, open %d" % (closes, still_open)
+
+    # On the polygon that carries batch_end: one close
+    closes, still_open = _run_flush(first, len(first) - 1)
+    assert len(closes) == 1 and not still_open, "flush on a closing polygon: closes %s" % closes
+
+    # With nothing taken since the last close: no effect
+    closes, still_open = _run_flush(both, len(first) - 1, 3000, len(first), 6000)
+    assert len(closes) == 1 and still_open, "flush with nothing taken: closes %s" % closes
+    print("front flush test: a comb of %d vertices with %d heads and a rectangle: pass"
+          % (len(comb), closes[0]))
+
+
 if __name__ == "__main__":
     _self_test()
+    _flush_test()

@@ -196,7 +196,11 @@ module mcd_cdc (
     end
   end
 
-  assign status_pending = resend || flush_pending || clear_pending || send_state != SEND_IDLE;
+  // Show the resend from the first cycle of a core reset
+  // resend is loaded from the same synchronizer output one cycle later, so STATUS would show
+  // CORE_RESET for one read with PENDING still clear.
+  assign status_pending = core_reset_fabric || resend || flush_pending || clear_pending
+                          || send_state != SEND_IDLE;
 
   // Take counter copies from the core
   assign snapshot_capture = ahb_hresetn

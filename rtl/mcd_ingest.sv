@@ -171,6 +171,8 @@ module mcd_ingest (
   logic [7:0]  batch_number;
   logic        close_request;
   logic        flush_pending;
+  logic [2:0]  undecided;
+  logic [3:0]  flush_after;
   logic [1:0]  settle;
   logic [15:0] idle_cycles;
 
@@ -435,6 +437,28 @@ module mcd_ingest (
   assign batch_empty = batch_tag == 9'd0;
   assign close_last_half = 1'((batch_first + batch_vertices[9:0] - 10'd1) >> 9);
 
+  // Place a flush behind the last polygon taken at the port
+  // A polygon counts from its first beat at the port until stage 2 admits or rejects it. The
+  // input buffer and the two stages hold at most four beats, so at most four polygons wait,
+  // and bit k of flush_after marks a flush that follows the k-th oldest of them.
+  logic       first_taken;
+  logic       first_decided;
+  logic [2:0] undecided_next;
+  logic       flush_now;
+  logic [3:0] flush_after_next;
+
+  assign first_taken    = accept && !input_mid;
+  assign first_decided  = s2_valid && phase == 2'd0 && s2_index == 10'd0 && s2_leaves;
+  assign undecided_next = undecided - 3'(first_decided) + 3'(first_taken);
+  assign flush_now      = (first_decided && flush_after[0]) || (cmd_flush && undecided_next == 3'd0);
+
+  always_comb begin
+    flush_after_next = first_decided ? {1'b0, flush_after[3:1]} : flush_after;
+    if (cmd_flush && undecided_next != 3'd0) begin
+      flush_after_next[2'(undecided_next - 3'd1)] = 1'b1;
+    end
+  end
+
   assign s1_moves         = s1_valid && (s2_leaves || !s2_valid);
   assign pop              = buffer_count != 2'd0 && (!s1_valid || s1_moves);
   assign buffer_after_pop = buffer_count - 2'(pop);
@@ -603,6 +627,8 @@ module mcd_ingest (
       batch_number   <= 8'd0;
       close_request  <= 1'b0;
       flush_pending  <= 1'b0;
+      undecided      <= 3'd0;
+      flush_after    <= 4'd0;
       settle         <= 2'd0;
       idle_cycles    <= 16'd0;
       next_half      <= 1'b0;
@@ -662,7 +688,9 @@ module mcd_ingest (
       end else begin
         idle_cycles <= 16'd0;
       end
-      if (cmd_flush && batch_open) begin
+      undecided   <= undecided_next;
+      flush_after <= flush_after_next;
+      if (flush_now && (batch_open || open_batch)) begin
         flush_pending <= 1'b1;
       end
 

@@ -3026,6 +3026,7 @@ module mcd_tb;
       run_trace_case("batch_timeout");
       run_trace_case("batch_limit");
       run_trace_case("batch_heads");
+      run_flush();
       test_finished = 1;
     end
   end
@@ -3050,6 +3051,7 @@ module mcd_tb;
     wait (test_started);
     if (test_name == "registers") begin
       run_registers();
+      run_reset_pending();
       test_finished = 1;
     end
   end
@@ -3070,6 +3072,8 @@ module mcd_tb;
       test_finished = 1;
     end
   end
+
+  `include "mcd_tb_flush.svh"
 
   // Watchdog on simulated time
   initial begin

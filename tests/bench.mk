@@ -40,7 +40,7 @@ bench: $(BENCH_BINARY)
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-$(BENCH_BINARY): $(BENCH_SOURCES) design.json
+$(BENCH_BINARY): $(BENCH_SOURCES) $(wildcard tb/*.svh) design.json
 	$(BENCH_COMPILE) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_SOURCES)
 
 bench-build: $(BENCH_BINARY)
