@@ -36,7 +36,6 @@ cases:
 -include flow/grade.mk
 -include tests/scan.mk
 -include tests/proofs.mk
--include eco/eco2/eco2.mk
 
 # Checks of every landing, in six sequences side by side: the function checks at each grade,
 # the flow through placement with its checks, the early sign-off and the ECO stage, which start

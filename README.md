@@ -70,10 +70,12 @@ hold also at the fast corner, on parasitics extracted by the sign-off command.
 - DRC has not been drawn on every standard-cell window: after 23 draws on release 3.1, two
   windows inside the die and three on its edge, and after 20 draws on release 2.1, eleven
   inside and sixteen on the edge (integration notes, sections Release 3.1 and Release 2.1).
-- ECO 2 (release 3.2, a notice for a rejected vertex limit, in metal on release 3.1) is under
-  way in `eco/eco2/`: the patches of the RTL, model, specification and testbench, the
-  function checks of the patched copy, and the derivation of the gate change onto 12 spares.
-  Its layout, sign-off and release have not run.
+- ECO 2 (a notice for a rejected vertex limit, in metal on release 3.1) is deferred. Its
+  patches, derivation and draft configuration (`eco/eco2/`, `signoff/mcd_compact_eco2.toml`)
+  are outside the build and CI, and run at commit 3505eec with `make eco2-source`,
+  `eco2-function`, `eco2-synth` and `eco2-change`, where the build holds release 3.1's
+  layout. Its patches do not apply to the head's RTL and testbench. Its layout, sign-off and
+  release have not run.
 - No metal-only fix has been laid out with spares yet. The spare check and the equivalence script read the
   list of used spares (`flow/spares_used.txt`, empty), and their tests pass a listed used
   spare and fail an unlisted loaded one.
@@ -105,8 +107,6 @@ hold also at the fast corner, on parasitics extracted by the sign-off command.
 | `make compact-TARGET` | Any flow target on the compact layout, for example `make compact-global-route` or `make compact-drc-draws`. |
 | `make pin-table-compact` | Writes the compact pin table and its spans from release 1.0's table (`make pin-table-compact-test` shows it refusing a clock pin outside its window). |
 | `make compact-abstract-check-compact` | Holds the compact abstract to release 1.0's signal pins, the spans and the compact grid (`make compact-abstract-check-compact-test` shows it failing on damaged copies). |
-| `make eco2-source`, `make eco2-function` | ECO 2: the patched copy of the sources in `build/eco2/src` with every trace case unchanged, and the testbench's runs on it at 1 GHz (`signoff/mcd_compact_eco2.toml`, a draft without its `[frozen]` table). |
-| `make eco2-synth`, `make eco2-change` | ECO 2: the flat synthesis of the patched RTL, and the gate change by fan-in cones on release 3.1's final netlist, mapped onto unused spares (`eco/eco2/gates.txt`, `eco/eco2/spares_used.txt`) and proved equal to the synthesis's next states. |
 | `make drc-draws` | After `make signoff`: ten more draws of the sign-off's DRC windows on the final layout (`--seed` 2 to 11) with the 1 GHz configuration, and the windows that these draws and the 1 GHz run covered (`make drc-windows`). |
 
 The project needs the machine's `signoff` command, which is the sign-off of this block and
