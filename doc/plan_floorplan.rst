@@ -376,10 +376,10 @@ so each link inverts.
      - Flops
    * - 0 to 5
      - ``clk_core``
-     - 1,585 each
+     - 1,586 each
    * - 6
      - ``clk_core``
-     - 1,580
+     - 1,581
    * - 7
      - ``clk_fabric``
      - 381
@@ -799,10 +799,10 @@ within the specification's 350 ps (run 19; attempt A: 259.5 ps).
 Scan chains
 """""""""""
 
-The netlist and the scan settings are release 2.0's, so the scan flops are stitched into the
-same seven core chains and one fabric chain, only in the order of the new placement. The
-floorplan check counts the same lengths as release 2.0: 1,585 flops in each of chains 0 to 5,
-1,580 in chain 6 and 381 in chain 7, 11,471 in all, each chain on one clock.
+The scan settings are release 2.0's, so the scan flops are stitched into seven core chains
+and one fabric chain, only in the order of the new placement. The floorplan check counts
+1,586 flops in each of chains 0 to 5, 1,581 in chain 6 and 381 in chain 7, 11,478 in all,
+each chain on one clock.
 
 Checks of the derivative
 """"""""""""""""""""""""
