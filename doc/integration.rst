@@ -13,6 +13,8 @@ ECO 1, which adds an idle notice to the register bank (see Release 1.1). Unless 
 release 1.1, 2.0 or 3.0, it comes from release 1.0, the sign-off of the frozen RTL with the setup
 margin and the ECO stage (run 10 in ``runs/``, cut as release run 10r). Figures that rest on
 the SRAM's typical-only timing view or on the assumed SRAM power are marked as estimates.
+Every release has the two faults of Erratum to releases 1.0 to 3.1, where their workarounds
+are given.
 
 Each release is built from a clean checkout of its own commit with the commands that the
 README lists for it.
@@ -165,6 +167,31 @@ and 3.1 instead.
 
 Release 3.0's own functional file had already restated the fabric budgets at half the created
 period (2,352.9 ps), which is 0.02 ps short of half the true period.
+
+Erratum to releases 1.0 to 3.1
+------------------------------
+
+Every release up to 3.1 has two faults at the ports. No release carries the repair yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Fault
+     - What software sees
+     - Workaround
+   * - A ``FLUSH`` applied while a polygon that the port has taken waits for admission (for
+       a free side, a free half, or still in the input buffer) is lost with no batch open,
+       and with a batch open it closes the batch before that polygon.
+     - With ``TIMEOUT`` 0 the polygon stays in an open batch, its trapezoids never come out,
+       and ``STATUS`` reads ``BUSY``. Otherwise the polygon lands in a later batch.
+     - Keep ``TIMEOUT`` above 0, so that the idle timeout closes the batch. With ``TIMEOUT``
+       0, write ``FLUSH`` again when ``BUSY`` stays set after the last expected trapezoid.
+   * - ``STATUS`` shows ``CORE_RESET`` with ``PENDING`` clear for one read at the start of a
+       core reset.
+     - Software that waits for ``PENDING`` clear can go on while the core is returning to
+       the reset value of ``CTRL``.
+     - Wait until a read shows both ``PENDING`` and ``CORE_RESET`` clear.
 
 Drop budget of the die
 ----------------------

@@ -31,19 +31,19 @@ mcd_1g,timed_endpoints,47755
 mcd_1g,wire_length_um,579230
 mcd_compact,bench_cycles_per_event,3.438
 mcd_compact,bench_event_to_trap_cycles,5
-mcd_compact,cell_area_um2,10837.7
+mcd_compact,cell_area_um2,10819.1
 mcd_compact,core_area_um2,24429.1
 mcd_compact,die_area_um2,25800.8
 mcd_compact,excepted_endpoints,1192
 mcd_compact,exceptions,15
-mcd_compact,hold_slack_ns,0.012278
+mcd_compact,hold_slack_ns,0.011535
 mcd_compact,max_delays_ns,1.5
 mcd_compact,period_ns,1
-mcd_compact,power_mw,64.0111
-mcd_compact,setup_slack_ns,0.040533
-mcd_compact,synth_cells,62307
-mcd_compact,timed_endpoints,47755
-mcd_compact,wire_length_um,565609
+mcd_compact,power_mw,63.8347
+mcd_compact,setup_slack_ns,0.076832
+mcd_compact,synth_cells,62275
+mcd_compact,timed_endpoints,47783
+mcd_compact,wire_length_um,562359
 mcd_eco1,bench_cycles_per_event,3.438
 mcd_eco1,bench_event_to_trap_cycles,5
 mcd_eco1,cell_area_um2,10693.5
