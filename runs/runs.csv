@@ -61,3 +61,5 @@ run,date,rtl,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 22e,2026-12-25,fd2a584,mutant proof,,,,,,,,,equivalence tool's proof of mutant 106 at the top (make mutant-proofs MUTANT_TOP=mcd MUTANT_PROOFS=chain_store_106): no answer after 762 s; read_pending has no partner in the mutant
 20d2,2026-12-25,fd2a584,drc draws,72862,,,,,,,0,DRC draws --seed 15 to 20 on release 2.1's layout all passed; 20 distinct draws with release 2.0's; 239 of 320 windows; 11 standard-cell windows inside the die and 16 on its edge never drawn
 22d,2026-12-25,fd2a584,drc draws,72741,,,,,,,0,DRC draws on release 3.1's layout: the sign-off's own and --seed 2 to 13 21 to 26 and 31 to 34 all passed; 23 distinct draws; 239 of 288 windows; 2 standard-cell windows inside the die and 3 on its edge never drawn
+23a,2026-12-25,da64e85,layout checks,72936,,63.3,,,,,,repaired RTL (FLUSH marks and PENDING in a core reset): make signoff-compact from a clean checkout of da64e85; layout and checks passed up to the scan shift; stopped on chain length 1581 missing from the specification's scan table; no sign-off
+23,2026-12-25,da64e85,final,72936,,63.3,76.8,0.0,11.5,,0,SIGNOFF PASS of mcd_compact: make signoff-compact (--record) from a clean checkout of 757d062 with an empty build folder; 28 passed; IR 1.50% VDD 1.42% VSS; insertion 253.6 ps; SLVT 9.2%; power 63.8 mW; coverage 99.8% and 99.3%; mutants 29 of 30 and 19 of 20; not released
