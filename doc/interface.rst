@@ -597,5 +597,7 @@ Requests that meet
        reset value of ``CTRL``. It never holds a mix of two words.
    * - ``CTRL`` written while the core is in reset
      - The register takes the value at once. The core receives it after it leaves reset.
+       An older word whose transfer was under way when the reset began can reach the core
+       first.
    * - Ingest writes and the sweep reads the chain store in one cycle
      - They use different halves and never meet on one memory bank.

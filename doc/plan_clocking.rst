@@ -78,7 +78,8 @@ either reset.
      - Every register takes its reset value. The shadows read zero until the first copy has
        crossed, then the core's counts.
    * - Control word
-     - The core returns to ``VLIMIT`` 512 and ``TIMEOUT`` 256, then receives ``CTRL`` again.
+     - The core returns to ``VLIMIT`` 512 and ``TIMEOUT`` 256, takes a word whose transfer
+       was under way when the reset began, then receives ``CTRL`` again.
      - The core keeps its word, or completes the transfer that was under way, then receives
        the reset value of ``CTRL``.
    * - Commands
